@@ -1,0 +1,22 @@
+include = "signoff/match_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/match_slice/base/1_synth.v"
+odb = "build/flow/results/asap7/match_slice/base/6_final.odb"
+gds = "build/flow/results/asap7/match_slice/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after placement"
