@@ -1,0 +1,458 @@
+import random
+from collections import deque
+
+import pytest
+
+import acmodel as ac
+from acmodel import Literal
+
+
+def naive_ends(literals, text, position):
+    hits = 0
+    for number, literal in enumerate(literals):
+        start = position - len(literal) + 1
+        if start >= 0 and text[start:position + 1] == literal:
+            hits |= 1 << number
+    return hits
+
+
+def state_strings(rows):
+    """Shortest symbol string reaching each state; in an Aho-Corasick
+    automaton this is the state's own trie string."""
+    strings = {0: ()}
+    queue = deque([0])
+    while queue:
+        state = queue.popleft()
+        for symbol in range(4):
+            target = ac.row_pointer(rows[state], symbol)
+            if target not in strings:
+                strings[target] = strings[state] + (symbol,)
+                queue.append(target)
+    return strings
+
+
+def random_group(rng, count, longest):
+    return [random.Random(rng.random()).randbytes(rng.randint(1, longest)) for _ in range(count)]
+
+
+# TABLES
+
+def test_hand_worked_group():
+    # Literal 0 is bytes 00 01, literal 1 is byte 01. Machine 0 sees the
+    # symbol strings 0 1 and 1; machines 1 to 3 see 0 0 and 0.
+    group = ac.Group([b"\x00\x01", b"\x01"])
+    machine0 = [
+        ac.table_row([1, 2, 0, 0], 0b00),
+        ac.table_row([1, 3, 0, 0], 0b00),
+        ac.table_row([1, 2, 0, 0], 0b10),
+        ac.table_row([1, 2, 0, 0], 0b11),
+    ]
+    upper = [
+        ac.table_row([1, 0, 0, 0], 0b00),
+        ac.table_row([2, 0, 0, 0], 0b10),
+        ac.table_row([2, 0, 0, 0], 0b11),
+    ]
+    assert group.rows[0] == machine0
+    for machine in (1, 2, 3):
+        assert group.rows[machine] == upper
+    assert ac.table_row([1, 3, 0, 0], 0b10) == 0x00000301_00000002
+
+    # bytes 01 00 01 01: literal 1 ends at 0, 2 and 3, literal 0 at 2
+    vectors = [group.vector(states) for states in group.run(b"\x01\x00\x01\x01")]
+    assert vectors == [0b10, 0b00, 0b11, 0b10]
+
+
+@pytest.mark.parametrize("seed", range(12))
+def test_tables_against_brute_force(seed):
+    rng = random.Random(seed)
+    literals = random_group(rng, rng.randint(1, 32), 9)
+    group = ac.Group(literals)
+    for machine in range(ac.MACHINES):
+        rows = group.rows[machine]
+        strings = state_strings(rows)
+        assert len(strings) == len(rows)
+        trie = {string: state for state, string in strings.items()}
+        patterns = [ac.symbols(literal, machine) for literal in literals]
+        for state, string in strings.items():
+            # every prefix of a pattern is a state and nothing else is
+            assert any(pattern[:len(string)] == string for pattern in patterns) or state == 0
+            expected_pmv = sum(1 << number for number, pattern in enumerate(patterns)
+                               if string[len(string) - len(pattern):] == pattern and len(pattern) <= len(string))
+            assert ac.row_pmv(rows[state]) == expected_pmv
+            for symbol in range(4):
+                extended = string + (symbol,)
+                longest = next(extended[cut:] for cut in range(len(extended) + 1) if extended[cut:] in trie)
+                assert ac.row_pointer(rows[state], symbol) == trie[longest]
+
+
+@pytest.mark.parametrize("seed", range(40))
+def test_bit_split_and_equals_naive_search(seed):
+    rng = random.Random(1000 + seed)
+    longest = 16 if seed % 4 == 0 else 9
+    count = rng.randint(1, 12 if longest == 16 else 32)
+    literals = random_group(rng, count, longest)
+    # a small alphabet makes overlaps and equal symbol strings common
+    if seed % 2:
+        literals = [bytes(byte & 0x33 for byte in literal) for literal in literals]
+    group = ac.Group(literals)
+    text = bytearray(random.Random(seed).randbytes(3000))
+    if seed % 2:
+        text = bytearray(byte & 0x33 for byte in text)
+    for _ in range(150):
+        literal = rng.choice(literals)
+        position = rng.randrange(len(text) - len(literal))
+        text[position:position + len(literal)] = literal
+    text = bytes(text)
+    found = 0
+    for position, states in enumerate(group.run(text)):
+        expected = naive_ends(literals, text, position)
+        assert group.vector(states) == expected, position
+        found += bin(expected).count("1")
+    assert found >= 50
+
+
+def test_group_needing_277_states_is_rejected():
+    # Literal i begins with three bytes whose machine-0 symbols spell 2i in
+    # base 4, so machine 0 has 1 + 4 + 16 + 32 states at depths 0 to 3 and 32
+    # at every depth after that.
+    def literal(number, length):
+        value = 2 * number
+        head = bytes([(value >> 4) & 3, (value >> 2) & 3, value & 3])
+        return head + bytes([0x40 + number] * (length - 3))
+
+    nine = ac.Group([literal(number, 9) for number in range(32)])
+    assert nine.state_count(0) == 1 + 4 + 16 + 32 * 7
+    with pytest.raises(ac.GroupTooLarge, match="277 states"):
+        ac.Group([literal(number, 10) for number in range(32)])
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_nine_byte_groups_always_fit(seed):
+    rng = random.Random(seed)
+    group = ac.Group([rng.randbytes(9) for _ in range(32)])
+    assert max(group.state_count(machine) for machine in range(ac.MACHINES)) <= 1 + 4 + 16 + 32 * 7
+
+
+def test_random_sixteen_byte_group_is_rejected():
+    rng = random.Random(5)
+    with pytest.raises(ac.GroupTooLarge):
+        ac.Group([rng.randbytes(16) for _ in range(32)])
+
+
+def test_group_limits():
+    with pytest.raises(ac.GroupTooLarge):
+        ac.Group([b"ab"] * 33)
+    with pytest.raises(ValueError):
+        ac.Group([b""])
+    with pytest.raises(ValueError):
+        ac.Group([bytes(17)])
+
+
+# WINDOWS AND WORDS
+
+def test_windows():
+    assert ac.literal_window(Literal(b"abc")) == (0, 16383)
+    assert ac.literal_window(Literal(b"abc", 10, 30)) == (12, 39)
+    assert ac.literal_window(Literal(b"abc", 0, 3)) == (2, 2)
+    assert ac.literal_window(Literal(b"abc", depth=5)) == (2, 4)
+    assert ac.literal_window(Literal(b"abc", offset=7)) == (9, 16383)
+    assert ac.literal_window(Literal(b"abc", 16000, 1000)) == (16002, 16383)
+    with pytest.raises(ValueError):
+        ac.literal_window(Literal(b"abc", 0, 2))
+
+
+def test_context_word_parity():
+    word = ac.context_word([0x01, 0x00, 0x03, 0x80])
+    assert word & 0xFFFFFFFF == 0x80030001
+    assert (word >> 32) & 1 == 1 and (word >> 33) & 1 == 1
+    assert ac.context_parity_good(word)
+    assert ac.context_states(word) == [0x01, 0x00, 0x03, 0x80]
+    assert not ac.context_parity_good(word ^ (1 << 32))
+    assert not ac.context_parity_good(word ^ (1 << 20))
+    assert ac.context_word([0] * 4) == 0
+
+
+def test_record_formats():
+    record = ac.match_record(True, 3, 0xA5, 17, 16383)
+    fields = ac.decode(record)
+    assert fields == {"kind": 0, "parity": fields["parity"], "last": 1, "count": 3, "context": 0xA5,
+                      "literal": 17, "offset": 16383}
+    readback = ac.readback_record(ac.SOURCE_CONTEXT, 2, True, 0xFF, 0x3)
+    assert readback >> 31 == 1 and ac.decode(readback)["source"] == 5
+    for value in (record, readback, ac.match_record(False, 1, 0, 0, 0)):
+        assert bin(value).count("1") % 2 == 0
+
+
+# LANE BEHAVIOUR
+
+def send(model, lane, payload, context):
+    chunks = [payload[start:start + 8] for start in range(0, len(payload), 8)]
+    for index, chunk in enumerate(chunks):
+        model.beat(lane, index == 0, index == len(chunks) - 1, False, context, (1 << len(chunk)) - 1,
+                   int.from_bytes(chunk, "little"))
+
+
+def configure(model, lane, words, last=True):
+    for index, word in enumerate(words):
+        model.beat(lane, index == 0, last and index == len(words) - 1, True, 0, 0xFF, word)
+
+
+def settle(model):
+    for lane in range(ac.LANES):
+        configure(model, lane, [ac.status_read()])
+    model.drain()
+
+
+def matches(model, lane):
+    return [ac.decode(record) for record in model.records(lane) if not record >> 31]
+
+
+def readbacks(model, lane):
+    return [ac.decode(record) for record in model.records(lane) if record >> 31]
+
+
+@pytest.fixture
+def group():
+    return ac.Group([
+        Literal(b"\x7e", 0, 1),
+        Literal(b"spanning"),
+        Literal(b"abcdef"),
+        Literal(b"cdef"),
+        Literal(b"ef"),
+        Literal(b"window", 10, 20),
+    ])
+
+
+@pytest.fixture
+def model(group):
+    model = ac.Slice()
+    configure(model, ac.ALL_LANES, ac.group_setup_commands(group))
+    return model
+
+
+def test_setup_writes_every_row_and_window(model, group):
+    for lane in model.lanes:
+        for machine in range(ac.MACHINES):
+            assert lane.tables[machine][:group.state_count(machine)] == group.rows[machine]
+        assert lane.windows[:6] == group.windows
+        assert all(window == (0, 16383) for window in lane.windows[6:])
+
+
+def test_match_fields_and_offsets(model):
+    send(model, 1, b"xx" + b"spanning" + b"yyyy", 9)
+    assert matches(model, 1) == [{"kind": 0, "parity": matches(model, 1)[0]["parity"], "last": 0,
+                                  "count": 1, "context": 9, "literal": 1, "offset": 9}]
+    send(model, 1, b"\x7e\x7eqspanning", 10)
+    hits = matches(model, 1)[1:]
+    assert [(hit["literal"], hit["offset"], hit["last"]) for hit in hits] == [(0, 0, 0), (1, 10, 1)]
+    assert model.records(0) == [] and model.records(2) == []
+
+
+def test_three_hits_give_two_records_and_a_lost_hit(model):
+    send(model, 0, b"zzabcdefzz", 1)
+    hits = matches(model, 0)
+    assert [(hit["literal"], hit["count"], hit["offset"]) for hit in hits] == [(2, 3, 7), (3, 3, 7)]
+    assert model.lanes[0].counters == [0, 0, 1]
+    send(model, 0, b"cdef", 1)
+    assert [(hit["literal"], hit["count"]) for hit in matches(model, 0)[2:]] == [(3, 2), (4, 2)]
+
+
+def test_window_edges(model):
+    for end in (14, 15, 29, 30):
+        payload = bytearray(b"." * 40)
+        payload[end - 5:end + 1] = b"window"
+        send(model, 2, bytes(payload), end)
+    assert [hit["context"] for hit in matches(model, 2)] == [15, 29]
+
+
+def test_span_forwarded_loaded_and_rejected(model, group):
+    send(model, 0, b"....span", 3)
+    send(model, 0, b"ning..", 3)
+    send(model, 0, b"..spa", 4)
+    send(model, 0, b"zzzz", 5)
+    send(model, 0, b"nning", 4)
+    send(model, 0, b"wind", 6)
+    send(model, 0, b"ow", 6)
+    hits = [(hit["context"], hit["literal"], hit["offset"]) for hit in matches(model, 0)]
+    assert hits == [(3, 1, 3), (4, 1, 4)]
+    assert model.contexts[4] == ac.context_word(group.run(b"..spa" + b"nning")[-1])
+
+
+def test_forwarding_ignores_the_context_store():
+    # Lane 1 writes flow 20 with bad parity between two packets of flow 20 in
+    # lane 0. The second packet is forwarded, so it neither sees the write nor
+    # counts an error, and its save repairs the context.
+    group = ac.Group([b"spanning", b"span"])
+    model = ac.Slice()
+    configure(model, ac.ALL_LANES, ac.group_setup_commands(group))
+    send(model, 0, b"..span", 20)
+    model.drain()
+    bad = ac.context_word(group.run(b"spann")[-1]) ^ (1 << 32)
+    configure(model, 1, [ac.context_write(20, bad), ac.context_read(20)])
+    model.drain()
+    send(model, 0, b"ning", 20)
+    assert [(hit["literal"], hit["offset"]) for hit in matches(model, 0)] == [(1, 5), (0, 3)]
+    assert model.lanes[0].counters[0] == 0
+    assert model.contexts[20] == ac.context_word(group.run(b"..spanning")[-1])
+
+
+def test_save_without_a_later_record_is_not_ordered(model):
+    send(model, 0, b"..spa", 21)
+    model.drain()
+    with pytest.raises(ac.OrderHazard):
+        configure(model, 1, [ac.context_read(21)])
+
+
+def test_config_packet_between_forces_a_load(model, group):
+    send(model, 0, b"..spann", 7)
+    configure(model, 0, [ac.context_write(7, ac.context_word(group.run(b"abcde")[-1]))])
+    send(model, 0, b"fing", 7)
+    assert [(hit["literal"], hit["offset"]) for hit in matches(model, 0)] == [(2, 0), (3, 0)]
+
+
+def test_offset_saturates(model):
+    payload = bytearray(16390)
+    payload[16370:16378] = b"spanning"
+    payload[16381:16389] = b"spanning"
+    send(model, 1, bytes(payload), 2)
+    assert [hit["offset"] for hit in matches(model, 1)] == [16377, 16383]
+    assert model.lanes[1].packet is None
+
+
+def test_bad_parity_load_starts_from_root(model, group):
+    states = group.run(b"spannin")[-1]
+    bad = ac.context_word(states) ^ (1 << 33)
+    configure(model, 2, [ac.context_write(40, bad), ac.context_read(40)])
+    send(model, 2, b"g.", 40)
+    assert matches(model, 2) == []
+    assert model.lanes[2].counters[0] == 1
+    assert ac.context_parity_good(model.contexts[40])
+    configure(model, 2, [ac.context_write(41, ac.context_word(states))])
+    send(model, 2, b"g.", 41)
+    assert [hit["literal"] for hit in matches(model, 2)] == [1]
+    read = readbacks(model, 2)
+    assert [(record["chunk"], record["final"]) for record in read] == [(0, 0), (1, 0), (2, 1)]
+    assert read[2]["data"] == bad >> 32
+
+
+def test_readbacks_and_commands(model, group):
+    configure(model, 1, [ac.command(0), ac.table_read(3, 1), (0xB << 60) | 0x1234, ac.window_read(5),
+                         ac.table_write(2, 250), 0x0123456789ABCDEF, ac.table_read(2, 250),
+                         ac.command(ac.OP_WINDOW_WRITE, address=0xE5, payload=(7 << 14) | 9),
+                         ac.window_read(5), ac.status_read()])
+    read = readbacks(model, 1)
+    row = group.rows[3][1]
+    assert [(r["source"], r["chunk"], r["final"], r["address"], r["data"]) for r in read[:4]] == [
+        (3, chunk, int(chunk == 3), 1, (row >> (16 * chunk)) & 0xFFFF) for chunk in range(4)]
+    assert group.windows[5] == (15, 29)
+    assert [(r["source"], r["data"]) for r in read[4:6]] == [(4, ((15 << 14) | 29) & 0xFFFF), (4, 15 >> 2)]
+    assert [r["data"] for r in read[6:10]] == [0xCDEF, 0x89AB, 0x4567, 0x0123]
+    assert [(r["address"], r["data"]) for r in read[10:12]] == [(5, (7 << 14 | 9) & 0xFFFF), (5, 7 >> 2)]
+    assert [(r["address"], r["final"]) for r in read[12:]] == [(0, 0), (1, 0), (2, 0), (3, 1)]
+    assert model.lanes[0].tables[2][250] == 0
+
+
+def test_table_write_without_data_beat(model, group):
+    configure(model, 0, [ac.table_write(0, 1)])
+    configure(model, 0, [ac.table_read(0, 1)])
+    assert model.lanes[0].tables[0][1] == group.rows[0][1]
+    assert readbacks(model, 0)[0]["data"] == group.rows[0][1] & 0xFFFF
+
+
+def test_lane3_packet_answers_in_lane_zero_only(model):
+    configure(model, ac.ALL_LANES, [ac.table_read(0, 0), ac.context_write(3, 0x155), ac.context_read(3),
+                                      ac.window_write(9, 1, 2), ac.status_read()])
+    assert len(readbacks(model, 0)) == 4 + 3 + 4
+    assert readbacks(model, 1) == [] and readbacks(model, 2) == []
+    assert model.contexts[3] == 0x155
+    assert all(lane.windows[9] == (1, 2) for lane in model.lanes)
+
+
+def test_ingress_drop_rules(model):
+    # lane-3 data packet, one drop for the whole packet
+    for index in range(3):
+        model.beat(3, index == 0, index == 2, False, 0, 0xFF, 0)
+    assert model.drops == 1
+    # lane-3 configuration packet while lane 0 is open
+    model.beat(0, True, False, False, 1, 0xFF, 0)
+    model.beat(3, True, False, True, 0, 0xFF, ac.status_read())
+    model.beat(3, False, True, True, 0, 0xFF, ac.status_read())
+    model.beat(0, False, True, False, 1, 0xFF, 0)
+    assert model.drops == 2 and readbacks(model, 0) == []
+    # lane beats while a lane-3 packet is open
+    model.beat(3, True, False, True, 0, 0xFF, 0)
+    model.beat(1, True, False, False, 1, 0xFF, 0)
+    model.beat(3, False, True, True, 0, 0xFF, ac.status_read())
+    model.beat(1, False, True, False, 1, 0xFF, 0)
+    assert model.drops == 4 and len(readbacks(model, 0)) == 4
+    assert readbacks(model, 0)[3]["data"] == 3
+    # first beat on an open lane truncates
+    model.beat(2, True, False, False, 5, 0xFF, 0)
+    model.beat(2, True, True, False, 6, 0x01, 0)
+    assert model.lanes[2].counters[1] == 1 and model.drops == 4
+
+
+def test_status_read_masks_unsettled_drops(model):
+    model.beat(1, False, True, False, 0, 0xFF, 0)
+    configure(model, 0, [ac.status_read()])
+    assert model.entries[-1][3] == ac.DATA_UNKNOWN_MASK
+    model.idle(ac.DROP_SETTLE_CYCLES)
+    configure(model, 0, [ac.status_read()])
+    assert model.entries[-1][3] == ac.FULL_MASK
+    model.beat(1, False, True, False, 0, 0xFF, 0)
+    assert model.entries[-1][3] == ac.DATA_UNKNOWN_MASK
+
+
+def test_context_order_hazards(model):
+    send(model, 0, b"spann", 50)
+    with pytest.raises(ac.OrderHazard):
+        send(model, 1, b"ing", 50)
+
+    model = ac.Slice()
+    send(model, 0, b"spann", 50)
+    configure(model, 0, [ac.context_read(50)])
+    model.drain()
+    send(model, 1, b"ing", 50)
+
+
+def test_core_reset(model, group):
+    settle(model)
+    send(model, 0, b"spanning", 1)
+    send(model, 1, b"spann", 2)
+    model.core_reset()
+    assert [entry[0] for entry in model.lane_entries(0)] == [1] * 5 + [2]
+    assert [entry[0] for entry in model.lane_entries(2)] == [1] * 4
+    assert all(lane.tables[machine][1] == 0 for lane in model.lanes for machine in range(ac.MACHINES))
+    assert model.lanes[0].windows[5] == group.windows[5]
+    assert model.contexts[2] == 0 and model.drops == 0
+    configure(model, ac.ALL_LANES, ac.group_setup_commands(group, windows=False))
+    send(model, 1, b"ing", 2)
+    assert matches(model, 1) == []
+
+
+def test_core_reset_with_open_ingress_packet_is_refused(model):
+    model.beat(0, True, False, False, 1, 0xFF, 0)
+    with pytest.raises(ac.OrderHazard):
+        model.core_reset()
+
+
+def test_packet_reset_truncates_at_next_first_beat(model):
+    settle(model)
+    send(model, 2, b"xyz", 3)
+    model.drain()
+    model.beat(2, True, False, False, 4, 0xFF, int.from_bytes(b"...spann", "little"))
+    model.pkt_reset(settled={2})
+    model.beat(2, False, True, False, 4, 0xFF, int.from_bytes(b"ing.....", "little"))
+    assert model.drops == 1
+    send(model, 2, b"ing", 4)
+    assert model.lanes[2].counters[1] == 1
+    assert matches(model, 2) == []
+
+
+def test_packet_reset_poisons_unsettled_contexts(model):
+    settle(model)
+    send(model, 0, b"abc", 60)
+    model.pkt_reset()
+    assert ac.STATUS_PROTOCOL_ERRORS in model.lanes[0].uncertain
+    with pytest.raises(ac.OrderHazard):
+        send(model, 0, b"def", 60)
