@@ -6,6 +6,13 @@ synth = "build/flow/results/asap7/match_slice/base/1_synth.v"
 odb = "build/flow/results/asap7/match_slice/base/6_final.odb"
 gds = "build/flow/results/asap7/match_slice/base/6_final.gds"
 
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,0 +1,107 @@
+// Literal windows and the partial match vector AND of one lane.
+module match_filter (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            byte_valid,
+  input  logic            byte_last,
+  input  logic [7:0]      byte_context,
+  input  logic [13:0]     byte_offset,
+  input  logic [3:0][31:0] pmv,
+  input  logic            window_write,
+  input  logic [4:0]      window_literal,
+  input  logic [27:0]     window_value,     // {first_end, last_end}
+  output logic [27:0]     window_read,
+  output logic [31:0]     hit,
+  output logic            hit_last,
+  output logic [7:0]      hit_context,
+  output logic [13:0]     hit_offset,
+  output logic            hit_parity,       // parity of last, context and offset
+  output logic            hit_valid,
+  output logic            busy
+);
+
+  logic [27:0] window [32];
+  logic [31:0] in_window;
+  logic        valid_1_q;
+  logic        last_1_q;
+  logic [7:0]  context_1_q;
+  logic [13:0] offset_1_q;
+  logic        valid_2_q;
+  logic        last_2_q;
+  logic [7:0]  context_2_q;
+  logic [13:0] offset_2_q;
+  logic [31:0] in_window_q;
+  logic        valid_3_q;
+  logic [31:0] hit_q;
+  logic        last_3_q;
+  logic [7:0]  context_3_q;
+  logic [13:0] offset_3_q;
+  logic        parity_3_q;
+
+  // WINDOW REGISTERS
+  // The windows are not reset, because the host writes a window before it
+  // sets the literal's table bits and the sweep clears every partial match
+  // vector.
+  for (genvar i = 0; i < 32; i++) begin : g_window
+    logic        gated_clk;
+    logic [27:0] window_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (window_write && window_literal == 5'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk)
+      window_q <= window_value;
+
+    assign window[i] = window_q;
+    assign in_window[i] = (window_q[27:14] <= offset_1_q) && (offset_1_q <= window_q[13:0]);
+  end
+
+  assign window_read = window[window_literal];
+
+  // STAGE VALID BITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_1_q <= 1'b0;
+      valid_2_q <= 1'b0;
+      valid_3_q <= 1'b0;
+    end else begin
+      valid_1_q <= byte_valid;
+      valid_2_q <= valid_1_q;
+      valid_3_q <= valid_2_q;
+    end
+  end
+
+  // WINDOW CHECK
+  always_ff @(posedge clk) begin
+    last_1_q <= byte_last;
+    context_1_q <= byte_context;
+    offset_1_q <= byte_offset;
+    last_2_q <= last_1_q;
+    context_2_q <= context_1_q;
+    offset_2_q <= offset_1_q;
+    in_window_q <= in_window;
+  end
+
+  // HIT VECTOR
+  always_ff @(posedge clk) begin
+    hit_q <= pmv[0] & pmv[1] & pmv[2] & pmv[3] & in_window_q & {32{valid_2_q}};
+    last_3_q <= last_2_q;
+    context_3_q <= context_2_q;
+    offset_3_q <= offset_2_q;
+    parity_3_q <= ^{last_2_q, context_2_q, offset_2_q};
+  end
+
+  assign hit = hit_q;
+  assign hit_last = last_3_q;
+  assign hit_context = context_3_q;
+  assign hit_offset = offset_3_q;
+  assign hit_parity = parity_3_q;
+  assign hit_valid = valid_3_q;
+  assign busy = valid_1_q | valid_2_q | valid_3_q;
+
+endmodule
