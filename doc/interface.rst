@@ -284,7 +284,10 @@ records that may still be in flight, so no record is ever lost to a full
 queue.
 
 Throughput. With ``out_ready`` high and the FIFO never empty, a lane scans one
-byte per cycle. A packet whose states are forwarded starts with no idle cycle.
+byte per cycle. A packet whose states are forwarded starts with no idle cycle
+when the packet before it holds at least three scanned bytes. After a packet
+of one or two bytes it waits up to two cycles, until that packet's final
+states are captured for its save.
 A packet that loads its context starts after one idle cycle, provided the
 previous packet's last beat holds at least four bytes and the context store
 grants the load at once; otherwise the lane waits for the load.

@@ -390,6 +390,23 @@ def run_config():
         case.config(lane, [ac.table_read(2, 200), ac.table_read(1, 201), ac.table_read(0, 201),
                            ac.table_read(0, 2), ac.status_read()])
     case.drain()
+
+    case.note("Each lane in turn writes all 32 windows in a packet of its own, every bound a distinct "
+              "random 14-bit value, and reads all 32 back in the same packet. Lanes 0 and 1 then read "
+              "theirs again, which the later writes of the other lanes must not have changed.")
+    bounds = rng.sample(range(1 << 14), 2 * ac.LITERALS * ac.LANES)
+    for lane in range(ac.LANES):
+        values = bounds[2 * ac.LITERALS * lane:2 * ac.LITERALS * (lane + 1)]
+        words = [ac.window_write(literal, values[2 * literal], values[2 * literal + 1])
+                 for literal in range(ac.LITERALS)]
+        words += [ac.window_read(literal) for literal in range(ac.LITERALS)]
+        replies = case.config(lane, words)[lane]
+        assert [ac.decode(record)["data"] for record in replies[::2]] == \
+            [((values[2 * literal] << 14) | values[2 * literal + 1]) & 0xFFFF for literal in range(ac.LITERALS)]
+        case.drain()
+    for lane in (0, 1):
+        case.config(lane, [ac.window_read(literal) for literal in range(ac.LITERALS)])
+    case.drain()
     return case
 
 
@@ -506,6 +523,20 @@ def run_span():
     assert (60, 4, 1) in hits[2] and (60, 5, 1) not in hits[2]
     assert (61, 8, 1) in hits[2] and (61, 9, 1) not in hits[2]
     assert (62, 14, 4) in hits[2]
+
+    case.note("Each lane alone between two drains: 8 packets of 20 to 96 bytes, each of a new flow so "
+              "that every packet loads its context, every last beat holding 4 to 8 bytes (every other "
+              "one exactly 4) and every packet hitting literal 0 at offset 0. With out_ready high, each "
+              "load must start after one idle cycle.")
+    others = lit[10:]
+    for lane in range(ac.LANES):
+        for index in range(8):
+            tail = 4 if index % 2 == 0 else rng.randint(5, 8)
+            length = 8 * rng.randint(2, 11) + tail
+            payload = lit[0] + scattered(rng, length - 1, others, 10)
+            records = case.data(lane, payload, 140 + 10 * lane + index)
+            assert ac.decode(records[0])["offset"] == 0 and ac.decode(records[0])["literal"] == 0
+        case.drain()
     return case
 
 
@@ -536,6 +567,28 @@ def run_backpressure():
     case.egress(2)
     case.mix(batch(150))
     case.drain()
+
+    case.note("Deep queues: a group whose literals 0 and 1 are both the byte 'A', so every 'A' gives "
+              "two records. Four packets of 60 to 160 bytes per lane, at least nine tenths 'A', under egress "
+              "modes 2, 1 and 2 with a drain after each, so every lane's queue fills to 32 records and "
+              "the lane stalls.")
+    case.egress(0)
+    case.setup(ac.Group([Literal(b"A"), Literal(b"A"), Literal(b"BC"), Literal(b"xyz")]))
+    for mode in (2, 1, 2):
+        case.egress(mode)
+        queues = {}
+        for lane in range(ac.LANES):
+            items = []
+            for index in range(4):
+                length = rng.randint(60, 160)
+                payload = bytearray(b"A" * length)
+                for _ in range(length // 10):
+                    payload[rng.randrange(length)] = rng.choice(b"BCxyz")
+                items.append((bytes(payload), 30 + 4 * lane + index % 2))
+            queues[lane] = case.queue(lane, items)
+        case.mix(queues)
+        case.drain()
+
     case.egress(0)
     case.status_all()
     case.drain()
@@ -601,6 +654,21 @@ def run_protocol():
         assert not literal_hits(records, literal)
     case.config(1, [ac.context_read(80), ac.context_read(81), ac.status_read()])
     assert case.model.lanes[1].counters[ac.STATUS_CONTEXT_ERRORS] == 2
+
+    case.note("Save of a one-byte packet: in every lane a packet, a one-byte packet of the same flow "
+              "right behind it, then one beat of a third packet of that flow, truncated by a "
+              "configuration packet that reads the context. The read must give the states after the "
+              "one-byte packet, which the third packet's first byte would change.")
+    for lane in range(ac.LANES):
+        for index in range(4):
+            flow = 180 + 10 * lane + index
+            case.data(lane, scattered(rng, 8 * rng.randint(3, 8), lit[10:], 10), flow)
+            case.data(lane, random_bytes(rng, 1), flow)
+            third = case.data_beats(lane, random_bytes(rng, 24), flow)[0]
+            saved = ac.context_states(case.model.contexts[flow])
+            assert group.step(saved, third.data & 0xFF) != saved
+            case.send([third])
+            case.config(lane, [ac.context_read(flow)])
 
     case.status_all()
     case.drain()

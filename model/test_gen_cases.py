@@ -200,3 +200,122 @@ def test_workload_records_match_naive_search():
                if (entry >> 64) & 3 == lane and not (entry >> 31) & 1]
         assert got == expected[lane]
         assert len(got) > 1000
+
+
+def packets(words):
+    """Packets in stimulus order, each with the number of drains before it."""
+    found = []
+    open_packets = {}
+    drains = 0
+    for word in words:
+        if word >> 124 == gen_cases.OP_DRAIN:
+            drains += 1
+            continue
+        if word >> 124 != gen_cases.OP_BEAT:
+            continue
+        lane = (word >> 122) & 3
+        if (word >> 121) & 1:
+            open_packets[lane] = {"lane": lane, "config": (word >> 119) & 1, "context": (word >> 72) & 0xFF,
+                                  "words": [], "bytes": 0, "tail": 0, "complete": False, "drains": drains}
+            found.append(open_packets[lane])
+        packet = open_packets[lane]
+        keep = bin((word >> 64) & 0xFF).count("1")
+        packet["words"].append(word & ((1 << 64) - 1))
+        packet["bytes"] += keep
+        if (word >> 120) & 1:
+            packet["tail"] = keep
+            packet["complete"] = True
+    return found
+
+
+def test_config_writes_every_window_with_its_own_value(generated):
+    words = hex_lines(generated / "config" / "stimulus.hex")
+    lanes = set()
+    for packet in packets(words):
+        commands = packet["words"]
+        writes = [word for word in commands if word >> 60 == ac.OP_WINDOW_WRITE]
+        reads = [word for word in commands if word >> 60 == ac.OP_WINDOW_READ]
+        if packet["lane"] == ac.ALL_LANES or len(writes) < ac.LITERALS:
+            continue
+        assert sorted((word >> 40) & 31 for word in writes) == list(range(ac.LITERALS))
+        bounds = [(word >> shift) & ac.OFFSET_MAX for word in writes for shift in (14, 0)]
+        assert len(set(bounds)) == 2 * ac.LITERALS
+        assert sorted((word >> 40) & 31 for word in reads) == list(range(ac.LITERALS))
+        assert commands.index(reads[0]) > commands.index(writes[-1])
+        lanes.add(packet["lane"])
+    assert lanes == set(range(ac.LANES))
+
+
+def test_span_has_single_lane_load_stretches(generated):
+    # Between two drains one lane alone sends packets that each load a new
+    # context, end with a beat of 4 to 8 bytes and hit literal 0 at offset 0.
+    words = hex_lines(generated / "span" / "stimulus.hex")
+    entries = hex_lines(generated / "span" / "expected.hex")[:-1]
+    stretches = {}
+    for packet in packets(words):
+        stretches.setdefault(packet["drains"], []).append(packet)
+    timed = {lane: 0 for lane in range(ac.LANES)}
+    tight = {lane: 0 for lane in range(ac.LANES)}
+    for stretch in stretches.values():
+        if len({packet["lane"] for packet in stretch}) != 1 or any(packet["config"] for packet in stretch):
+            continue
+        contexts = [packet["context"] for packet in stretch]
+        if len(set(contexts)) != len(contexts):
+            continue
+        lane = stretch[0]["lane"]
+        hits = [ac.decode(entry & 0xFFFFFFFF) for entry in entries
+                if (entry >> 64) & 3 == lane and not (entry >> 31) & 1]
+        starts = {hit["context"] for hit in hits if hit["offset"] == 0 and hit["literal"] == 0}
+        for previous, packet in zip(stretch, stretch[1:]):
+            if previous["tail"] >= 4 and packet["context"] in starts:
+                timed[lane] += 1
+                tight[lane] += previous["tail"] == 4
+    assert all(count >= 7 for count in timed.values()), timed
+    assert all(count >= 3 for count in tight.values()), tight
+
+
+def test_backpressure_deep_queues(generated):
+    # The deep-queue packets give close to two records per byte, enough to
+    # fill a 32-record queue many times over in every lane.
+    words = hex_lines(generated / "backpressure" / "stimulus.hex")
+    entries = hex_lines(generated / "backpressure" / "expected.hex")[:-1]
+    drains = [index for index, word in enumerate(words) if word >> 124 == gen_cases.OP_DRAIN]
+    counts = [[(words[index] >> (32 + 20 * lane)) & 0xFFFFF for lane in range(ac.LANES)] for index in drains]
+    deep = 0
+    for before, after, start, end in zip(counts, counts[1:], drains, drains[1:]):
+        scanned = {lane: 0 for lane in range(ac.LANES)}
+        for packet in packets(words[start + 1:end]):
+            if not packet["config"]:
+                scanned[packet["lane"]] += packet["bytes"]
+        if not all(scanned.values()):
+            continue
+        lane_records = [after[lane] - before[lane] for lane in range(ac.LANES)]
+        if all(lane_records[lane] >= 1.6 * scanned[lane] and lane_records[lane] >= 400
+               for lane in range(ac.LANES)):
+            deep += 1
+    assert deep == 3
+    modes = [word & 0xFFFFFFFF for word in words if word >> 124 == gen_cases.OP_EGRESS]
+    assert modes[-4:] == [2, 1, 2, 0]
+    assert len(entries) == counts[-1][0] + counts[-1][1] + counts[-1][2]
+
+
+def test_protocol_reads_the_save_of_a_one_byte_packet(generated):
+    # A packet, a one-byte packet of its flow right behind it, one beat of a
+    # third packet of the flow, then a configuration packet that reads it.
+    words = hex_lines(generated / "protocol" / "stimulus.hex")
+    found = {lane: 0 for lane in range(ac.LANES)}
+    streams = {}
+    for packet in packets(words):
+        streams.setdefault(packet["lane"], []).append(packet)
+    for lane, stream in streams.items():
+        for first, second, third, reader in zip(stream, stream[1:], stream[2:], stream[3:]):
+            data = [first, second, third]
+            if any(packet["config"] for packet in data) or not reader["config"]:
+                continue
+            if len({packet["context"] for packet in data}) != 1 or second["bytes"] != 1 or first["bytes"] < 8:
+                continue
+            if third["complete"] or len(third["words"]) != 1:
+                continue
+            assert ac.context_read(first["context"]) in reader["words"]
+            found[lane] += 1
+    assert all(found[lane] >= 4 for lane in range(ac.LANES)), found
