@@ -9,6 +9,7 @@ all: bench
 
 -include model/model.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # FUNCTION
 test-model:

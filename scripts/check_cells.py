@@ -1,0 +1,115 @@
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+import odb
+
+SLVT_LIMIT = 25.0           # percent of standard cells
+HOLD_LIMIT = 7.0            # percent of standard-cell area
+HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+PHYSICAL = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+def load(path):
+    if not Path(path).is_file():
+        fail(f"no database {path}")
+    with open(path, "rb") as handle:
+        if handle.read(8) != b"EHTABDAN":
+            fail(f"{path} is not an OpenROAD database")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock() if db.getChip() else None
+    if block is None or not list(block.getInsts()):
+        fail(f"{path} holds no placed design")
+    print(f"database {path}")
+    return block
+
+
+def area(block, inst):
+    master = inst.getMaster()
+    return master.getWidth() * master.getHeight() / block.getDbUnitsPerMicron() ** 2
+
+
+def kind(inst):
+    """macro, tap, fill (fill and decap) or logic"""
+    master = inst.getMaster()
+    if master.isBlock():
+        return "macro"
+    if master.getType() == "CORE_WELLTAP" or master.getName().startswith("TAPCELL"):
+        return "tap"
+    if master.getType() in PHYSICAL or re.match(r"(FILLER|DECAP)", master.getName()):
+        return "fill"
+    return "logic"
+
+
+def threshold(inst):
+    match = re.search(r"_ASAP7_75t_(SL|L|R|SRAM)$", inst.getMaster().getName())
+    return {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}[match.group(1)] if match else "other"
+
+
+# SLVT SHARE
+# Every standard cell counts, taps, fill and decap included. Those have no Vt to choose, so the share among logic
+# cells alone is printed beside it.
+def check_slvt(block):
+    cells = [inst for inst in block.getInsts() if kind(inst) != "macro"]
+    counts = Counter(threshold(inst) for inst in cells)
+    logic = [inst for inst in cells if kind(inst) == "logic"]
+    slvt = counts["SLVT"]
+    share = 100.0 * slvt / len(cells)
+    print("cells by Vt: " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items())))
+    print(f"SLVT {slvt} of {len(cells)} standard cells (taps {sum(kind(i) == 'tap' for i in cells)}, "
+          f"fill and decap {sum(kind(i) == 'fill' for i in cells)}) = {share:.2f}%")
+    print(f"SLVT among {len(logic)} logic cells alone: {100.0 * slvt / len(logic):.2f}%")
+    return share <= SLVT_LIMIT, f"SLVT share {share:.2f}%, limit {SLVT_LIMIT:g}%"
+
+
+# HOLD BUFFERS
+# The resizer names each buffer that hold repair inserts holdN. The share is of the standard-cell area without taps,
+# fill and decap, as in the sign-off cell area.
+def check_hold(block):
+    cells = [inst for inst in block.getInsts() if kind(inst) == "logic"]
+    total = sum(area(block, inst) for inst in cells)
+    hold = [inst for inst in cells if HOLD_NAME.search(inst.getName())]
+    hold_area = sum(area(block, inst) for inst in hold)
+    masters = Counter(inst.getMaster().getName() for inst in hold)
+    share = 100.0 * hold_area / total
+    print(f"hold buffers: {len(hold)}" + (" (" + ", ".join(f"{name} {count}" for name, count in
+                                                           masters.most_common()) + ")" if hold else ""))
+    print(f"hold buffer area {hold_area:.2f} um2 of {total:.2f} um2 in {len(cells)} cells = {share:.2f}%")
+    return share <= HOLD_LIMIT, f"hold buffer area {share:.2f}%, limit {HOLD_LIMIT:g}%"
+
+
+# UTILIZATION
+# Standard cells and taps, no fill or decap, over the core less the macros.
+def check_utilization(block):
+    units = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / units ** 2
+    insts = list(block.getInsts())
+    cells = sum(area(block, inst) for inst in insts if kind(inst) in ("logic", "tap"))
+    macros = sum(area(block, inst) for inst in insts if kind(inst) == "macro")
+    if core_area <= macros or cells == 0:
+        return False, f"core {core_area:.2f} um2, macros {macros:.2f} um2, cells {cells:.2f} um2 give no utilization"
+    utilization = 100.0 * cells / (core_area - macros)
+    print(f"core {core.dx() / units:.2f} x {core.dy() / units:.2f} um = {core_area:.2f} um2, macros {macros:.2f} um2")
+    print(f"cells and taps {cells:.2f} um2 / {core_area - macros:.2f} um2 = {utilization:.2f}%")
+    return True, f"utilization {utilization:.2f}% (52% at the floorplan)"
+
+
+CHECKS = {"slvt": check_slvt, "hold": check_hold, "utilization": check_utilization}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("check", choices=sorted(CHECKS))
+parser.add_argument("database")
+args = parser.parse_args()
+
+ok, summary = CHECKS[args.check](load(args.database))
+print(("PASS  " if ok else "FAIL  ") + summary)
+sys.exit(0 if ok else 1)
