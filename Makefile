@@ -21,5 +21,12 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
+# CI
+# Function checks, the flow through global placement with its own checks, and the early sign-off on that database.
+ci: test-model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+	$(MAKE) --no-print-directory flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_GLOBAL_PLACED) -j 8 --out build/signoff/ci_early
+
 clean:
 	rm -rf build/*

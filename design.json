@@ -20,18 +20,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "pkt_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "pkt_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pkt_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pkt_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "match_slice_tb",
-    "files": ["tb/match_slice_tb.sv"],
+    "files": [
+      "tb/match_slice_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -49,12 +69,24 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/acmodel.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x34"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["flow/constraints/func.sdc", "flow/constraints/shift.sdc"]
+    "sdc": [
+      "flow/constraints/func.sdc",
+      "flow/constraints/common.sdc"
+    ]
   },
-  "goal": {"figure": "bench_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -2,7 +2,7 @@ include = "signoff/match_slice.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/match_slice/base/1_synth.v"
+synth = "build/flow/results/asap7/match_slice/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/match_slice/base/6_final.odb"
 gds = "build/flow/results/asap7/match_slice/base/6_final.gds"
 
@@ -16,11 +16,11 @@ name = "fakeram7_256x34"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/func.sdc"]
+sdc = ["flow/constraints/func.sdc", "flow/constraints/common.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/shift.sdc"]
+sdc = ["flow/constraints/shift.sdc", "flow/constraints/common.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,115 @@
+PNR_VARIANT ?= base
+PNR_WORK := $(abspath build/pnr)
+PNR_STAMPS := $(PNR_WORK)/stamps/$(PNR_VARIANT)
+PNR_RESULTS := $(PNR_WORK)/results/asap7/match_slice/$(PNR_VARIANT)
+PNR_LOGS := $(PNR_WORK)/logs/asap7/match_slice/$(PNR_VARIANT)
+PNR_REPORTS := $(PNR_WORK)/reports/asap7/match_slice/$(PNR_VARIANT)
+PNR_THREADS ?= 8
+
+# The placed database, its SDC and the synthesized netlist come from this folder.
+PNR_SOURCE ?= $(FLOW_RESULTS)
+PNR_IMPORTS = 3_place.odb 3_place.sdc 1_2_yosys.v
+
+# SETTINGS BY STAGE
+# Repair sees the slow and the fast corner. The macros have a typical view only, which goes into both.
+PNR_CORNERS = CORNERS='slow fast' SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+# Timing repair after the tree is done by cts_repair.tcl, once the SDC has been read again.
+PNR_CTS = PRE_CTS_TCL=$(abspath flow/scripts/cts_trunk.tcl) POST_CTS_TCL=$(abspath flow/scripts/cts_repair.tcl) \
+	SKIP_CTS_REPAIR_TIMING=1 CTS_TRUNK_BUFFER=BUFx12_ASAP7_75t_R CTS_TRUNK_STEP=50 CTS_DELAY_BUFFER=BUFx2_ASAP7_75t_R CTS_BALANCE_TOLERANCE=10 \
+	CTS_BUF_LIST='BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R' \
+	SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=5
+
+PNR_ROUTE = PRE_GLOBAL_ROUTE_TCL=$(abspath flow/scripts/route_layers.tcl)
+
+PNR_SETTINGS = $(PNR_CORNERS) $(PNR_CTS) $(PNR_ROUTE)
+
+PNR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(PNR_WORK) \
+	FLOW_VARIANT=$(PNR_VARIANT) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	SKIP_REPORT_METRICS=$(SKIP_REPORT_METRICS) $(PNR_SETTINGS)
+
+# STAGE INPUTS
+# As in the flow up to placement, a stage runs again only when the content of its inputs or settings changes.
+PNR_IMPORT_INPUTS = $(addprefix $(PNR_SOURCE)/,$(PNR_IMPORTS))
+PNR_CTS_INPUTS = $(PNR_STAMPS)/import.hash flow/scripts/cts_trunk.tcl flow/scripts/cts_repair.tcl \
+	$(wildcard flow/constraints/*.sdc) /opt/signoff/sdc.tcl
+PNR_GRT_INPUTS = $(PNR_STAMPS)/cts.hash flow/scripts/route_layers.tcl
+PNR_ROUTE_INPUTS = $(PNR_STAMPS)/grt.hash
+PNR_FINAL_INPUTS = $(PNR_STAMPS)/route.hash
+PNR_GDS_INPUTS = $(PNR_STAMPS)/final.hash
+PNR_TOOLS = $(FLOW_DONT_USE) $(shell openroad -version) $(shell klayout -v)
+
+.PHONY: pnr-import cts grt route final gds signoff-run
+
+define pnr_hash
+	@mkdir -p $(PNR_STAMPS)
+	$(call flow_hash,$(1),$(2),$(3))
+endef
+
+$(PNR_STAMPS)/import.hash: FORCE
+	$(call pnr_hash,import,$(PNR_IMPORT_INPUTS),)
+
+$(PNR_STAMPS)/cts.hash: $(PNR_STAMPS)/import.done FORCE
+	$(call pnr_hash,cts,$(PNR_CTS_INPUTS),$(PNR_TOOLS) $(PNR_CORNERS) $(PNR_CTS))
+
+$(PNR_STAMPS)/grt.hash: $(PNR_STAMPS)/cts.done FORCE
+	$(call pnr_hash,grt,$(PNR_GRT_INPUTS),$(PNR_TOOLS) $(PNR_ROUTE))
+
+$(PNR_STAMPS)/route.hash: $(PNR_STAMPS)/grt.done FORCE
+	$(call pnr_hash,route,$(PNR_ROUTE_INPUTS),$(PNR_TOOLS))
+
+$(PNR_STAMPS)/final.hash: $(PNR_STAMPS)/route.done FORCE
+	$(call pnr_hash,final,$(PNR_FINAL_INPUTS),$(PNR_TOOLS))
+
+$(PNR_STAMPS)/gds.hash: $(PNR_STAMPS)/final.done FORCE
+	$(call pnr_hash,gds,$(PNR_GDS_INPUTS),$(PNR_TOOLS))
+
+# STAGES
+$(PNR_STAMPS)/import.done: $(PNR_STAMPS)/import.hash
+	rm -f $@
+	mkdir -p $(PNR_RESULTS)
+	cp $(PNR_IMPORT_INPUTS) $(PNR_RESULTS)/
+	cp $< $@
+
+$(PNR_STAMPS)/cts.done: $(PNR_STAMPS)/cts.hash
+	rm -f $@
+	$(PNR_ORFS) clean_cts
+	$(PNR_ORFS) do-4_1_cts do-4_cts
+	cp $< $@
+
+# Global routing stops on overflow, so a congested run ends here.
+$(PNR_STAMPS)/grt.done: $(PNR_STAMPS)/grt.hash
+	rm -f $@
+	$(PNR_ORFS) clean_route
+	$(PNR_ORFS) do-5_1_grt
+	cp $< $@
+
+$(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.hash
+	rm -f $@
+	$(PNR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+$(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.hash
+	rm -f $@ $(PNR_RESULTS)/6_*
+	$(PNR_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $< $@
+
+$(PNR_STAMPS)/gds.done: $(PNR_STAMPS)/gds.hash
+	rm -f $@
+	$(PNR_ORFS) do-gds
+	cp $< $@
+
+pnr-import: $(PNR_STAMPS)/import.done
+cts: $(PNR_STAMPS)/cts.done
+grt: $(PNR_STAMPS)/grt.done
+route: $(PNR_STAMPS)/route.done
+final: $(PNR_STAMPS)/final.done
+gds: $(PNR_STAMPS)/gds.done
+
+# SIGN-OFF
+# The whole run, however dirty, once the final database and its GDS exist.
+PNR_SIGNOFF = $(PNR_WORK)/signoff
+
+signoff-run: $(PNR_STAMPS)/gds.done
+	signoff run $(SIGNOFF_CONFIG) --out $(PNR_SIGNOFF) -j $(PNR_THREADS)
