@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with
+5% derates, 10% on the macros, scan flops and clock gates in, ideal clocks
+before the clock tree. Areas are standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - RTL
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - place-1
+     - detailed placement
+     - e1303ae
+     - -375
+     - not kept
+     - not run
+     - n/a
+     - n/a
+     - 49,673 after synthesis
+     - 6,800 (synthesis, before scan)
+     - first_placement.rst
+   * - place-2 (experiment A)
+     - detailed placement
+     - e1303ae
+     - -94.4
+     - -7,856
+     - not run
+     - n/a
+     - n/a
+     - not kept
+     - not kept
+     - first_placement.rst
+   * - place-3 (experiment B)
+     - detailed placement
+     - e1303ae
+     - -15.9
+     - -51
+     - not run
+     - n/a
+     - n/a
+     - not kept
+     - not kept
+     - first_placement.rst
+   * - place-4
+     - detailed placement
+     - working tree of 01:46 (pipelined encoder count, registered FIFO head)
+     - -89.3
+     - -1,068
+     - +19.5
+     - n/a
+     - n/a
+     - 55,122
+     - 8,365.5
+     - first_placement.rst
