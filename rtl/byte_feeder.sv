@@ -67,6 +67,7 @@ module byte_feeder (
   logic        drained;
   logic        load_raise;
   logic        parity_good;
+  logic [13:0] offset_next;
 
   logic        swept_q;
   logic        data_open_q;
@@ -216,6 +217,32 @@ module byte_feeder (
   end
 
   // BYTE REGISTER
+  // The offset saturates at 16383. It steps in groups of four bits, each
+  // taken when the carry into it is set.
+  always_comb begin
+    logic [13:0] stepped;
+    logic [3:0]  full;
+    logic        carry;
+    for (int g = 0; g < 4; g++) begin
+      carry = 1'b1;
+      for (int i = 4 * g; i < 4 * g + 4 && i < 14; i++) begin
+        stepped[i] = offset_q[i] ^ carry;
+        carry = carry & offset_q[i];
+      end
+      full[g] = carry;
+    end
+    offset_next = offset_q;
+    if (~&full) begin
+      carry = 1'b1;
+      for (int i = 0; i < 14; i++) begin
+        if (i % 4 == 0 && i > 0)
+          carry = carry & full[i / 4 - 1];
+        if (carry)
+          offset_next[i] = stepped[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       byte_valid_q <= 1'b0;
@@ -231,7 +258,7 @@ module byte_feeder (
       if (beat_first_q)
         offset_q <= 14'd0;
       else
-        offset_q <= offset_q + {13'd0, ~&offset_q};
+        offset_q <= offset_next;
     end
   end
 

@@ -2,7 +2,7 @@
 module hit_encoder (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [31:0] hit,
+  input  logic [31:0] hit,              // stage 2, not yet masked by hit_valid
   input  logic        hit_valid,
   input  logic        hit_last,
   input  logic [7:0]  hit_context,
@@ -13,106 +13,186 @@ module hit_encoder (
   output logic [1:0]  record_valid,
   output logic [63:0] record,
   output logic [4:0]  lost,
+  output logic        lost_busy,        // lost hits still on their way to lost
   output logic        busy
 );
 
-  // Tree node with its hit count saturated at 3 and its two lowest hits
+  // Hits of one octet of the hit vector
   typedef struct packed {
-    logic [1:0] count;
-    logic [4:0] first;
-    logic [4:0] second;
+    logic       one;                    // at least one hit
+    logic       two;                    // at least two
+    logic       three;                  // at least three
+    logic [2:0] first;
+    logic [2:0] second;
     logic       first_parity;
     logic       second_parity;
-  } node_t;
+  } octet_t;
 
-  node_t       node [32];
-  logic [1:0]  pair_sum [16];
-  logic [2:0]  quad_sum [8];
-  logic [3:0]  octet_sum [4];
-  logic [4:0]  half_sum [2];
-  logic [5:0]  total;
-  logic [1:0]  count;
-  logic [1:0]  match_valid;
-  logic [31:0] first_record;
-  logic [31:0] second_record;
-  logic [4:0]  lost_next;
-  logic [1:0]  valid_q;
-  logic [63:0] record_q;
-  logic [4:0]  lost_q;
-  logic        stage_valid_q;
+  octet_t [3:0]    octet;
+  logic [7:0][3:0] quad_level;          // at least four, three, two and one hits
+  logic [7:0][2:0] quad_count;
+  logic [2:0]      at_least;            // one, two and three or more hits
+  logic [1:0]      count;
+  logic [4:0]      first;
+  logic [4:0]      second;
+  logic            first_parity;
+  logic            second_parity;
+  logic [31:0]     first_record;
+  logic [31:0]     second_record;
+  logic [5:0]      excess;              // two's complement, -2 to 30
 
-  function automatic node_t merge(input node_t low, input node_t high);
-    node_t merged;
-    logic  low_many;
-    logic  high_many;
-    low_many = low.count[1];
-    high_many = high.count[1];
-    merged.count[1] = low_many | high_many | (low.count[0] & high.count[0]);
-    merged.count[0] = ((low_many | high_many) & (low.count[0] | high.count[0] | (low_many & high_many)))
-                    | (~low_many & ~high_many & (low.count[0] ^ high.count[0]));
-    if (low.count != 2'd0) begin
-      merged.first = low.first;
-      merged.first_parity = low.first_parity;
-    end else begin
-      merged.first = high.first;
-      merged.first_parity = high.first_parity;
-    end
-    if (low_many) begin
-      merged.second = low.second;
-      merged.second_parity = low.second_parity;
-    end else if (low.count[0]) begin
-      merged.second = high.first;
-      merged.second_parity = high.first_parity;
-    end else begin
-      merged.second = high.second;
-      merged.second_parity = high.second_parity;
-    end
-    return merged;
+  octet_t [3:0]    octet_q;
+  logic            summary_valid_q;
+  logic            last_q;
+  logic [7:0]      context_q;
+  logic [13:0]     offset_q;
+  logic            parity_q;
+  logic [7:0][2:0] quad_count_q;
+  logic [3:0][3:0] octet_count_q;
+  logic [1:0][4:0] half_count_q;
+  logic [1:0]      valid_q;
+  logic [63:0]     record_q;
+  logic            stage_valid_q;
+  logic [1:0]      count_valid_q;       // halves, then the excess
+  logic [4:0]      lost_q;
+
+  // At-least flags of two groups together
+  function automatic logic [2:0] merge(input logic [2:0] low, input logic [2:0] high);
+    return {low[2] | high[2] | (low[1] & high[0]) | (low[0] & high[1]),
+            low[1] | high[1] | (low[0] & high[0]),
+            low[0] | high[0]};
   endfunction
 
+  // QUAD COUNTS
+  // Hits are counted in quads first, as at-least flags. They give the octets'
+  // flags for the records and, as binary counts, start the lost-hit count.
+  always_comb
+    for (int q = 0; q < 8; q++) begin
+      quad_level[q] = 4'b0000;
+      for (int i = 4 * q; i < 4 * q + 4; i++)
+        quad_level[q] = quad_level[q] | ({quad_level[q][2:0], 1'b1} & {4{hit[i]}});
+      quad_level[q] = quad_level[q] & {4{hit_valid}};
+      quad_count[q] = {quad_level[q][3], quad_level[q][1] & ~quad_level[q][3],
+                       (quad_level[q][0] & ~quad_level[q][1]) | (quad_level[q][2] & ~quad_level[q][3])};
+    end
+
+  // OCTET SUMMARIES
+  // The hit vector is registered as one summary per octet, which leaves only
+  // the merge of four octets for the record cycle.
+  for (genvar k = 0; k < 4; k++) begin : g_octet
+    logic [7:0] bits;
+
+    assign bits = hit[8*k +: 8];
+
+    always_comb begin
+      logic [7:0] first_hot;
+      logic [7:0] second_hot;
+      logic       one_below;
+      logic       two_below;
+      one_below = 1'b0;
+      two_below = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        first_hot[i] = bits[i] & ~one_below;
+        second_hot[i] = bits[i] & one_below & ~two_below;
+        two_below = two_below | (one_below & bits[i]);
+        one_below = one_below | bits[i];
+      end
+      {octet[k].three, octet[k].two, octet[k].one} = merge(quad_level[2*k][2:0], quad_level[2*k + 1][2:0]);
+      octet[k].first = 3'd0;
+      octet[k].second = 3'd0;
+      octet[k].first_parity = 1'b0;
+      octet[k].second_parity = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        octet[k].first = octet[k].first | ({3{first_hot[i]}} & 3'(i));
+        octet[k].second = octet[k].second | ({3{second_hot[i]}} & 3'(i));
+        octet[k].first_parity = octet[k].first_parity | (first_hot[i] & ^3'(i));
+        octet[k].second_parity = octet[k].second_parity | (second_hot[i] & ^3'(i));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    octet_q <= octet;
+    last_q <= hit_last;
+    context_q <= hit_context;
+    offset_q <= hit_offset;
+    parity_q <= hit_parity;
+  end
+
+  // HIT COUNT
+  // Saturated at three, without the full population count.
+  assign at_least = merge(merge({octet_q[0].three, octet_q[0].two, octet_q[0].one},
+                                {octet_q[1].three, octet_q[1].two, octet_q[1].one}),
+                          merge({octet_q[2].three, octet_q[2].two, octet_q[2].one},
+                                {octet_q[3].three, octet_q[3].two, octet_q[3].one}));
+
   // TWO LOWEST HITS
+  // The lowest hit comes from the first octet with a hit. The second is the
+  // same octet's second hit, or the first hit of the next octet with one.
   always_comb begin
-    for (int i = 0; i < 32; i++)
-      node[i] = '{count: {1'b0, hit[i]}, first: 5'(i), second: 5'(i), first_parity: ^5'(i), second_parity: ^5'(i)};
-    for (int width = 1; width < 32; width = width * 2)
-      for (int i = 0; i < 32; i = i + 2 * width)
-        node[i] = merge(node[i], node[i+width]);
+    logic none_below;
+    logic one_below;
+    first = 5'd0;
+    second = 5'd0;
+    first_parity = 1'b0;
+    second_parity = 1'b0;
+    none_below = 1'b1;
+    one_below = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (none_below & octet_q[k].one) begin
+        first = {2'(k), octet_q[k].first};
+        first_parity = ^2'(k) ^ octet_q[k].first_parity;
+      end
+      if (none_below & octet_q[k].two) begin
+        second = {2'(k), octet_q[k].second};
+        second_parity = ^2'(k) ^ octet_q[k].second_parity;
+      end
+      if (one_below & octet_q[k].one) begin
+        second = {2'(k), octet_q[k].first};
+        second_parity = ^2'(k) ^ octet_q[k].first_parity;
+      end
+      one_below = (one_below & ~octet_q[k].one) | (none_below & octet_q[k].one & ~octet_q[k].two);
+      none_below = none_below & ~octet_q[k].one;
+    end
   end
-
-  // LOST HITS
-  // Only the lost-hit count needs the full population count, and it has a
-  // cycle of its own before it reaches the status counter.
-  always_comb begin
-    for (int i = 0; i < 16; i++)
-      pair_sum[i] = {1'b0, hit[2*i]} + {1'b0, hit[2*i+1]};
-    for (int i = 0; i < 8; i++)
-      quad_sum[i] = {1'b0, pair_sum[2*i]} + {1'b0, pair_sum[2*i+1]};
-    for (int i = 0; i < 4; i++)
-      octet_sum[i] = {1'b0, quad_sum[2*i]} + {1'b0, quad_sum[2*i+1]};
-    for (int i = 0; i < 2; i++)
-      half_sum[i] = {1'b0, octet_sum[2*i]} + {1'b0, octet_sum[2*i+1]};
-    total = {1'b0, half_sum[0]} + {1'b0, half_sum[1]};
-  end
-
-  assign lost_next = 5'(total - 6'd2) & {5{&node[0].count}};
 
   // RECORDS
-  assign count = node[0].count;
-  assign match_valid = {count[1], |count};
-  assign first_record = {1'b0, hit_parity ^ (^count) ^ node[0].first_parity, hit_last, count, hit_context, node[0].first, hit_offset};
-  assign second_record = {1'b0, hit_parity ^ (^count) ^ node[0].second_parity, hit_last, count, hit_context, node[0].second, hit_offset};
+  // A record is only valid with a hit, and then the parity of its count field
+  // is 1 unless the count is 3.
+  assign count = {at_least[1], at_least[2] | ~at_least[1]};
+  assign first_record = {1'b0, ~(parity_q ^ at_least[2] ^ first_parity), last_q, count, context_q, first, offset_q};
+  assign second_record = {1'b0, ~(parity_q ^ at_least[2] ^ second_parity), last_q, count, context_q, second, offset_q};
+
+  // LOST HITS
+  // The quad counts are added up in octets and halves, with two operands per
+  // add, and their excess over two reaches lost_q two cycles after the
+  // records. lost_busy holds a status read until the last of them has reached
+  // the status counter.
+  always_ff @(posedge clk) begin
+    quad_count_q <= quad_count;
+    for (int k = 0; k < 4; k++)
+      octet_count_q[k] <= {1'b0, quad_count_q[2*k]} + {1'b0, quad_count_q[2*k + 1]};
+    for (int h = 0; h < 2; h++)
+      half_count_q[h] <= {1'b0, octet_count_q[2*h]} + {1'b0, octet_count_q[2*h + 1]};
+  end
+
+  assign excess = {1'b0, half_count_q[0]} + {1'b0, half_count_q[1]} - 6'd2;
 
   // OUTPUT REGISTERS
   // Readback records only arrive while the scanning pipeline is empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      summary_valid_q <= 1'b0;
       valid_q <= 2'b00;
-      lost_q <= 5'd0;
       stage_valid_q <= 1'b0;
+      count_valid_q <= 2'b00;
+      lost_q <= 5'd0;
     end else begin
-      valid_q <= readback_valid | match_valid;
-      lost_q <= lost_next;
-      stage_valid_q <= hit_valid;
+      summary_valid_q <= hit_valid;
+      valid_q <= readback_valid | at_least[1:0];
+      stage_valid_q <= summary_valid_q;
+      count_valid_q <= {count_valid_q[0], stage_valid_q};
+      lost_q <= excess[5] ? 5'd0 : excess[4:0];
     end
   end
 
@@ -126,6 +206,7 @@ module hit_encoder (
   assign record_valid = valid_q;
   assign record = record_q;
   assign lost = lost_q;
-  assign busy = stage_valid_q;
+  assign lost_busy = |count_valid_q;
+  assign busy = summary_valid_q | stage_valid_q;
 
 endmodule

@@ -74,6 +74,7 @@ module lane #(
   logic [1:0]          record_valid;
   logic [63:0]         record;
   logic [4:0]          lost_hits;
+  logic                lost_busy;
 
   // FEEDER
   byte_feeder u_feeder (
@@ -171,6 +172,7 @@ module lane #(
     .record_valid    (record_valid),
     .record          (record),
     .lost            (lost_hits),
+    .lost_busy       (lost_busy),
     .busy            (encoder_busy)
   );
 
@@ -221,6 +223,7 @@ module lane #(
     .parity_error    (parity_error),
     .protocol_error  (protocol_error),
     .lost_hits       (lost_hits),
+    .lost_busy       (lost_busy),
     .ingress_drops   (ingress_drops),
     .readback_valid  (readback_valid),
     .readback_record (readback_record)

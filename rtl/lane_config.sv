@@ -37,6 +37,7 @@ module lane_config #(
   input  logic            parity_error,
   input  logic            protocol_error,
   input  logic [4:0]      lost_hits,
+  input  logic            lost_busy,
   input  logic [15:0]     ingress_drops,
 
   output logic [1:0]      readback_valid,
@@ -48,6 +49,7 @@ module lane_config #(
     DECODE,
     TABLE_ACCESS,
     TABLE_CAPTURE,
+    WINDOW_SELECT,
     WINDOW_CAPTURE,
     CONTEXT_REQUEST,
     CONTEXT_WAIT,
@@ -69,7 +71,6 @@ module lane_config #(
 
   logic        shared;
   logic        data_beat;
-  logic [3:0]  opcode;
   logic [1:0]  machine;
   logic        answers;
   logic [63:0] table_data_next;
@@ -86,6 +87,7 @@ module lane_config #(
   logic [1:0]  machine_q;
   logic        write_pending_q;       // a table write waits for its data beat
   logic        shared_q;
+  logic [7:1]  operation_q;           // opcode of the command in decode, one-hot
   logic [2:0]  source_q;
   logic        window_write_q;
   logic        config_req_q;
@@ -93,7 +95,9 @@ module lane_config #(
   logic [15:0] parity_count_q;
   logic [15:0] protocol_count_q;
   logic [15:0] lost_count_q;
-  logic [16:0] lost_sum;
+  logic [5:0]  lost_low;
+  logic [15:5] lost_stepped;
+  logic [2:0]  lost_full;            // groups 8:5, 12:9 and 15:13 all ones
 
   // COMMAND TAKE
   // A beat is first copied into the table data register and decoded there in
@@ -105,7 +109,6 @@ module lane_config #(
 
   // In a packet for all lanes only lane 0 answers reads and runs context
   // commands, because the context store is shared.
-  assign opcode = table_wdata_q[63:60];
   assign machine = table_wdata_q[57:56];
   assign answers = ~shared_q | (LANE_INDEX == 0);
 
@@ -115,7 +118,7 @@ module lane_config #(
     table_address_next = table_waddr_q;
     if (phase_q == DECODE)
       table_address_next = table_wdata_q[47:40];
-    if ((phase_q == DECODE) & (opcode == STATUS_READ))
+    if ((phase_q == DECODE) & operation_q[STATUS_READ] & ~lost_busy)
       table_data_next = {ingress_drops, lost_count_q, protocol_count_q, parity_count_q};
     if (phase_q == TABLE_CAPTURE)
       table_data_next = table_rows[machine_q];
@@ -141,7 +144,10 @@ module lane_config #(
     end
   end
 
-  table_pins_stable : assert property (@(posedge clk) disable iff (!rst_n)
+  // The check also needs the synchronized reset high two edges earlier, which
+  // $past does not report before two edges have passed, so it stays off while
+  // the reset synchronizer still holds its random start value.
+  table_pins_stable : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 2))
     !(((|table_select_q) | sweep_active) & ((table_data_next != table_wdata_q) | (table_address_next != table_waddr_q))))
     else $error("table data or address register changed while a table macro sampled it");
 
@@ -153,13 +159,16 @@ module lane_config #(
       table_write_q <= 1'b0;
       write_pending_q <= 1'b0;
       shared_q <= 1'b0;
+      operation_q <= '0;
       window_write_q <= 1'b0;
       config_req_q <= 1'b0;
       config_write_q <= 1'b0;
     end else begin
-      window_write_q <= (phase_q == DECODE) & (opcode == WINDOW_WRITE);
+      window_write_q <= (phase_q == DECODE) & operation_q[WINDOW_WRITE];
       if (command_take) begin
         shared_q <= shared;
+        for (int k = 1; k < 8; k++)
+          operation_q[k] <= command[63:60] == 4'(k);
         write_pending_q <= ~data_beat & (command[63:60] == TABLE_WRITE) & ~command_last;
       end
       case (phase_q)
@@ -173,33 +182,28 @@ module lane_config #(
           end
         end
         DECODE: begin
-          phase_q <= IDLE;
-          if (answers) begin
-            case (opcode)
-              TABLE_READ: begin
+          // A status read waits until the encoder has counted every lost hit.
+          if (~operation_q[STATUS_READ] | ~lost_busy) begin
+            phase_q <= IDLE;
+            if (answers) begin
+              if (operation_q[TABLE_READ]) begin
                 table_select_q <= 4'b0001 << machine;
                 table_write_q <= 1'b0;
                 phase_q <= TABLE_ACCESS;
-              end
-              WINDOW_READ: begin
-                phase_q <= WINDOW_CAPTURE;
-              end
-              CONTEXT_WRITE: begin
+              end else if (operation_q[WINDOW_READ]) begin
+                phase_q <= WINDOW_SELECT;
+              end else if (operation_q[CONTEXT_WRITE]) begin
                 config_req_q <= 1'b1;
                 config_write_q <= 1'b1;
                 phase_q <= CONTEXT_REQUEST;
-              end
-              CONTEXT_READ: begin
+              end else if (operation_q[CONTEXT_READ]) begin
                 config_req_q <= 1'b1;
                 config_write_q <= 1'b0;
                 phase_q <= CONTEXT_REQUEST;
-              end
-              STATUS_READ: begin
+              end else if (operation_q[STATUS_READ]) begin
                 phase_q <= EMIT_LOW;
               end
-              default: begin
-              end
-            endcase
+            end
           end
         end
         TABLE_ACCESS: begin
@@ -208,6 +212,9 @@ module lane_config #(
             phase_q <= IDLE;
           else
             phase_q <= TABLE_CAPTURE;
+        end
+        WINDOW_SELECT: begin
+          phase_q <= WINDOW_CAPTURE;
         end
         TABLE_CAPTURE, WINDOW_CAPTURE: begin
           phase_q <= EMIT_LOW;
@@ -240,15 +247,17 @@ module lane_config #(
 
   // Table writes and reads use the machine of their own command.
   always_ff @(posedge clk) begin
-    if ((phase_q == DECODE) & ((opcode == TABLE_WRITE) | (opcode == TABLE_READ)))
+    if ((phase_q == DECODE) & (operation_q[TABLE_WRITE] | operation_q[TABLE_READ]))
       machine_q <= machine;
     if (phase_q == DECODE) begin
-      case (opcode)
-        TABLE_READ:   source_q <= {1'b0, machine};
-        WINDOW_READ:  source_q <= SOURCE_WINDOW;
-        CONTEXT_READ: source_q <= SOURCE_CONTEXT;
-        default:      source_q <= SOURCE_STATUS;
-      endcase
+      if (operation_q[TABLE_READ])
+        source_q <= {1'b0, machine};
+      else if (operation_q[WINDOW_READ])
+        source_q <= SOURCE_WINDOW;
+      else if (operation_q[CONTEXT_READ])
+        source_q <= SOURCE_CONTEXT;
+      else
+        source_q <= SOURCE_STATUS;
     end
   end
 
@@ -288,7 +297,46 @@ module lane_config #(
   assign readback_record = {record[1], record[0]};
 
   // STATUS COUNTERS
-  assign lost_sum = {1'b0, lost_count_q} + {12'd0, lost_hits};
+  // Counters step in groups of four bits. Each group is stepped on its own
+  // and taken when the carry into it is set, which keeps the carries short.
+  function automatic logic [15:0] count_up(input logic [15:0] value, input logic event_seen);
+    logic [15:0] stepped;
+    logic [3:0]  full;
+    logic        carry;
+    for (int g = 0; g < 4; g++) begin
+      carry = 1'b1;
+      for (int i = 4 * g; i < 4 * g + 4; i++) begin
+        stepped[i] = value[i] ^ carry;
+        carry = carry & value[i];
+      end
+      full[g] = carry;
+    end
+    count_up = value;
+    if (event_seen & ~&full) begin
+      carry = 1'b1;
+      for (int g = 0; g < 4; g++) begin
+        if (carry)
+          count_up[4*g +: 4] = stepped[4*g +: 4];
+        carry = carry & full[g];
+      end
+    end
+  endfunction
+
+  // The lost hits are added to the low five bits, and their carry steps the
+  // groups above.
+  assign lost_low = {1'b0, lost_count_q[4:0]} + {1'b0, lost_hits};
+
+  always_comb begin
+    logic carry;
+    for (int g = 0; g < 3; g++) begin
+      carry = 1'b1;
+      for (int i = 5 + 4 * g; i < 9 + 4 * g && i < 16; i++) begin
+        lost_stepped[i] = lost_count_q[i] ^ carry;
+        carry = carry & lost_count_q[i];
+      end
+      lost_full[g] = carry;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,9 +344,19 @@ module lane_config #(
       protocol_count_q <= 16'd0;
       lost_count_q <= 16'd0;
     end else begin
-      parity_count_q <= parity_count_q + {15'd0, parity_error & ~&parity_count_q};
-      protocol_count_q <= protocol_count_q + {15'd0, protocol_error & ~&protocol_count_q};
-      lost_count_q <= lost_sum[15:0] | {16{lost_sum[16]}};
+      parity_count_q <= count_up(parity_count_q, parity_error);
+      protocol_count_q <= count_up(protocol_count_q, protocol_error);
+      if (lost_low[5] & (&lost_full)) begin
+        lost_count_q <= 16'hffff;
+      end else begin
+        lost_count_q[4:0] <= lost_low[4:0];
+        if (lost_low[5])
+          lost_count_q[8:5] <= lost_stepped[8:5];
+        if (lost_low[5] & lost_full[0])
+          lost_count_q[12:9] <= lost_stepped[12:9];
+        if (lost_low[5] & lost_full[0] & lost_full[1])
+          lost_count_q[15:13] <= lost_stepped[15:13];
+      end
     end
   end
 

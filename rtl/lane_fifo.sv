@@ -85,10 +85,22 @@ module lane_fifo (
   end
 
   // READ POINTER
-  logic [3:0] read_count_next;
-  logic [3:0] write_gray_core;
+  // read_count_q frees an entry when the lane takes it. fetch_count_q points
+  // at the entry behind the head register, so it runs one ahead while the
+  // head is full.
+  logic [3:0]  read_count_next;
+  logic [3:0]  fetch_count_q;
+  logic [3:0]  fetch_gray_q;
+  logic [3:0]  fetch_count_next;
+  logic [3:0]  write_gray_core;
+  logic        fetch;
+  logic        head_valid_q;
+  logic [10:0] head_control_q;        // config, context, first and last
+  logic [7:0]  read_row_q;            // entry under the read pointer, one-hot
+  logic [71:0] head_data;
 
   assign read_count_next = read_count_q + 4'd1;
+  assign fetch_count_next = fetch_count_q + 4'd1;
 
   sync_cell #(.WIDTH(4)) u_write_gray_sync (
     .clk (core_clk),
@@ -100,15 +112,49 @@ module lane_fifo (
     if (!core_rst_n) begin
       read_count_q <= '0;
       read_gray_q  <= '0;
+      read_row_q   <= 8'd1;
     end else if (head_take) begin
       read_count_q <= read_count_next;
       read_gray_q  <= to_gray(read_count_next);
+      read_row_q   <= {read_row_q[6:0], read_row_q[7]};
     end
   end
 
-  // The entry under the read pointer is stable once the synchronized write
-  // pointer has moved past it.
-  assign head_valid = core_rst_n && read_gray_q != write_gray_core;
-  assign head_entry = entry_words[read_count_q[2:0]];
+  // HEAD REGISTER
+  // The entry at the fetch pointer is stable once the synchronized write
+  // pointer has moved past it. The head register takes its control fields
+  // when it is empty or being taken, so the lane's decisions start from
+  // core_clk registers and it still gets a beat every cycle. Data and keep
+  // are read at the read pointer, which keeps them off the head enable, and
+  // its one-hot copy selects them.
+  assign fetch = (fetch_gray_q != write_gray_core) & (~head_valid_q | head_take);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      fetch_count_q <= '0;
+      fetch_gray_q  <= '0;
+      head_valid_q  <= 1'b0;
+    end else begin
+      if (fetch) begin
+        fetch_count_q <= fetch_count_next;
+        fetch_gray_q  <= to_gray(fetch_count_next);
+      end
+      head_valid_q <= fetch | (head_valid_q & ~head_take);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (fetch)
+      head_control_q <= entry_words[fetch_count_q[2:0]][82:72];
+  end
+
+  always_comb begin
+    head_data = '0;
+    for (int e = 0; e < 8; e++)
+      head_data = head_data | ({72{read_row_q[e]}} & entry_words[e][71:0]);
+  end
+
+  assign head_valid = core_rst_n & head_valid_q;
+  assign head_entry = {head_control_q, head_data};
 
 endmodule

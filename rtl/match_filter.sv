@@ -11,8 +11,8 @@ module match_filter (
   input  logic            window_write,
   input  logic [4:0]      window_literal,
   input  logic [27:0]     window_value,     // {first_end, last_end}
-  output logic [27:0]     window_read,
-  output logic [31:0]     hit,
+  output logic [27:0]     window_read,      // a cycle after window_literal
+  output logic [31:0]     hit,              // stage 2, registered by the encoder
   output logic            hit_last,
   output logic [7:0]      hit_context,
   output logic [13:0]     hit_offset,
@@ -32,12 +32,7 @@ module match_filter (
   logic [7:0]  context_2_q;
   logic [13:0] offset_2_q;
   logic [31:0] in_window_q;
-  logic        valid_3_q;
-  logic [31:0] hit_q;
-  logic        last_3_q;
-  logic [7:0]  context_3_q;
-  logic [13:0] offset_3_q;
-  logic        parity_3_q;
+  logic [27:0] window_read_q;
 
   // WINDOW REGISTERS
   // The windows are not reset, because the host writes a window before it
@@ -61,18 +56,21 @@ module match_filter (
     assign in_window[i] = (window_q[27:14] <= offset_1_q) && (offset_1_q <= window_q[13:0]);
   end
 
-  assign window_read = window[window_literal];
+  // The readback select is registered here, next to the windows, rather
+  // than in the configuration unit.
+  always_ff @(posedge clk)
+    window_read_q <= window[window_literal];
+
+  assign window_read = window_read_q;
 
   // STAGE VALID BITS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_1_q <= 1'b0;
       valid_2_q <= 1'b0;
-      valid_3_q <= 1'b0;
     end else begin
       valid_1_q <= byte_valid;
       valid_2_q <= valid_1_q;
-      valid_3_q <= valid_2_q;
     end
   end
 
@@ -88,20 +86,14 @@ module match_filter (
   end
 
   // HIT VECTOR
-  always_ff @(posedge clk) begin
-    hit_q <= pmv[0] & pmv[1] & pmv[2] & pmv[3] & in_window_q & {32{valid_2_q}};
-    last_3_q <= last_2_q;
-    context_3_q <= context_2_q;
-    offset_3_q <= offset_2_q;
-    parity_3_q <= ^{last_2_q, context_2_q, offset_2_q};
-  end
-
-  assign hit = hit_q;
-  assign hit_last = last_3_q;
-  assign hit_context = context_3_q;
-  assign hit_offset = offset_3_q;
-  assign hit_parity = parity_3_q;
-  assign hit_valid = valid_3_q;
-  assign busy = valid_1_q | valid_2_q | valid_3_q;
+  // The encoder registers its summaries of the hit vector together with the
+  // byte's fields, and masks them with the valid bit.
+  assign hit = pmv[0] & pmv[1] & pmv[2] & pmv[3] & in_window_q;
+  assign hit_last = last_2_q;
+  assign hit_context = context_2_q;
+  assign hit_offset = offset_2_q;
+  assign hit_parity = ^{last_2_q, context_2_q, offset_2_q};
+  assign hit_valid = valid_2_q;
+  assign busy = valid_1_q | valid_2_q;
 
 endmodule

@@ -94,10 +94,12 @@ module match_slice #(
   // INGRESS DROP COUNTER
   logic [3:0]  drop_sync_gray;
   logic [3:0]  drop_level;
-  logic [3:0]  drop_step;
   logic [3:0]  drop_prev_q;
+  logic [3:0]  drop_step_q;
   logic [15:0] drop_total_q;
-  logic [16:0] drop_sum;
+  logic [4:0]  drop_low;
+  logic [15:4] drop_stepped;
+  logic [2:0]  drop_full;           // groups 7:4, 11:8 and 15:12 all ones
 
   sync_cell #(.WIDTH(4)) u_drop_sync (
     .clk (core_clk),
@@ -109,24 +111,49 @@ module match_slice #(
   assign drop_level[2] = drop_sync_gray[2] ^ drop_level[3];
   assign drop_level[1] = drop_sync_gray[1] ^ drop_level[2];
   assign drop_level[0] = drop_sync_gray[0] ^ drop_level[1];
-  assign drop_step     = drop_level - drop_prev_q;
-  assign drop_sum      = {1'b0, drop_total_q} + {13'd0, drop_step};
 
+  // The step since the last cycle is registered before it is added. It is
+  // held at zero while the Gray counter and its copy are being flushed, so
+  // the total survives a packet reset alone but counts nothing during it.
   always_ff @(posedge core_clk) begin
     if (!either_reset_core_n) begin
       drop_prev_q <= '0;
+      drop_step_q <= '0;
     end else begin
       drop_prev_q <= drop_level;
+      drop_step_q <= drop_level - drop_prev_q;
     end
   end
 
-  // The total survives a packet reset alone, but counts nothing while
-  // the Gray counter and its copy are being flushed.
+  // The step is added to the low four bits, and their carry steps the groups
+  // of four above.
+  assign drop_low = {1'b0, drop_total_q[3:0]} + {1'b0, drop_step_q};
+
+  always_comb begin
+    logic carry;
+    for (int g = 0; g < 3; g++) begin
+      carry = 1'b1;
+      for (int i = 4 + 4 * g; i < 8 + 4 * g; i++) begin
+        drop_stepped[i] = drop_total_q[i] ^ carry;
+        carry = carry & drop_total_q[i];
+      end
+      drop_full[g] = carry;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_core_n) begin
       drop_total_q <= '0;
-    end else if (pkt_reset_core_n) begin
-      drop_total_q <= drop_sum[15:0] | {16{drop_sum[16]}};
+    end else if (drop_low[4] & (&drop_full)) begin
+      drop_total_q <= 16'hffff;
+    end else begin
+      drop_total_q[3:0] <= drop_low[3:0];
+      if (drop_low[4])
+        drop_total_q[7:4] <= drop_stepped[7:4];
+      if (drop_low[4] & drop_full[0])
+        drop_total_q[11:8] <= drop_stepped[11:8];
+      if (drop_low[4] & drop_full[0] & drop_full[1])
+        drop_total_q[15:12] <= drop_stepped[15:12];
     end
   end
 
