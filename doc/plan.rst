@@ -144,11 +144,15 @@ buffer's exit.
      - The four PMVs of the new states leave the macros and are registered
        beside each macro. The window vector is registered.
    * - 2
-     - AND of the four PMVs, the window vector and the byte-valid bit; the
-       hit vector is registered.
+     - AND of the four PMVs, the window vector and the byte-valid bit. The
+       encoder registers a summary of each octet of the hit vector (its
+       lowest hits and whether it holds one, two or three) and the quad
+       counts for the lost-hit count.
    * - 3
-     - The encoder takes the two lowest-numbered hits and builds up to two
-       records.
+     - The encoder takes the two lowest-numbered hits from the octet
+       summaries and builds up to two records. The count field comes from
+       at-least-one, -two and -three flags, not from a full population
+       count.
    * - 4
      - Records enter the 32-entry queue, two in and two out per cycle. An
        empty queue loads its output registers straight from the encoder.
@@ -160,6 +164,13 @@ fixed, against the specification's 8. The byte loop of each machine (macro
 read, pointer select, address mux, macro address setup) is the one path that
 cannot take another stage, because every byte depends on the state after the
 one before it.
+
+The lost-hit count is added up over two more cycles before it reaches the
+status counter, so a status read waits in decode until that sum is done. The
+lane FIFO keeps its head entry's control fields (configuration, context,
+first, last) in a register, so the feeder's decisions start from flops, and a
+window read takes one more cycle because the readback mux output is
+registered beside the windows.
 
 A stalled machine re-reads its current row from the held-state register, a
 rising-edge copy of its address pins, because the macro gives no valid data
