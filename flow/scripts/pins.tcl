@@ -38,8 +38,12 @@ foreach inst [$block getInsts] {
         dict set lane_span $lane [list [$box xMin] [$box xMax]]
     }
 }
+# The region is kept half a micron inside the lane's macros, because the pin placer may set a pin's edge, not its
+# centre, on the region's end, and the pin would then overhang the lane.
 dict for {lane span} $lane_span {
     lassign [lmap edge $span {ord::dbu_to_microns $edge}] left right
+    set left [expr {$left + 0.5}]
+    set right [expr {$right - 0.5}]
     set names [list "out_ready\[$lane\]" "out_valid\[[expr {2 * $lane}]\]" "out_valid\[[expr {2 * $lane + 1}]\]"]
     for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
         lappend names "out_record\[$bit\]"
