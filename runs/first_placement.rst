@@ -81,3 +81,44 @@ a committed RTL.
 .. image:: images/placed.png
 
 Unchecked at this stage: clock trees, hold at FF, routing and IR drop.
+
+Committed RTL (place-5)
+-----------------------
+
+``make place`` on RTL 8b5019a, which also pipelines the status counters and
+the queue's ``out_ready`` selects, met the placed target::
+
+    detailedplace__timing__setup__ws 14.6019
+    detailedplace__timing__setup__tns 0
+    detailedplace__timing__hold__ws 23.7761
+    detailedplace__design__instance__count__stdcell 55384
+    detailedplace__design__instance__area__stdcell 8222.29
+    detailedplace__design__instance__utilization__stdcell 0.534452
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-4
+     - place-5
+   * - WNS / TNS (ps)
+     - -89.3 / -1,068
+     - 0 / 0 (worst slack +14.6)
+   * - Flops
+     - 11,033
+     - 10,928
+   * - Cells after synthesis
+     - 53,887
+     - 51,009
+   * - Standard cells placed
+     - 55,122
+     - 55,384
+   * - Cell area placed (um2)
+     - 8,365.5
+     - 8,222.3
+   * - Core (um)
+     - 317.088 x 77.760
+     - 311.04 x 77.76
+
+The worst remaining path is ``out_ready`` into a queue slot, a port path. The
+layout picture above is place-5.

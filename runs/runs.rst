@@ -63,3 +63,14 @@ before the clock tree. Areas are standard-cell area without fill.
      - 55,122
      - 8,365.5
      - first_placement.rst
+   * - place-5
+     - detailed placement
+     - 8b5019a
+     - 0 (worst +14.6)
+     - 0
+     - +23.8 (ideal clocks)
+     - n/a
+     - n/a
+     - 55,384
+     - 8,222.3
+     - first_placement.rst
