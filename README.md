@@ -41,9 +41,11 @@ Open:
 - The four-state check fails on the placed netlist: 14 of the 16
   `scan_out` pins are unknown in functional mode, because their chains end
   on data flops without reset.
-- One mutant in the context store's load round-robin survives; it changes
-  only which lane waits a cycle when two lanes load in the same cycle, which
-  no bench check can see at the ports.
+- Three mutants survive (27 of 30 and 19 of 20 caught, above the bars): the
+  context store's load round-robin, which changes only which lane waits a
+  cycle when two lanes load in the same cycle and no bench check sees at the
+  ports; the upper bits of the offset and drop counters, which no short run
+  reaches; and the busy bit of the encoder's octet-summary stage.
 - Coverage misses two hits of one byte that fall in different octets of the
   hit vector, and the carries into the upper groups of the status counters.
 - The RTL is not frozen.
