@@ -91,7 +91,8 @@ tb/match_slice_tb.sv.
      - Lane-3 context writes land at three different times, so a save by the
        lane carrying the flow between two copies is overwritten.
      - medium
-     - Only lane 0 applies context commands of a lane-3 packet.
+     - Context commands are rejected in lane-3 packets and counted by lane
+       0 (R2 below replaced the first fix, in which lane 0 applied them).
        Configuration outranks loads in the arbiter.
      - Run ``lane3`` (lane-3 context write while another lane carries that
        context).
@@ -100,10 +101,11 @@ tb/match_slice_tb.sv.
        10 ns shift clock, and OpenROAD's scan insertion cannot build the
        planned chains.
      - low to medium
-     - No falling-edge flops. The table macros' write data and address are
-       held across the write edge, with a multicycle hold exception on those
-       paths backed by an RTL assertion; the other macro inputs get hold
-       buffers. Chains are stitched by our own script.
+     - No falling-edge flops. The table macros' write data is held across
+       the write edge, with a multicycle hold exception on those paths backed
+       by an RTL assertion; the other macro inputs, the address pins
+       included (R1), get hold buffers. Chains are stitched by our own
+       script.
      - Shift-mode timing at sign-off; scan shift simulation; RTL assertion
        in the bench runs.
    * - E5
@@ -165,3 +167,51 @@ tb/match_slice_tb.sv.
      - medium
      - CI places without timing-driven mode; the time is measured.
      - The CI log, recorded in the README.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave three more cases
+(R). Each was tried on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The hold exception covered the table macros' address pins, which
+       sample at every read too. A symbol or configuration address that
+       changes at a read edge could miss the macro's 50 ps hold while STA
+       checked it a cycle early.
+     - high
+     - The exception covers the write data pins only, and the assertion
+       checks only the write data register (sweep included). The address
+       pins keep their hold check and get buffers on the mux branches.
+     - Sign-off ``slack`` (hold at FF on every ``addr_in`` pin); assertion
+       ``table_data_stable`` in every bench run, seen to fire on a broken
+       rule.
+   * - R2
+     - A lane-3 context write was applied by lane 0 at its own place in its
+       stream, unordered with lane 1's save of the same flow, so lane 1
+       could overwrite it or load before it.
+     - high
+     - Context writes and reads are rejected in lane-3 packets, and lane 0
+       counts a protocol error for each. A context command travels on the
+       lane that carries the flow.
+     - Run ``lane3`` (rejected write while lane 1 carries the flow, and
+       with lane 0 stalled by ``out_ready``); run ``config``.
+   * - R3
+     - After a packet reset alone, continuation beats of the cut packet
+       could join it, so a cut table write or a literal split by the reset
+       could take effect.
+     - medium
+     - None needed. The packet reset clears the ingress open flags, so
+       continuation beats are dropped and counted, and the lane closes the
+       cut packet at the next first beat without a save.
+     - Run ``pkt_reset`` (cut table write of row 17 read back unchanged,
+       "AB" before and "CD" after the reset give no hit).

@@ -361,8 +361,16 @@ Command word:
 
 Other opcodes do nothing (0 is the usual filler). Table and window writes
 apply in every lane that the packet reaches. In a packet for all lanes
-(``in_lane`` = 3) only lane 0 answers reads and only lane 0 applies context
-commands, because the context store is shared.
+(``in_lane`` = 3) only lane 0 answers table, window and status reads.
+
+Context writes and reads are legal only in a configuration packet of one
+lane (``in_lane`` 0 to 2). The context store is shared, and a command applied
+at one lane's place in its stream is not ordered with the saves and loads of
+the other lanes. In a packet for all lanes no lane applies or answers a
+context command, and lane 0 counts one protocol error for each. The host
+sends a context write on the lane that carries the flow, where the lane's
+own order (save of the packet before, the command, load of the packet after)
+protects it.
 
 Table row (64 bits): [63:56] pointer for symbol 3, [55:48] symbol 2, [47:40]
 symbol 1, [39:32] symbol 0, [31:0] partial match vector. State 0 is the root.
@@ -394,7 +402,8 @@ All counters are 16 bits, saturate at 65535, and are cleared by
      - context loads with bad parity
      - lane
    * - 1
-     - protocol errors: truncated packets
+     - protocol errors: truncated packets, and context commands in packets
+       for all lanes (lane 0 only)
      - lane
    * - 2
      - hits lost beyond two on one byte
@@ -422,11 +431,10 @@ Shared resources and ordering
        packet behind it in the same lane
      - The load is requested only after the configuration packet's commands
        are done, so it sees the write.
-   * - A context command in a packet for all lanes and a load in lane 1 or 2
-     - Lane 0 applies the command at its own place in its stream. Another
-       lane's loads are not held for it, so the order is free. The host
-       orders them by waiting for a response of lane 0 (a context read after
-       the write) before it sends more traffic of that flow.
+   * - A context command in a packet for all lanes and a save or load in
+       any lane
+     - The command is rejected and counted (see Configuration), so it never
+       meets another lane's save or load.
    * - One context carried by two lanes at the same time
      - Each lane starts from the state saved last before its own load, and
        the later save wins. This is allowed and not counted as an error.

@@ -199,12 +199,16 @@ Both macros have typical-only Liberty views. Every figure that depends on
 their timing is an estimate, and the constraints derate them by 10%. The kit
 gives a clock-to-output of 218 ps and 50 ps of setup and hold on every input.
 
-Table write data and the configuration address come from lane registers that
-never load at an edge where a macro samples them. Their hold check is moved
-one cycle earlier by a multicycle hold exception on those paths only, backed
-by an RTL assertion on that rule. The other macro inputs (chip and write
-enables, the held and loaded states, the sweep row) keep their hold checks
-and get hold buffers.
+Table write data comes from a lane register that never loads at an edge
+where a macro writes, the sweep included. Its hold check to the write data
+pins is moved one cycle earlier by a multicycle hold exception on those paths
+only, backed by an RTL assertion on that rule. The address pins sample at
+every read as well as at every write, so they keep their hold check. Every
+other macro input (chip and write enables, and the address mux's symbol,
+held, loaded, configuration and sweep branches) gets hold buffers where it
+needs them. The next-state pointer from the macro's own read data enters
+only the mux's last stage and arrives about 218 ps after the clock, so no
+hold buffer lands on the byte loop.
 
 Size estimate
 -------------
@@ -362,10 +366,9 @@ Hold budget at the macros
 The macros need 50 ps of hold, 55 ps with the 10% derate, plus 5 ps of hold
 uncertainty. A flop's clock-to-output at FF is about 15 to 20 ps, so a path
 from a flop into a macro pin needs about 40 ps more, two to three hold
-buffers. Without the exception the 768 write-data pins and 96 address pins
-would each need them. With it, about 100 pins remain (chip and write enables,
-and the held, loaded and sweep states into the address muxes), well inside
-the 7% hold-buffer budget.
+buffers. Without the exception the 768 write-data pins would each need
+them. With it, about 200 pins remain (the 96 address pins through their mux
+branches, chip and write enables), well inside the 7% hold-buffer budget.
 
 Scan
 ----

@@ -309,6 +309,7 @@ class Lane:
     config_stamp: int = None
     scanned_bytes: int = 0
     quiet_beats: int = 0
+    mark_view: tuple = None
 
     def reset_core(self):
         self.tables = [[0] * STATES for _ in range(MACHINES)]
@@ -320,6 +321,7 @@ class Lane:
         self.uncertain = set()
         self.config_stamp = None
         self.quiet_beats = 0
+        self.mark_view = None
 
 
 class Slice:
@@ -540,10 +542,16 @@ class Slice:
             value = (window[0] << 14) | window[1]
             self.emit(lane, readback_record(SOURCE_WINDOW, 0, False, literal, value & 0xFFFF))
             self.emit(lane, readback_record(SOURCE_WINDOW, 1, True, literal, value >> 16))
-        elif opcode == OP_CONTEXT_WRITE and answers:
+        elif opcode in (OP_CONTEXT_WRITE, OP_CONTEXT_READ) and packet.context == ALL_LANES:
+            # The shared store is not ordered with the other lanes' saves
+            # and loads, so a packet for all lanes may not touch it.
+            if lane.number == 0:
+                lane.counters[STATUS_PROTOCOL_ERRORS] = min(lane.counters[STATUS_PROTOCOL_ERRORS] + 1,
+                                                            COUNTER_MAX)
+        elif opcode == OP_CONTEXT_WRITE:
             self._touch(lane, address, lane.emitted, write=True)
             self.contexts[address] = payload
-        elif opcode == OP_CONTEXT_READ and answers:
+        elif opcode == OP_CONTEXT_READ:
             self._touch(lane, address, lane.emitted)
             value = self.contexts[address]
             for chunk in range(3):
@@ -617,18 +625,37 @@ class Slice:
         self.drops_unsettled = False
         self.pending_drop_reads = []
 
-    def pkt_reset(self, settled=(), open_lanes=()):
+    def lane_view(self, lane):
+        """Everything of a lane that a later read can see, and whether it has a packet open."""
+        return ([list(rows) for rows in lane.tables], list(lane.windows), list(lane.counters), lane.emitted,
+                list(self.contexts), lane.packet is not None)
+
+    def mark(self, number):
+        """The lane has read every beat so far; later beats may be lost at a packet reset."""
+        lane = self.lanes[number]
+        lane.mark_view = self.lane_view(lane)
+
+    def pkt_reset(self, settled=(), open_lanes=(), marked=()):
         """Packet reset in mid-traffic.
 
         Lanes in settled have read every beat sent to them. Lanes in open_lanes
         are inside a data packet that has sent twice as many beats as the FIFO
         holds, so the lane has surely read its first beat and will close it as
-        truncated. Every other lane is left in an unknown state.
+        truncated. Lanes in marked have read every beat up to their mark, and
+        the beats after it must change nothing that can be seen, so that the
+        lane ends the same whether the flush takes them or not. Every other
+        lane is left in an unknown state.
         """
+        for number in marked:
+            lane = self.lanes[number]
+            if lane.mark_view is None or self.lane_view(lane) != lane.mark_view:
+                raise OrderHazard(f"lane {number} beats after its mark decide the outcome of the packet reset")
+        settled = set(settled) | set(marked)
         self.open = [False] * len(self.lanes)
         self.open_all = False
         self.dropping_all = False
         for lane in self.lanes:
+            lane.mark_view = None
             if lane.number in settled:
                 continue
             if lane.config_stamp is not None and lane.drained <= lane.config_stamp:

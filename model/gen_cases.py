@@ -176,6 +176,9 @@ class Case:
         self.model.idle(cycles)
 
     def drain(self, cycles=DRAIN_CYCLES):
+        # lane 0 held off by egress mode 3 would never drain
+        assert self.model.egress_mode != 3
+
         # Bits [91:32] also give each lane's number of expected entries so
         # far, 20 bits per lane, for a testbench that counts them.
         counts = self.model.drain_counts()
@@ -189,9 +192,9 @@ class Case:
         self.op(OP_CORE_RESET, cycles)
         self.model.core_reset()
 
-    def pkt_reset(self, cycles=RESET_CYCLES, settled=(), open_lanes=()):
+    def pkt_reset(self, cycles=RESET_CYCLES, settled=(), open_lanes=(), marked=()):
         self.op(OP_PKT_RESET, cycles)
-        self.model.pkt_reset(settled, open_lanes)
+        self.model.pkt_reset(settled, open_lanes, marked)
 
     def egress(self, mode):
         self.op(OP_EGRESS, mode)
@@ -381,7 +384,8 @@ def run_config():
     case.config(1, [ac.context_read(17), ac.context_read(255)])
     case.config(2, [ac.context_read(17)])
 
-    case.note("Lane-3 reads and a lane-3 status read are answered by lane 0 alone.")
+    case.note("Lane-3 reads and a lane-3 status read are answered by lane 0 alone. A lane-3 context "
+              "read is answered by no lane and counts a protocol error in lane 0.")
     case.config(ac.ALL_LANES, [ac.table_read(2, 200), ac.window_read(20), ac.context_read(17),
                                  ac.status_read()])
     case.config(ac.ALL_LANES, [ac.table_write(2, 200), 0, ac.table_write(1, 201), 0])
@@ -463,7 +467,55 @@ def run_basic():
     for number, inside, outside in ((5, (13, 39), (12, 40)), (9, (23, 59), (22, 60)), (7, (105, 299), (104, 300)),
                                     (6, (2,), (12,)), (0, (0,), (5,))):
         assert set(inside) <= offsets[number] and not set(outside) & offsets[number], number
+
+    case.note("Octets of the hit vector: a group in which literals of different octets end on the same "
+              "bytes, so one byte hits two literals in octets 0 and 1, 2 and 3, or 0 and 3, three in "
+              "octets 1 to 3, one in each octet, two in octet 1 or 3 alone, or one in octet 0 and two "
+              "in octet 2. Every lane scans each of them, and each lane's packet ends on the byte with "
+              "one hit in each octet, with a status read right behind it.")
+    octet_group = octets_group(rng)
+    case.setup(octet_group)
+    sets = [combination for combination, _ in OCTET_SUFFIXES]
+    patterns = [octet_group.literals[combination[0]].pattern for combination in sets]
+    for lane in range(ac.LANES):
+        order = patterns * 2
+        rng.shuffle(order)
+        body = b"".join(random_bytes(rng, rng.randint(2, 9)) + pattern for pattern in order) + patterns[2]
+        records = case.data(lane, body, 70 + lane)
+        case.config(lane, [ac.status_read()])
+        found = {}
+        for record in records:
+            hit = ac.decode(record)
+            found.setdefault(hit["offset"], []).append((hit["literal"], hit["count"]))
+        for combination in sets:
+            expected = [(literal, min(len(combination), 3)) for literal in combination[:2]]
+            assert expected in found.values(), (lane, combination)
+    case.drain()
     return case
+
+
+# literal numbers sharing an end, and the pattern whose suffixes they take
+OCTET_SUFFIXES = [
+    ((5, 12), b"QRSTU"),
+    ((14, 22, 30), b"KLMNOP"),
+    ((1, 9, 17, 25), b"ghijk"),
+    ((20, 31), b"wxyz12"),
+    ((3, 24), b"pqrs!"),
+    ((10, 11), b"abcdef"),
+    ((27, 29), b"#$%&"),
+    ((0, 18, 19), b"(*)_+"),
+]
+
+
+def octets_group(rng):
+    literals = [None] * ac.LITERALS
+    for combination, pattern in OCTET_SUFFIXES:
+        for rank, number in enumerate(combination):
+            literals[number] = Literal(pattern[rank:])
+    for number in range(ac.LITERALS):
+        if literals[number] is None:
+            literals[number] = Literal(bytes(rng.randrange(128, 256) for _ in range(rng.randint(5, 8))))
+    return ac.Group(literals)
 
 
 def run_span():
@@ -672,6 +724,26 @@ def run_protocol():
 
     case.status_all()
     case.drain()
+
+    case.note("A lane-3 packet of 300 context writes and reads, none applied or answered, takes lane "
+              "0's protocol error count past the carry into bit 8; lane 0 reads it at the end of the "
+              "packet.")
+    words = [ac.context_write(index, rng.getrandbits(34)) if index % 2 else ac.context_read(index)
+             for index in range(300)]
+    protocol_errors = case.model.lanes[0].counters[ac.STATUS_PROTOCOL_ERRORS]
+    case.config(ac.ALL_LANES, words + [ac.status_read()])
+    assert case.model.lanes[0].counters[ac.STATUS_PROTOCOL_ERRORS] == protocol_errors + 300
+    case.drain()
+
+    case.note("Ingress drop counter past the carries of its 4-bit groups: non-first beats with no open "
+              "packet, on random lanes, one per pkt_clk cycle, bring the count to 300, 3,100 and "
+              "4,400, with status reads in every lane after each stretch.")
+    for target in (300, 3100, 4400):
+        while case.model.drops < target:
+            case.send([Beat(rng.randrange(ac.LANES), False, rng.random() < 0.5, False, rng.randrange(256),
+                            0xFF, rng.getrandbits(64))])
+        case.status_all()
+        case.drain()
     return case
 
 
@@ -680,26 +752,50 @@ def run_lane3():
     rng = case.rng
     group = main_group(1)
     lit = [literal.pattern for literal in group.literals]
-    case.note("Lane-3 configuration packet with table, window, context and status reads: only lane 0 "
-              "answers. Every lane then reads rows and windows from its own tables.")
+    case.note("Lane-3 configuration packet with table, window and status reads: only lane 0 answers. "
+              "A context read in it is not answered by any lane and counts one protocol error in lane 0, "
+              "which the status read after it shows. Every lane then reads rows and windows from its own "
+              "tables.")
     case.setup(group, extra=[ac.table_read(0, 1), ac.table_read(3, 2), ac.window_read(5),
                              ac.context_read(90), ac.status_read()])
+    assert case.model.lanes[0].counters[ac.STATUS_PROTOCOL_ERRORS] == 1
+    root = ac.context_word([0] * ac.MACHINES)
 
-    case.note("Lane 1 carries flow 90. A lane-3 context write of flow 90 is applied by lane 0 only, "
-              "ordered by a drain on lane 0's context read; lane 1's next packet of flow 90 starts "
-              "from the written states and its save is read back by lanes 1 and 0.")
-    case.data(1, random_bytes(rng, 20) + lit[12][:8], 90)
-    case.config(1, [ac.context_read(90)])
+    case.note("Lane 1 carries flow 7 with lane 0 idle. A lane-1 packet ends with the first 9 bytes of "
+              "literal 11 and is taken whole, a lane-3 packet writes the root states to context 7 and "
+              "reads the status, and lane 1's next packet of flow 7, which loads the context because "
+              "the lane-3 packet stands between, brings the rest. The write is rejected and counted "
+              "in lane 0, so the literal hits and lane 1 reads back its own save.")
+    case.data(1, random_bytes(rng, 21) + lit[11][:9], 7)
+    case.config(ac.ALL_LANES, [ac.context_write(7, root), ac.status_read()])
+    records = case.data(1, lit[11][9:] + random_bytes(rng, 10), 7)
+    assert [hit["offset"] for hit in literal_hits(records, 11)] == [6]
+    case.config(1, [ac.context_read(7)])
+    case.config(0, [ac.status_read()])
     case.drain()
-    written = group.run(lit[13][:10])[-1]
-    case.config(ac.ALL_LANES, [ac.context_write(90, ac.context_word(written)), ac.context_read(90)])
+    assert case.model.lanes[0].counters[ac.STATUS_PROTOCOL_ERRORS] == 2
+    assert case.model.contexts[7] != root
+
+    case.note("The same with lane 0 stalled: out_ready of lane 0 alone is held low (egress mode 3) and "
+              "a lane-0 packet of nine table reads, 36 records, stops the lane, so the lane-3 packet "
+              "waits in lane 0's FIFO while lane 1 ends flow 8 inside literal 12, passes the lane-3 "
+              "packet and loads flow 8 for the rest of the literal. After 100 pkt_clk cycles lane 0 "
+              "is released and rejects the write, and after a drain lane 1's read of context 8 still "
+              "gives its save.")
+    case.egress(3)
+    case.config(0, [ac.table_read(machine, row) for machine in range(ac.MACHINES) for row in (3, 4)]
+                + [ac.table_read(0, 5)])
+    case.data(1, random_bytes(rng, 13) + lit[12][:11], 8)
+    case.config(ac.ALL_LANES, [ac.context_write(8, root), ac.status_read()])
+    records = case.data(1, lit[12][11:] + random_bytes(rng, 7), 8)
+    assert [hit["offset"] for hit in literal_hits(records, 12)] == [4]
+    case.idle(100)
+    case.egress(0)
     case.drain()
-    records = case.data(1, lit[13][10:] + random_bytes(rng, 6), 90)
-    assert literal_hits(records, 13) and not literal_hits(records, 12)
-    case.config(1, [ac.context_read(90)])
+    case.config(1, [ac.context_read(8)])
+    case.config(0, [ac.status_read()])
     case.drain()
-    case.config(ac.ALL_LANES, [ac.context_read(90)])
-    case.drain()
+    assert case.model.lanes[0].counters[ac.STATUS_PROTOCOL_ERRORS] == 3
 
     case.note("A lane-3 window write between packets: lane 1 hits literal 7 at offset 150 before it "
               "and not after, when the window is [0, 100]; lanes 0 and 2 also see the new window.")
@@ -757,11 +853,12 @@ def run_core_reset():
     case.mix({lane: case.queue(lane, items) for lane, items in queues.items()})
     case.core_reset()
 
-    case.note("After the reset a lane-3 packet, sent at once, reads tables (root), windows (kept), "
-              "contexts (root) and status (zero); the tables are then written again without windows.")
+    case.note("After the reset a lane-3 packet, sent at once, reads tables (root), windows (kept) and "
+              "status (zero), and lane 0 reads contexts (root); the tables are then written again "
+              "without windows.")
     case.config(ac.ALL_LANES, [ac.table_read(machine, 1) for machine in range(ac.MACHINES)]
-                + [ac.window_read(0), ac.window_read(3), ac.context_read(104), ac.context_read(111),
-                   ac.status_read()])
+                + [ac.window_read(0), ac.window_read(3), ac.status_read()])
+    case.config(0, [ac.context_read(104), ac.context_read(111)])
     for lane in (1, 2):
         case.config(lane, [ac.table_read(0, 1), ac.window_read(2), ac.status_read()])
     case.setup(group, windows=False)
@@ -783,15 +880,15 @@ def run_core_reset():
 def run_pkt_reset():
     case = Case("pkt_reset", 808)
     rng = case.rng
-    group = small_group(21)
+    group = ac.Group(small_group(21).literals + [Literal(b"ABCD")])
     lit = [literal.pattern for literal in group.literals]
-    others = lit[1:]
+    others = lit[1:8]
     case.setup(group)
 
-    case.note("Small group of 8 literals. Lane 2 sends three beats of a flow-130 packet ending with "
-              "half a literal and waits. Lanes 0 and 1 send packets and then 20 and 24 beats of a "
-              "packet whose last beats never come; lane 0 hits up to the end (reset boundary), lane 1 "
-              "has no hits in its last 19 beats (exact).")
+    case.note("Small group of 8 literals and 'ABCD' (literal 8). Lane 2 sends three beats of a flow-130 "
+              "packet ending with half a literal and waits. Lanes 0 and 1 send packets and then 20 and "
+              "24 beats of a packet whose last beats never come; lane 0 hits up to the end (reset "
+              "boundary), lane 1 has no hits in its last 19 beats (exact).")
     head = case.data_beats(2, planted(rng, 21, [(2, lit[1])]) + lit[3][:3] + random_bytes(rng, 8), 130)
     case.send(head[:3])
     open0 = case.data_beats(0, scattered(rng, 200, others, 5), 132)[:20]
@@ -818,6 +915,47 @@ def run_pkt_reset():
     case.drain()
     for lane in range(ac.LANES):
         assert case.model.lanes[lane].counters[ac.STATUS_PROTOCOL_ERRORS] == 1
+
+    case.note("A second packet reset, with every lane quiet. Lane 1 sends the command beat of a table "
+              "write to machine 2 row 17 and waits 32 pkt_clk cycles, so the lane has taken it. Lane 0 "
+              "has scanned the first two beats of a flow-140 packet ending in 'AB'. Lane 1's data beat "
+              "(the row's own value) and next command (a window write of an unchanged window) are sent "
+              "and the reset follows at once, so the flush may take either of them.")
+    row = case.model.lanes[1].tables[2][17]
+    assert row != 0
+    first, last = group.windows[4]
+    table_packet = case.config_beats(1, [ac.table_write(2, 17), row, ac.window_write(4, first, last),
+                                         ac.table_read(2, 17), ac.status_read()])
+    spanning = case.data_beats(0, random_bytes(rng, 14) + b"AB" + b"CD" + random_bytes(rng, 14), 140)
+    case.send(table_packet[:1])
+    case.send(spanning[:2])
+    case.idle(ac.DROP_SETTLE_CYCLES)
+    case.model.mark(1)
+    case.send(table_packet[1:3])
+    case.pkt_reset(8, settled={0, 2}, marked={1})
+
+    case.note("The first transfer after it is lane 1's table read beat, in the first cycle in which "
+              "in_ready is high again. It and the rest of both packets, 'CD' included, are dropped "
+              "(four drops). Lane 1 then reads row 17, which must be unchanged (its next first beat "
+              "is not write data), and its status (two protocol errors, nine drops). Lane 0 starts a "
+              "new flow-140 packet with 'CD', which loads the root because the truncated packet was "
+              "not saved, so 'ABCD' must not hit. 'ABCD' whole hits in lanes 0 and 2.")
+    case.send(table_packet[3:])
+    case.send(spanning[2:])
+    assert case.model.drops == 9
+    case.idle(ac.DROP_SETTLE_CYCLES)
+    readback = case.config(1, [ac.table_read(2, 17), ac.status_read()])[1]
+    assert [ac.decode(record)["data"] for record in readback[:4]] == [(row >> (16 * chunk)) & 0xFFFF
+                                                                       for chunk in range(4)]
+    assert ac.decode(readback[5])["data"] == 2 and ac.decode(readback[7])["data"] == 9
+    records = case.data(0, b"CD" + random_bytes(rng, 22), 140)
+    assert not literal_hits(records, 8)
+    records = case.data(0, random_bytes(rng, 9) + b"ABCD" + random_bytes(rng, 3), 141)
+    records += case.data(2, random_bytes(rng, 30) + b"ABCD", 142)
+    assert [hit["offset"] for hit in literal_hits(records, 8)] == [12, 33]
+    case.status_all()
+    case.drain()
+    assert [lane.counters[ac.STATUS_PROTOCOL_ERRORS] for lane in case.model.lanes] == [2, 2, 1]
     return case
 
 
@@ -829,28 +967,46 @@ def run_saturate():
     group = ac.Group(literals + [long_window])
     lit = [literal.pattern for literal in group.literals]
     case.setup(group)
-    case.note("One lane-0 packet of 16,410 bytes: hits end at offsets 16370, 16382 and past 16383, "
-              "where the offset saturates; a literal with window [16004, 16382] hits at 16382 and not "
-              "past it; the last byte hits with the last flag. Lanes 1 and 2 carry short packets.")
+    case.note("One packet of 16,410 bytes in every lane at once: hits end just before and after offsets "
+              "256, 2048, 2304, 4096, 8192 and 12288, at 16370 and 16382 and past 16383, where the "
+              "offset saturates; a literal with window [16004, 16382] hits at 16382 and not past it; "
+              "the last byte hits with the last flag.")
 
     def end_at(pattern, offset):
         return (offset - len(pattern) + 1, pattern)
 
-    payload = planted(rng, 16410, [(0, lit[0]), end_at(lit[1], 100), end_at(lit[3], 16370),
-                                   end_at(lit[6], 16382), end_at(lit[1], 16387), end_at(lit[2], 16393),
-                                   end_at(lit[6], 16399), end_at(lit[4], 16409)])
-    queues = {
-        0: case.queue(0, [(payload, 5)]),
-        1: case.queue(1, [(scattered(rng, 200, lit[1:6], 10), 6 + index) for index in range(4)]),
-        2: case.queue(2, [(scattered(rng, 200, lit[1:6], 10), 16 + index) for index in range(4)]),
-    }
+    ends = [100, 255, 270, 2047, 2060, 2303, 2320, 4095, 4110, 8191, 8210, 12287, 12300]
+    queues = {}
+    for lane in range(ac.LANES):
+        plants = [end_at(lit[1 + (index + lane) % 5], end) for index, end in enumerate(ends)]
+        plants += [(0, lit[0]), end_at(lit[3], 16370), end_at(lit[6], 16382), end_at(lit[1], 16387),
+                   end_at(lit[2], 16393), end_at(lit[6], 16399), end_at(lit[4], 16409)]
+        queues[lane] = case.queue(lane, [(planted(rng, 16410, plants), 5 + lane)])
     case.mix(queues)
     case.status_all()
     case.drain()
-    hits = [(hit["literal"], hit["offset"], hit["last"]) for hit in map(ac.decode, case.model.records(0))
-            if not hit["kind"]]
-    assert (3, 16370, 0) in hits and (6, 16382, 0) in hits and (1, 16383, 0) in hits
-    assert (2, 16383, 0) in hits and (4, 16383, 1) in hits and (6, 16383, 0) not in hits
+    for lane in range(ac.LANES):
+        hits = [(hit["literal"], hit["offset"], hit["last"]) for hit in map(ac.decode, case.model.records(lane))
+                if not hit["kind"]]
+        assert {offset for _, offset, _ in hits} >= set(ends)
+        assert (3, 16370, 0) in hits and (6, 16382, 0) in hits and (1, 16383, 0) in hits
+        assert (2, 16383, 0) in hits and (4, 16383, 1) in hits and (6, 16383, 0) not in hits
+
+    case.note("Lost-hit counter up to its limit: a group of 32 literals that are all 'A', so every 'A' "
+              "gives two records and 30 lost hits. In every lane, packets of 'A' bring the count past "
+              "each carry of the counter and then to 65535, and each status read follows a one-byte "
+              "packet of a new flow at once, so the read must wait for that lone byte's lost hits.")
+    case.setup(ac.Group([Literal(b"A")] * ac.LITERALS))
+    before = [lane.counters[ac.STATUS_LOST_HITS] for lane in case.model.lanes]
+    for step, length in enumerate((20, 300, 1900)):
+        queues = {}
+        for lane in range(ac.LANES):
+            flow = 40 + 4 * lane + step
+            queues[lane] = case.queue(lane, [(b"A" * length, flow), (b"A", flow + 100), [ac.status_read()]])
+        case.mix(queues)
+        case.drain()
+    counts = [lane.counters[ac.STATUS_LOST_HITS] for lane in case.model.lanes]
+    assert all(count == ac.COUNTER_MAX for count in counts) and all(count < 600 for count in before)
     return case
 
 

@@ -360,12 +360,38 @@ def test_table_write_without_data_beat(model, group):
 
 
 def test_lane3_packet_answers_in_lane_zero_only(model):
-    configure(model, ac.ALL_LANES, [ac.table_read(0, 0), ac.context_write(3, 0x155), ac.context_read(3),
-                                      ac.window_write(9, 1, 2), ac.status_read()])
-    assert len(readbacks(model, 0)) == 4 + 3 + 4
+    configure(model, ac.ALL_LANES, [ac.table_read(0, 0), ac.window_write(9, 1, 2), ac.window_read(9),
+                                      ac.status_read()])
+    assert len(readbacks(model, 0)) == 4 + 2 + 4
     assert readbacks(model, 1) == [] and readbacks(model, 2) == []
-    assert model.contexts[3] == 0x155
     assert all(lane.windows[9] == (1, 2) for lane in model.lanes)
+
+
+def test_lane3_context_commands_are_rejected_and_counted(model):
+    model.contexts[3] = 0x155
+    configure(model, ac.ALL_LANES, [ac.context_write(3, 0x2AA), ac.context_read(3), ac.status_read(),
+                                      ac.context_read(4)])
+    assert model.contexts[3] == 0x155
+    status = readbacks(model, 0)
+    assert [(record["source"], record["address"]) for record in status] == [(6, address) for address in range(4)]
+    assert status[1]["data"] == 2
+    assert [lane.counters[1] for lane in model.lanes] == [3, 0, 0]
+    assert readbacks(model, 1) == [] and readbacks(model, 2) == []
+    configure(model, 1, [ac.context_write(3, 0x2AA), ac.context_read(3)])
+    assert model.contexts[3] == 0x2AA and len(readbacks(model, 1)) == 3
+    assert model.lanes[1].counters[1] == 0
+
+
+def test_lane3_context_write_leaves_a_spanning_flow_alone(model, group):
+    # Lane 1 ends a packet of flow 7 inside a literal, a lane-3 packet tries
+    # to write the root to flow 7, and lane 1's next packet loads flow 7
+    # (the lane-3 packet stands between them) and completes the literal.
+    send(model, 1, b"......spann", 7)
+    configure(model, ac.ALL_LANES, [ac.context_write(7, ac.context_word([0] * ac.MACHINES)), ac.status_read()])
+    send(model, 1, b"ing...", 7)
+    assert [(hit["context"], hit["literal"], hit["offset"]) for hit in matches(model, 1)] == [(7, 1, 2)]
+    assert readbacks(model, 0)[1]["data"] == 1
+    assert model.contexts[7] == ac.context_word(group.run(b"......spanning...")[-1])
 
 
 def test_ingress_drop_rules(model):
@@ -456,3 +482,33 @@ def test_packet_reset_poisons_unsettled_contexts(model):
     assert ac.STATUS_PROTOCOL_ERRORS in model.lanes[0].uncertain
     with pytest.raises(ac.OrderHazard):
         send(model, 0, b"def", 60)
+
+
+def test_packet_reset_after_a_taken_table_write_command(model, group):
+    settle(model)
+    row = group.rows[2][3]
+    configure(model, 1, [ac.table_write(2, 3)], last=False)
+    model.mark(1)
+    model.beat(1, False, False, True, 0, 0xFF, row)
+    model.pkt_reset(settled={0, 2}, marked={1})
+    model.beat(1, False, True, True, 0, 0xFF, ac.status_read())
+    configure(model, 1, [ac.table_read(2, 3), ac.status_read()])
+    read = readbacks(model, 1)
+    assert [record["data"] for record in read[-8:-4]] == [(row >> (16 * chunk)) & 0xFFFF for chunk in range(4)]
+    assert model.lanes[1].counters[ac.STATUS_PROTOCOL_ERRORS] == 1 and model.drops == 1
+
+
+def test_packet_reset_refuses_beats_after_the_mark_that_matter(model):
+    settle(model)
+    configure(model, 1, [ac.table_write(2, 3)], last=False)
+    model.mark(1)
+    model.beat(1, False, False, True, 0, 0xFF, 0x1234)
+    with pytest.raises(ac.OrderHazard):
+        model.pkt_reset(settled={0, 2}, marked={1})
+
+    model = ac.Slice()
+    configure(model, 1, [ac.status_read()], last=False)
+    model.mark(1)
+    model.beat(1, False, True, True, 0, 0xFF, 0)
+    with pytest.raises(ac.OrderHazard):
+        model.pkt_reset(settled={0, 2}, marked={1})

@@ -319,3 +319,89 @@ def test_protocol_reads_the_save_of_a_one_byte_packet(generated):
             assert ac.context_read(first["context"]) in reader["words"]
             found[lane] += 1
     assert all(found[lane] >= 4 for lane in range(ac.LANES)), found
+
+
+def readback_values(entries, lane, source, address):
+    values = []
+    for entry in entries:
+        record = entry & 0xFFFFFFFF
+        if (entry >> 64) & 3 == lane and record >> 31:
+            fields = ac.decode(record)
+            if fields["source"] == source and fields["address"] == address:
+                values.append(fields["data"])
+    return values
+
+
+def test_lane3_context_write_between_packets_of_a_flow(generated):
+    # A lane-1 packet, a lane-3 packet that writes that flow's context, and
+    # the flow's next lane-1 packet, with no drain between them, once with
+    # every lane's out_ready high and once with lane 0 held off.
+    words = hex_lines(generated / "lane3" / "stimulus.hex")
+    entries = hex_lines(generated / "lane3" / "expected.hex")[:-1]
+    stream = packets(words)
+    found = []
+    for before, shared, after in zip(stream, stream[1:], stream[2:]):
+        if (before["lane"], shared["lane"], after["lane"]) != (1, ac.ALL_LANES, 1):
+            continue
+        if before["config"] or after["config"] or before["context"] != after["context"]:
+            continue
+        if before["drains"] != after["drains"]:
+            continue
+        if any(word >> 60 == ac.OP_CONTEXT_WRITE and (word >> 40) & 0xFF == before["context"]
+               for word in shared["words"]):
+            found.append(before["context"])
+    assert len(found) == 2
+    assert 3 in [word & 0xFFFFFFFF for word in words if word >> 124 == gen_cases.OP_EGRESS]
+    hits = {ac.decode(entry & 0xFFFFFFFF)["context"] for entry in entries
+            if (entry >> 64) & 3 == 1 and not (entry >> 31) & 1}
+    assert set(found) <= hits
+    for lane in (0, 2):
+        assert not any(readback_values(entries, lane, ac.SOURCE_CONTEXT, flow) for flow in found)
+
+
+def test_pkt_reset_cuts_a_table_write(generated):
+    # Before the second reset lane 1 has a configuration packet open whose
+    # first command is a table write; after it only non-first beats of that
+    # packet come, and the first word after the reset is a beat.
+    words = hex_lines(generated / "pkt_reset" / "stimulus.hex")
+    resets = [index for index, word in enumerate(words) if word >> 124 == gen_cases.OP_PKT_RESET]
+    assert len(resets) == 2
+    for index in resets:
+        assert words[index + 1] >> 124 == gen_cases.OP_BEAT
+    before = [word for word in words[:resets[1]] if word >> 124 == gen_cases.OP_BEAT and (word >> 122) & 3 == 1]
+    first = [word for word in before if (word >> 121) & 1][-1]
+    assert (first >> 119) & 1 and (first & ((1 << 64) - 1)) >> 60 == ac.OP_TABLE_WRITE
+    assert not any((word >> 120) & 1 for word in before[before.index(first):])
+    after = [word for word in words[resets[1] + 1:] if word >> 124 == gen_cases.OP_BEAT]
+    assert not (after[0] >> 121) & 1 and (after[0] >> 122) & 3 == 1
+
+
+def test_counters_reach_their_upper_groups(generated):
+    saturate = hex_lines(generated / "saturate" / "expected.hex")[:-1]
+    for lane in range(ac.LANES):
+        lost = readback_values(saturate, lane, ac.SOURCE_STATUS, ac.STATUS_LOST_HITS)
+        assert lost[-1] == ac.COUNTER_MAX and any(1 << 13 <= value < ac.COUNTER_MAX for value in lost)
+    protocol = hex_lines(generated / "protocol" / "expected.hex")[:-1]
+    drops = readback_values(protocol, 0, ac.SOURCE_STATUS, ac.STATUS_INGRESS_DROPS)
+    assert max(drops) > 1 << 12 and any(0xC00 <= value < 0x1000 for value in drops)
+    assert max(readback_values(protocol, 0, ac.SOURCE_STATUS, ac.STATUS_PROTOCOL_ERRORS)) > 1 << 8
+
+
+def test_saturate_offsets_in_every_lane(generated):
+    entries = hex_lines(generated / "saturate" / "expected.hex")[:-1]
+    for lane in range(ac.LANES):
+        offsets = {ac.decode(entry & 0xFFFFFFFF)["offset"] for entry in entries
+                   if (entry >> 64) & 3 == lane and not (entry >> 31) & 1}
+        assert {255, 2060, 4110, 8210, 12300, 16370, ac.OFFSET_MAX} <= offsets
+
+
+def test_basic_hits_in_different_octets(generated):
+    entries = hex_lines(generated / "basic" / "expected.hex")[:-1]
+    for lane in range(ac.LANES):
+        hits = [ac.decode(entry & 0xFFFFFFFF) for entry in entries
+                if (entry >> 64) & 3 == lane and not (entry >> 31) & 1]
+        pairs = {(first["literal"] >> 3, second["literal"] >> 3, first["count"])
+                 for first, second in zip(hits, hits[1:])
+                 if first["offset"] == second["offset"] and first["context"] == second["context"]
+                 and first["count"] >= 2}
+        assert {(0, 1, 2), (2, 3, 2), (0, 3, 2), (1, 2, 3), (0, 1, 3), (1, 1, 2), (3, 3, 2), (0, 2, 3)} <= pairs

@@ -73,6 +73,7 @@ module lane_config #(
   logic        data_beat;
   logic [1:0]  machine;
   logic        answers;
+  logic        context_refused;
   logic [63:0] table_data_next;
   logic [7:0]  table_address_next;
   logic [2:0]  record_total;
@@ -107,10 +108,15 @@ module lane_config #(
   assign command_take = command_valid & (phase_q == IDLE) & space_ok;
   assign idle = phase_q == IDLE;
 
-  // In a packet for all lanes only lane 0 answers reads and runs context
-  // commands, because the context store is shared.
+  // In a packet for all lanes only lane 0 answers reads. No lane runs its
+  // context commands, which would not be ordered with the other lanes' saves
+  // and loads, and lane 0 counts each as a protocol error. A refusal follows
+  // a cycle that took a command and the feeder's truncation event follows a
+  // cycle that could not, so the counter never sees both at once.
   assign machine = table_wdata_q[57:56];
   assign answers = ~shared_q | (LANE_INDEX == 0);
+  assign context_refused = (phase_q == DECODE) & shared_q & (LANE_INDEX == 0)
+                         & (operation_q[CONTEXT_WRITE] | operation_q[CONTEXT_READ]);
 
   // TABLE DATA AND ADDRESS
   always_comb begin
@@ -130,10 +136,10 @@ module lane_config #(
       table_data_next = command;
   end
 
-  // The table data and address registers feed the table macros under a
-  // multicycle hold exception, which holds only while neither register
-  // changes at an edge where a macro samples it (a selected table access or
-  // a sweep write).
+  // The table data register drives the macros' write data pins under a
+  // multicycle hold exception, so it must not load at an edge where a macro
+  // writes (a selected table write or any sweep cycle). The address pins keep
+  // their hold check, because they also sample at every read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_wdata_q <= 64'd0;
@@ -147,9 +153,9 @@ module lane_config #(
   // The check also needs the synchronized reset high two edges earlier, which
   // $past does not report before two edges have passed, so it stays off while
   // the reset synchronizer still holds its random start value.
-  table_pins_stable : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 2))
-    !(((|table_select_q) | sweep_active) & ((table_data_next != table_wdata_q) | (table_address_next != table_waddr_q))))
-    else $error("table data or address register changed while a table macro sampled it");
+  table_data_stable : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 2))
+    !((sweep_active | ((|table_select_q) & table_write_q)) & (table_data_next != table_wdata_q)))
+    else $error("table data register changed at an edge where a table macro wrote");
 
   // COMMAND SEQUENCE
   always_ff @(posedge clk) begin
@@ -192,11 +198,11 @@ module lane_config #(
                 phase_q <= TABLE_ACCESS;
               end else if (operation_q[WINDOW_READ]) begin
                 phase_q <= WINDOW_SELECT;
-              end else if (operation_q[CONTEXT_WRITE]) begin
+              end else if (operation_q[CONTEXT_WRITE] & ~shared_q) begin
                 config_req_q <= 1'b1;
                 config_write_q <= 1'b1;
                 phase_q <= CONTEXT_REQUEST;
-              end else if (operation_q[CONTEXT_READ]) begin
+              end else if (operation_q[CONTEXT_READ] & ~shared_q) begin
                 config_req_q <= 1'b1;
                 config_write_q <= 1'b0;
                 phase_q <= CONTEXT_REQUEST;
@@ -345,7 +351,7 @@ module lane_config #(
       lost_count_q <= 16'd0;
     end else begin
       parity_count_q <= count_up(parity_count_q, parity_error);
-      protocol_count_q <= count_up(protocol_count_q, protocol_error);
+      protocol_count_q <= count_up(protocol_count_q, protocol_error | context_refused);
       if (lost_low[5] & (&lost_full)) begin
         lost_count_q <= 16'hffff;
       end else begin

@@ -904,7 +904,7 @@ module match_slice_tb;
         4'd4: pulse_reset(1'b1, word[31:0]);
         4'd5: pulse_reset(1'b0, word[31:0]);
         4'd6: begin
-          if (word[31:0] > 2) fail($sformatf("stimulus word %0d sets egress mode %0d", index + 1, word[31:0]));
+          if (word[31:0] > 3) fail($sformatf("stimulus word %0d sets egress mode %0d", index + 1, word[31:0]));
           egress_mode = word[31:0];
           hold_ready = '0;
         end
@@ -1060,6 +1060,7 @@ module match_slice_tb;
             ready_next[l] = stall_left[l] == 0;
           end
         end
+        3: ready_next[l] = l != 0;       // lane 0 held off
         default: ready_next[l] = 1'b1;
       endcase
       if (hold_ready[l]) ready_next[l] = 1'b1;

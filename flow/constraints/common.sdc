@@ -100,8 +100,9 @@ set_max_delay 888.8 -ignore_clock_latency -from [get_ports *_rst_n]
 set_false_path -hold -from [get_ports *_rst_n]
 
 # TABLE WRITE PORT
-# lane_config holds table_wdata_q and table_waddr_q across every edge at which a table macro can write (an RTL
-# assertion checks it), so the hold check from them to the macros' write data and address moves one cycle back.
-set table_write [get_cells -hierarchical {*u_config/table_wdata_q* *u_config/table_waddr_q*}]
-set table_inputs [get_pins -hierarchical {*u_table/u_macro/wd_in* *u_table/u_macro/addr_in*}]
-set_multicycle_path -hold 1 -from $table_write -to $table_inputs
+# lane_config holds table_wdata_q across every edge at which a table macro writes, the sweep included (an RTL assertion
+# checks it), so the hold check from it to the macros' write data pins moves one cycle back. The address pins also
+# sample at every read, so they keep their hold check and get hold buffers like the other macro inputs.
+set table_data [get_cells -hierarchical *u_config/table_wdata_q*]
+set table_data_pins [get_pins -hierarchical *u_table/u_macro/wd_in*]
+set_multicycle_path -hold 1 -from $table_data -to $table_data_pins
