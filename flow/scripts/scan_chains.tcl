@@ -1,15 +1,19 @@
 set block [ord::get_db_block]
 
-# Follows a flop's clock back through clock gates and buffers to its clock port.
-proc clock_port {inst} {
+# Follows a flop's clock back through clock gates and buffers to its clock port, and notes whether it passed a gate.
+proc clock_path {inst} {
     set net [[$inst findITerm CLK] getNet]
+    set gated 0
     for {set depth 0} {$depth < 8} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [list [$bterm getName] $gated]
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             break
+        }
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gated 1
         }
         set input [[$driver getInst] findITerm CLK]
         if {$input eq "NULL"} {
@@ -23,17 +27,67 @@ proc clock_port {inst} {
     utl::error FLW 930 "No clock port found for [$inst getName]"
 }
 
-# Removes a net that lost its port, with the tie cells that drove only it.
+# Removes a net that lost its port and has no loads, with the port buffer and tie cell that drove only it.
 proc drop_net {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
     foreach iterm [$net getITerms] {
-        if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] || ![regexp {^(TIE|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
             return
         }
     }
+    set inputs {}
     foreach iterm [$net getITerms] {
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend inputs [$input getNet]
+            }
+        }
         odb::dbInst_destroy [$iterm getInst]
     }
     odb::dbNet_destroy $net
+    foreach input $inputs {
+        drop_net $input
+    }
+}
+
+# Tells whether a net is driven only from input ports, ties and the flops in sources, through logic alone.
+proc from_sources {net sources memo} {
+    upvar 1 $memo clean_nets
+    if {[dict exists $clean_nets $net]} {
+        return [dict get $clean_nets $net]
+    }
+    dict set clean_nets $net 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            dict set clean_nets $net 1
+            return 1
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return 0
+    }
+    if {[string match SDFH* [$master getName]]} {
+        set clean [dict exists $sources $inst]
+    } else {
+        set clean 1
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {[$iterm isInputSignal] && $input ne "NULL" && ![from_sources $input $sources clean_nets]} {
+                set clean 0
+                break
+            }
+        }
+    }
+    dict set clean_nets $net $clean
+    return $clean
 }
 
 # FLOPS BY CLOCK
@@ -57,29 +111,87 @@ dict for {name inst} $flops {
 set followers [lmap inst [dict values $second_stage] {$inst getName}]
 
 set domains {}
+set clocks {}
+set ungated {}
 foreach inst [dict values $flops] {
+    lassign [clock_path $inst] clock gated
+    dict set clocks $inst $clock
+    if {!$gated} {
+        lappend ungated $inst
+    }
     if {[$inst getName] in $followers} {
         continue
     }
     set box [$inst getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    dict lappend domains [clock_port $inst] [list $x $y $inst]
+    dict lappend domains $clock [list $x $y $inst]
 }
+
+# FLOPS SET BY RESET
+# Every chain ends on a flop whose value is known after reset, so that no scan_out is unknown in functional mode.
+# Both reset pins and scan_en are held low for three edges (two synchronizer stages, then the register) with every
+# other input unknown, and a flop is reset when a constant reaches its D pin. The constants cross the flops as case
+# values on QN, which are removed again before placement. Gated flops are left out, as the gate may be closed then.
+set_case_analysis 0 [get_ports {core_rst_n pkt_rst_n scan_en}]
+set reset_flops {}
+for {set edge 0} {$edge < 3} {incr edge} {
+    set loaded {}
+    foreach inst $ungated {
+        if {![dict exists $reset_flops $inst]} {
+            set value [sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/D"]]
+            if {$value eq "0" || $value eq "1"} {
+                dict set loaded $inst [expr {1 - $value}]
+            }
+        }
+    }
+    dict for {inst value} $loaded {
+        set pin [sta::find_pin "[$inst getName]/QN"]
+        set_case_analysis $value $pin
+        dict set reset_flops $inst $pin
+    }
+}
+unset_case_analysis [get_ports {core_rst_n pkt_rst_n scan_en}]
+foreach pin [dict values $reset_flops] {
+    unset_case_analysis $pin
+}
+
+# FLOPS THAT STAY KNOWN
+# An end flop must also load only from input ports and reset flops, never from a macro or a register without reset.
+# Synchronizer stages count as reset flops here, and so do the flops that Yosys names with a synchronous reset
+# ($_SDFF_, $_SDFFE_) where synthesis folded the reset into logic that the constant check cannot resolve. The rule
+# looks one register back only, so the four-state simulation of the netlist remains the proof.
+set sources $reset_flops
+foreach inst [dict values $flops] {
+    if {[regexp {\$_SDFFE?_|/meta_q|/sync_q} [$inst getName]]} {
+        dict set sources $inst 1
+    }
+}
+set clean_nets {}
+set known {}
+foreach inst [dict keys $reset_flops] {
+    set input [[$inst findITerm D] getNet]
+    if {![regexp {/meta_q|/sync_q} [$inst getName]] && [from_sources $input $sources clean_nets]} {
+        dict set known $inst 1
+    }
+}
+utl::info FLW 935 "[dict size $reset_flops] flops are set by reset, and [dict size $known] of them outside\
+    synchronizers load only from ports and reset flops"
 
 # CHAINS BY LOCATION
 # Each clock's flops are split into chains of equal length by x, and each chain runs up and down columns 6 um wide.
 set chain_counts [dict create core_clk $::env(SCAN_CHAINS_CORE) pkt_clk $::env(SCAN_CHAINS_PKT)]
 set first_chain [dict create core_clk 0 pkt_clk $::env(SCAN_CHAINS_CORE)]
 set limit $::env(SCAN_CHAIN_LIMIT)
-set tie_net [$block findNet scan_tie_low]
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 
+set chains {}
+set holder {}
 dict for {clock members} $domains {
     set members [lsort -real -index 0 $members]
     set count [dict get $chain_counts $clock]
     set total [llength $members]
     for {set chain 0} {$chain < $count} {incr chain} {
+        set port [expr {[dict get $first_chain $clock] + $chain}]
         set start [expr {$chain * $total / $count}]
         set end [expr {($chain + 1) * $total / $count - 1}]
         set column_order {}
@@ -88,41 +200,106 @@ dict for {clock members} $domains {
             set column [expr {int(floor($x / 6.0))}]
             lappend column_order [list $column [expr {$column % 2 ? -$y : $y}] $inst]
         }
-        set order {}
+        set units {}
         foreach member [lsort -integer -index 0 [lsort -real -index 1 $column_order]] {
             set inst [lindex $member 2]
-            lappend order $inst
+            dict set holder $inst $port
             if {[dict exists $second_stage [$inst getName]]} {
-                lappend order [dict get $second_stage [$inst getName]]
+                lappend units [list $inst [dict get $second_stage [$inst getName]]]
+            } else {
+                lappend units [list $inst]
             }
         }
-        if {[llength $order] > $limit} {
-            utl::error FLW 932 "Chain on $clock holds [llength $order] flops, over $limit"
-        }
-
-        # stitch scan_in, each QN to the next SI, and the last QN to scan_out
-        set port [expr {[dict get $first_chain $clock] + $chain}]
-        set scan_in [$block findBTerm "scan_in\[$port\]"]
-        set net [$scan_in getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "scan_in\[$port\]"]
-            $scan_in connect $net
-        }
-        foreach inst $order {
-            set si [$inst findITerm SI]
-            $si disconnect
-            $si connect $net
-            set net [[$inst findITerm QN] getNet]
-        }
-        set scan_out [$block findBTerm "scan_out\[$port\]"]
-        set old [$scan_out getNet]
-        $scan_out disconnect
-        $scan_out connect $net
-        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-            drop_net $old
-        }
-        puts $report "$port $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+        dict set chains $port [list $clock $units]
     }
+}
+
+# CHAIN ENDS
+# A chain may run either way along its columns. The shortest hops from a chain's last flop to a known flop of its
+# clock are taken first, until every chain has its end. The end flop may come from a neighbouring chain, because the
+# window registers at the west end hold no reset flop.
+set pairs {}
+set original {}
+dict for {port chain} $chains {
+    lassign $chain clock units
+    foreach direction {forward reverse} last [list [lindex $units end end] [lindex $units 0 end]] {
+        dict set original $port $direction $last
+        lassign [$last getLocation] last_x last_y
+        foreach inst [dict keys $known] {
+            if {[dict get $clocks $inst] eq $clock} {
+                lassign [$inst getLocation] x y
+                lappend pairs [list [expr {abs($x - $last_x) + abs($y - $last_y)}] $port $direction $inst]
+            }
+        }
+    }
+}
+set ends {}
+set used {}
+foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance port direction inst
+    if {![dict exists $ends $port] && ![dict exists $used $inst]} {
+        dict set ends $port [list $direction $inst]
+        dict set used $inst 1
+    }
+}
+dict for {port chain} $chains {
+    if {![dict exists $ends $port]} {
+        utl::error FLW 934 "No flop on [lindex $chain 0] is left to end chain $port with a known value"
+    }
+}
+dict for {port end} $ends {
+    lassign $end direction inst
+    set donor [dict get $holder $inst]
+    lassign [dict get $chains $donor] clock units
+    set position [lsearch -exact $units $inst]
+    dict set chains $donor [list $clock [lreplace $units $position $position]]
+}
+dict for {port end} $ends {
+    lassign $end direction inst
+    lassign [dict get $chains $port] clock units
+    if {$direction eq "reverse"} {
+        set units [lreverse $units]
+    }
+    dict set chains $port [list $clock [concat {*}$units $inst]]
+}
+
+# STITCHING
+# scan_in, each QN to the next SI, and the last QN to scan_out
+set tie_net [$block findNet scan_tie_low]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+dict for {port chain} $chains {
+    lassign $chain clock order
+    if {[llength $order] > $limit} {
+        utl::error FLW 932 "Chain $port on $clock holds [llength $order] flops, over $limit"
+    }
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$port\]"]
+        $scan_in connect $net
+    }
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$old ne "NULL"} {
+        drop_net $old
+    }
+    lassign [dict get $ends $port] direction end
+    set added 0
+    if {$end ne [dict get $original $port $direction]} {
+        lassign [[lindex $order end-1] getLocation] before_x before_y
+        lassign [$end getLocation] x y
+        set added [expr {abs($x - $before_x) + abs($y - $before_y)}]
+    }
+    puts $report [format "%d %s %d %s %s %s, from chain %d, %.2f um added" $port $clock [llength $order] \
+        [[lindex $order 0] getName] [$end getName] $direction [dict get $holder $end] [ord::dbu_to_microns $added]]
 }
 close $report
 
