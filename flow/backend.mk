@@ -1,13 +1,15 @@
 PNR_VARIANT ?= base
-PNR_WORK := $(abspath build/pnr)
+PNR_WORK ?= $(abspath build/pnr)
 PNR_STAMPS := $(PNR_WORK)/stamps/$(PNR_VARIANT)
 PNR_RESULTS := $(PNR_WORK)/results/asap7/match_slice/$(PNR_VARIANT)
 PNR_LOGS := $(PNR_WORK)/logs/asap7/match_slice/$(PNR_VARIANT)
 PNR_REPORTS := $(PNR_WORK)/reports/asap7/match_slice/$(PNR_VARIANT)
 PNR_THREADS ?= 8
 
-# The placed database, its SDC and the synthesized netlist come from this folder.
+# The placed database, its SDC and the synthesized netlist come from this folder, made by the flow up to placement
+# unless another is given.
 PNR_SOURCE ?= $(FLOW_RESULTS)
+PNR_SOURCE_DONE ?= $(FLOW_STAMPS)/place.done
 PNR_IMPORTS = 3_place.odb 3_place.sdc 1_2_yosys.v
 
 # SETTINGS BY STAGE
@@ -40,18 +42,18 @@ PNR_FINAL_INPUTS = $(PNR_STAMPS)/route.hash
 PNR_GDS_INPUTS = $(PNR_STAMPS)/final.hash
 PNR_TOOLS = $(FLOW_DONT_USE) $(shell openroad -version) $(shell klayout -v)
 
-.PHONY: pnr-import cts grt route final gds signoff-run
+.PHONY: pnr-import cts grt route final gds eco-trial
 
 define pnr_hash
 	@mkdir -p $(PNR_STAMPS)
 	$(call flow_hash,$(1),$(2),$(3))
 endef
 
-$(PNR_STAMPS)/import.hash: FORCE
+$(PNR_STAMPS)/import.hash: $(PNR_SOURCE_DONE) FORCE
 	$(call pnr_hash,import,$(PNR_IMPORT_INPUTS),)
 
 $(PNR_STAMPS)/cts.hash: $(PNR_STAMPS)/import.done FORCE
-	$(call pnr_hash,cts,$(PNR_CTS_INPUTS),$(PNR_TOOLS) $(PNR_CORNERS) $(PNR_CTS))
+	$(call pnr_hash,cts,$(PNR_CTS_INPUTS),$(PNR_TOOLS) $(subst ',,$(PNR_CORNERS) $(PNR_CTS)))
 
 $(PNR_STAMPS)/grt.hash: $(PNR_STAMPS)/cts.done FORCE
 	$(call pnr_hash,grt,$(PNR_GRT_INPUTS),$(PNR_TOOLS) $(PNR_ROUTE))
@@ -107,9 +109,10 @@ route: $(PNR_STAMPS)/route.done
 final: $(PNR_STAMPS)/final.done
 gds: $(PNR_STAMPS)/gds.done
 
-# SIGN-OFF
-# The whole run, however dirty, once the final database and its GDS exist.
-PNR_SIGNOFF = $(PNR_WORK)/signoff
-
-signoff-run: $(PNR_STAMPS)/gds.done
-	signoff run $(SIGNOFF_CONFIG) --out $(PNR_SIGNOFF) -j $(PNR_THREADS)
+# ECO TRIAL
+# Hold repair at 10 ps of hold uncertainty and data transition repair at 100 ps on the routed database, counting
+# the cells that it adds and moves.
+eco-trial: $(PNR_STAMPS)/final.done
+	$(PNR_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_trial.tcl) RUN_LOG_NAME_STEM=eco_trial \
+		ECO_DB=$(PNR_RESULTS)/6_final.odb ECO_SPEF=$(PNR_RESULTS)/6_final.spef \
+		ECO_HOLD_UNCERTAINTY=10 ECO_MAX_TRANSITION=100

@@ -4,17 +4,19 @@ export TMPDIR := /tmp
 
 CHECKS_WORK := build/checks
 CHECKS_RESULTS := build/flow/results/asap7/match_slice/base
+CHECKS_PNR_RESULTS := build/pnr/results/asap7/match_slice/base
 CHECKS_CASES := tests/cases/checks
 CHECKS_OPENROAD := openroad -no_splash -exit
 CHECKS_PYTHON := openroad -python -no_splash -exit
 
 # INPUTS
 # The latest stage database, and the final netlist once there is one, else a netlist written from that database.
-CHECKS_STAGES := $(wildcard $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(CHECKS_RESULTS)/$(stage).odb))
+CHECKS_STAGES := $(wildcard $(foreach stage,2_floorplan 3_place,$(CHECKS_RESULTS)/$(stage).odb) \
+	$(foreach stage,4_cts 5_route 6_final,$(CHECKS_PNR_RESULTS)/$(stage).odb))
 CHECKS_DB ?= $(lastword $(CHECKS_STAGES))
 CHECKS_DB_NETLIST := $(CHECKS_WORK)/netlists/$(subst /,_,$(CHECKS_DB:.odb=.v))
 CHECKS_NETLIST ?= $(if $(filter %/6_final.odb,$(CHECKS_DB)),$(CHECKS_DB:.odb=.v),$(CHECKS_DB_NETLIST))
-CHECKS_SPEF ?= $(wildcard $(CHECKS_RESULTS)/6_final.spef)
+CHECKS_SPEF ?= $(wildcard $(CHECKS_PNR_RESULTS)/6_final.spef)
 CHECKS_STIMULUS ?= $(foreach case,basic span workload,tests/cases/$(case)/stimulus.hex)
 
 .PHONY: checks checks-bad check-four-state check-latency check-slvt check-hold check-utilization check-scan \

@@ -2,9 +2,9 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # LATENCY BALANCE
-# The tree builder gives each arm's gated and free registers trees of their own and balances neither against the
-# other arms. Each tree root on an arm gets delay buffers in front of it until its registers' mean late arrival is
-# within half a buffer of the latest root of its clock.
+# The tree builder gives the clock gates and the free registers of each tap trees of their own, and balances
+# neither against the other taps. Each tree root on a tap gets delay buffers in front of it, until the mean late
+# arrival of its registers is within half a buffer of the latest root of its clock.
 proc registers_below {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -52,9 +52,8 @@ proc delay_in_front {iterm name} {
 # Tree roots, their registers and the latest mean arrival of each clock
 set roots {}
 set means {}
-foreach arm $::cts_tap_nets {
-    set clock [lindex [split $arm _] 0]_clk
-    foreach iterm [[$block findNet $arm] getITerms] {
+dict for {tap clock} $::cts_taps {
+    foreach iterm [[$block findNet $tap] getITerms] {
         if {![$iterm isOutputSignal]} {
             set pins [registers_below [[[$iterm getInst] findITerm Y] getNet]]
             dict set roots $iterm [list $clock $pins]

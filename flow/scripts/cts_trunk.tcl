@@ -33,7 +33,7 @@ set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set trunk_y [expr {[$core yMax] - [ord::microns_to_dbu 1.5]}]
 set trunk_step [ord::microns_to_dbu $::env(CTS_TRUNK_STEP)]
 set trunk_master [$db findMaster $::env(CTS_TRUNK_BUFFER)]
-set ::cts_tap_nets {}
+set ::cts_taps {}
 
 proc trunk_buffer {master name x y input} {
     set block [ord::get_db_block]
@@ -135,16 +135,16 @@ foreach clock {core_clk pkt_clk} {
             $iterm disconnect
             $iterm connect $tap
         }
-        lappend ::cts_tap_nets [$tap getName]
+        dict set ::cts_taps [$tap getName] $clock
         utl::info FLW 953 [format "%s %s: %d sinks around (%.1f, %.1f) um, %d arm buffers" $clock $group \
             [llength $iterms] [ord::dbu_to_microns $group_x] [ord::dbu_to_microns $group_y] $stages]
     }
 }
 
 # TREE BUILDER
-# The trunks and arms are left as they are, and every group and gated clock gets a tree of its own.
-set tree_nets $::cts_tap_nets
-foreach tap $::cts_tap_nets {
+# Only the nets listed here get trees: every tap and every gated clock. CTS_ARGS replaces the flow's own arguments.
+set tree_nets [dict keys $::cts_taps]
+foreach tap [dict keys $::cts_taps] {
     foreach iterm [[$block findNet $tap] getITerms] {
         set gated [[$iterm getInst] findITerm GCLK]
         if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
@@ -154,10 +154,4 @@ foreach tap $::cts_tap_nets {
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "] \
     -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_TRUNK_BUFFER)]
-if {[env_var_exists_and_non_empty CTS_CLUSTER_SIZE]} {
-    lappend ::env(CTS_ARGS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
-}
-if {[env_var_exists_and_non_empty CTS_CLUSTER_DIAMETER]} {
-    lappend ::env(CTS_ARGS) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
-}
-utl::info FLW 954 "Tree builder on [llength $tree_nets] nets: [llength $::cts_tap_nets] arms and their gated clocks"
+utl::info FLW 954 "Tree builder on [llength $tree_nets] nets: [dict size $::cts_taps] taps and their gated clocks"
