@@ -213,7 +213,7 @@ hold buffer lands on the byte loop.
 Size estimate
 -------------
 
-The first synthesis replaces these figures (see Implementation record below).
+The first synthesis replaces these figures (see RTL freeze below).
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +376,11 @@ Scan
 Every flop is a rising-edge scan flop, stitched by our own script into 16
 chains by location: 3 on ``pkt_clk`` (about 700 flops each, the FIFO write
 sides) and 13 on ``core_clk`` (about 580 each). No chain ends on a
-synchronizer's first stage. Scan ports are constrained in the ``shift``
+synchronizer's first stage. Every chain ends on a flop that the reset sets
+and that loads only from ports and other reset flops, so no ``scan_out`` is
+unknown in functional mode after reset. The west end of the strip holds
+only window registers, which have no reset, so a chain there takes its last
+flop from a neighbouring chain. Scan ports are constrained in the ``shift``
 mode, 5 ns in and out at 10 ns.
 
 Power grid
@@ -401,3 +405,30 @@ protocol errors, a context write followed by a packet of that context, each
 reset alone in mid-traffic with a transfer in the first cycle after it ends,
 and a sustained workload of at least 100 packets per lane of 64 to 1,500
 bytes that prints ``FIGURE gbps``.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that rejects context commands in lane-3
+packets (second review, R2). Later RTL changes need a reason from a report,
+a review or a failing test, and are listed here with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - Die
+     - 316.22 x 82.08 um (core 311.90 x 77.76 um, 2.16 um margin, 4.01:1)
+   * - Synthesis
+     - 51,134 cells including the 13 macros
+   * - Placed
+     - 55,679 standard cells and 8,261.2 um2 with the 3,312 taps (52,367
+       and 8,164.6 um2 without them), 10,929 scan flops
+   * - Utilization at the start
+     - 51.74% (7,995 um2 of cells and taps in 15,452 um2 of core less
+       macros)
+
+The outline is derived by the floorplan script from the frozen netlist, so
+it stays as given while the RTL is frozen. The placed figures come from run
+place-6 (``make place``).

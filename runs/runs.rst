@@ -74,3 +74,14 @@ before the clock tree. Areas are standard-cell area without fill.
      - 55,384
      - 8,222.3
      - first_placement.rst
+   * - place-6
+     - detailed placement
+     - 1455284 (RTL freeze), chains ending on reset flops
+     - 0 (worst +20.2)
+     - 0
+     - +23.6 (ideal clocks)
+     - n/a
+     - n/a
+     - 55,679
+     - 8,261.2
+     - full_pass_1.rst
