@@ -12,9 +12,15 @@ set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF)
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF. A database that has no SPEF yet is
+# estimated from its placement.
+if {[env_var_exists_and_non_empty ECO_SPEF]} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+} else {
+    estimate_parasitics -placement
+    utl::warn FLW 972 "No SPEF: parasitics estimated from placement"
 }
 
 proc timing_summary {label} {
