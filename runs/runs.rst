@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Timing is at SS (0.63 V, 100 C) with
 5% derates, 10% on the macros, scan flops and clock gates in, ideal clocks
-before the clock tree. Areas are standard-cell area without fill.
+before the clock tree and propagated after it. Cells and areas are standard
+cells with taps, without fill. DRC is the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -84,4 +85,15 @@ before the clock tree. Areas are standard-cell area without fill.
      - n/a
      - 55,679
      - 8,261.2
+     - full_pass_1.rst
+   * - full-1
+     - detailed route, unfinished (pass 2 under way)
+     - 1455284
+     - -6.9 at global route (flow's estimate)
+     - -64.9 at global route
+     - +4.5 at FF, global route
+     - 0
+     - 4,690 after pass 1
+     - 59,896 at global route
+     - 8,817.6 at global route
      - full_pass_1.rst
