@@ -1,11 +1,12 @@
 First full pass
 ===============
 
-The frozen RTL (1455284) with the chains of f64a76f went through the whole
-back end for the first time: placement (place-6), the trunk-and-arm clock
-trees, global and detailed routing, fill and GDS, then a whole
-``signoff run``. The flow scripts are those of dbbb261. Each stage ran with 8
-threads. The run is called full-1 in the run table.
+The frozen RTL (1455284) with the chains of f64a76f went into the back end
+for the first time (``make gds`` after place-6): the trunk-and-arm clock
+trees, global routing and detailed routing. The flow scripts are those of
+dbbb261, and each stage ran with 8 threads. The run is called full-1 in the
+run table. Detailed routing had not finished when this record was written,
+so fill, GDS and the whole ``signoff run`` are still to come.
 
 Clock trees
 -----------
@@ -120,10 +121,25 @@ The router's progress, passes counted from 0:
      - 62
      - 4,690
    * - 2
+     - 65
+     - 3,659
+   * - 3
      - under way when this record was written
      -
 
-After pass 1 the rest was mostly on M2 and M3::
+After pass 2 the rest was still mostly on M2 at the cell pins and on M3,
+with 48 spacing markers on M1, inside the cells' own pin shapes, which the
+router cannot mend::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0    120      0     32      0      3      0
+    EOL                  0    205      0     33      0     57      0      2      0      0
+    Metal Spacing       48     66      0    542      0    127      0     15      0      2
+    Recheck             12    369      0    244      0     36      0      6      0      1
+    Short                0    114      2     96      2     72      0      0      0      1
+    eolKeepOut           0   1065      0    138      0    243      0      6      0      0
+
+After pass 1 it stood at::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     CutSpcTbl            0      0      0      0    164      0     49      0      7      0      1      0
@@ -206,9 +222,13 @@ repair, which the flow's final step connects (``global_connect`` before
 What we would change
 --------------------
 
-* Detailed routing is the long pole: 45 to 60 minutes a pass on 8 threads,
-  with the first passes' violations mostly on M2 at the cell pins. The next
-  run gives the router every free thread and starts from this global route.
+* Detailed routing does not converge fast enough: 23,960, 4,690 and 3,659
+  violations after passes of 44, 62 and 65 minutes on 8 threads, most of the
+  rest on M2 at the cell pins. Continuing it is not enough. The south band
+  runs denser than planned while the channels stay nearly empty, so the next
+  run should move logic into the channels (a higher channel density cap) and
+  give the cells placement padding for pin access, judge the change by the
+  router's first pass, and give the router every free thread.
 * The registers that capture ``out_ready`` and the FIFO write sides of lane
   1 should get leaf trees of their own, balanced to the clock's mean at both
   corners, so that the ECO's hold repair has room on the handshake paths.

@@ -87,13 +87,13 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 8,261.2
      - full_pass_1.rst
    * - full-1
-     - detailed route, unfinished (pass 2 under way)
+     - detailed route, unfinished (pass 3 under way)
      - 1455284
      - -6.9 at global route (flow's estimate)
      - -64.9 at global route
      - +4.5 at FF, global route
      - 0
-     - 4,690 after pass 1
+     - 3,659 after pass 2
      - 59,896 at global route
      - 8,817.6 at global route
      - full_pass_1.rst

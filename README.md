@@ -51,9 +51,11 @@ Closed:
   group), each seen to fail on a bad input (`make checks-bad`).
 
 Open (figures in runs/full_pass_1.rst):
-- Detailed routing, fill, GDS and the whole `signoff run` of full-1: the
-  router's passes take 45 to 60 minutes each on 8 threads, and 4,690
-  violations were left after its second pass (pass 1).
+- Detailed routing, fill, GDS and the whole `signoff run` of full-1. The
+  router converges too slowly: 23,960, 4,690 and 3,659 violations after
+  passes of 44, 62 and 65 minutes on 8 threads, most of the rest on M2 at
+  the cell pins. The south band runs denser than planned while the channels
+  between the macros stay nearly empty.
 - Setup at global route misses by 6.9 ps (TNS -64.9 ps) at SS, on the path
   from `out_ready` through the pop logic into a lane 0 queue slot, in the
   flow's own estimate. Hold met at FF (+4.5 ps).
