@@ -111,7 +111,8 @@ uses and calls it. On a clean clone with an empty HOME it took 932 s (commit
 
 `make signoff` rebuilds everything from a clean checkout to GDS, then runs
 the whole `signoff run` and our own checks (`make checks checks-bad`). It
-takes about three hours on 8 threads, so it runs outside CI.
+runs outside CI. It has not yet been run to its end: in full-1 detailed
+routing alone took over three hours on 8 threads without finishing.
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make cts`, `make grt`, `make route`, `make final`,
