@@ -297,8 +297,12 @@ context macro sits at the centre of the row, between the two pairs of lane 1.
      - about 27 um
 
 Window registers and comparators move into the channels if the south band
-runs denser. Halos keep cells about 2 um off the macros' pin edges, and the
-channels get a placement density cap so the ECO has room.
+runs denser. Halos keep cells about 2 um off the macros' pin edges. The
+channels are free area like the bands: global placement spreads the cells at
+one density over both (about 63%), so the ECO finds room everywhere. A
+density cap on the channels was tried in run full-1 and dropped, because the
+placer counts a capped blockage as a full one and so packed the bands to 80
+to 97%.
 
 Pins: ingress centred on the north edge, each lane's egress on the south edge
 below it, clocks, resets and scan on the west edge.

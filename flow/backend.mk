@@ -5,6 +5,8 @@ PNR_RESULTS := $(PNR_WORK)/results/asap7/match_slice/$(PNR_VARIANT)
 PNR_LOGS := $(PNR_WORK)/logs/asap7/match_slice/$(PNR_VARIANT)
 PNR_REPORTS := $(PNR_WORK)/reports/asap7/match_slice/$(PNR_VARIANT)
 PNR_THREADS ?= 8
+# Detailed routing is most of the run and gets the machine's free cores; its result does not depend on the count.
+PNR_ROUTE_THREADS ?= 12
 
 # The placed database, its SDC and the synthesized netlist come from this folder, made by the flow up to placement
 # unless another is given.
@@ -89,7 +91,8 @@ $(PNR_STAMPS)/grt.done: $(PNR_STAMPS)/grt.hash
 
 $(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.hash
 	rm -f $@
-	$(PNR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PNR_ORFS) NUM_CORES=$(PNR_ROUTE_THREADS) do-5_2_route
+	$(PNR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 $(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.hash

@@ -43,7 +43,6 @@ export MACRO_CHANNEL = 12
 export MACRO_CHANNEL_MAX = 14
 export MACRO_CONTEXT_CHANNEL = 8
 export MACRO_CONTEXT_CHANNEL_MAX = 12
-export MACRO_CHANNEL_DENSITY = 0.5
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1.08
 
@@ -59,7 +58,6 @@ export SCAN_CHAIN_LIMIT = 800
 
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/global_connect.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/channel_caps.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

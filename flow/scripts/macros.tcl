@@ -113,18 +113,13 @@ if {$x - $lane_gap > $core_right + 1e-3} {
     utl::error FLW 915 "The macro row runs past the core"
 }
 
-# HALOS AND CHANNEL DENSITY
+# HALOS
 # Halos keep cells about 2 um off the pin edges, and tapcell cuts the rows to match on both sides of every macro.
 # The halo is one site short of the row cut, because tapcell rounds the cut onto the site grid and the endcaps must
-# stay outside the halo. Global placement fills the channels only up to a density below the placement density
-# (channel_caps.tcl removes the caps before legalization), so that hold and ECO buffers later find room next to
-# the pins.
+# stay outside the halo. The channels carry no density cap: global placement counts a blockage with a density cap
+# as a full one, so in run full-1 it took the channels out of the free area (13,933 um2 fixed against 8,801 um2 of
+# macros), raised its target density from 0.60 to 0.80 and left the bands at 80 to 97% and the channels at 1 to 5%.
 set halo [ord::microns_to_dbu [expr {$halo_x - 0.054}]]
 foreach inst [concat $context [concat {*}[lmap lane $lanes {dict values [dict get $tables $lane]}]]] {
     $inst setHalo $halo [ord::microns_to_dbu $halo_y] $halo [ord::microns_to_dbu $halo_y] 0
-}
-foreach span $channels {
-    lassign $span left right
-    create_blockage -region [list $left $row_bottom $right [expr {$row_bottom + $macro_height}]] \
-        -max_density $::env(MACRO_CHANNEL_DENSITY)
 }
