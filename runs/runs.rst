@@ -97,3 +97,25 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 59,896 at global route
      - 8,817.6 at global route
      - full_pass_1.rst
+   * - place-7
+     - detailed placement
+     - 1455284, no density cap on the channels
+     - 0 (worst +1.1)
+     - 0
+     - not reported (ideal clocks)
+     - n/a
+     - n/a
+     - 58,996 (55,684 and 3,312 taps)
+     - 8,236.0
+     - full_pass_2.rst
+   * - full-2
+     - GDS, whole ``signoff run``: FAIL on clocks (clock slew at TT) and electrical (data slew)
+     - 1455284
+     - +2.7 at SS, sign-off (func); flow's final +2.69
+     - 0
+     - +1.1 at FF, sign-off (func and shift)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 59,261 (55,949 and 3,312 taps)
+     - 8,764.0 (8,667.4 without taps)
+     - full_pass_2.rst

@@ -55,19 +55,22 @@ def threshold(inst):
 
 
 # SLVT SHARE
-# Every standard cell counts, taps, fill and decap included. Those have no Vt to choose, so the share among logic
-# cells alone is printed beside it.
+# The limit is judged on the logic cells, the only ones with a Vt to choose. Counting taps, fill and decap as well
+# would dilute the share: on the final database, with 61,972 fill cells, a netlist with 40% of its logic in SLVT
+# read 18.5% of all standard cells. That share is printed beside it.
 def check_slvt(block):
     cells = [inst for inst in block.getInsts() if kind(inst) != "macro"]
     counts = Counter(threshold(inst) for inst in cells)
     logic = [inst for inst in cells if kind(inst) == "logic"]
     slvt = counts["SLVT"]
-    share = 100.0 * slvt / len(cells)
+    if not logic:
+        return False, "no logic cells in the database"
+    share = 100.0 * slvt / len(logic)
     print("cells by Vt: " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items())))
     print(f"SLVT {slvt} of {len(cells)} standard cells (taps {sum(kind(i) == 'tap' for i in cells)}, "
-          f"fill and decap {sum(kind(i) == 'fill' for i in cells)}) = {share:.2f}%")
-    print(f"SLVT among {len(logic)} logic cells alone: {100.0 * slvt / len(logic):.2f}%")
-    return share <= SLVT_LIMIT, f"SLVT share {share:.2f}%, limit {SLVT_LIMIT:g}%"
+          f"fill and decap {sum(kind(i) == 'fill' for i in cells)}) = {100.0 * slvt / len(cells):.2f}%")
+    print(f"SLVT {slvt} of {len(logic)} logic cells = {share:.2f}%")
+    return share <= SLVT_LIMIT, f"SLVT share of logic cells {share:.2f}%, limit {SLVT_LIMIT:g}%"
 
 
 # HOLD BUFFERS

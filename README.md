@@ -11,7 +11,7 @@ states of 256 flows, so literals that span packets still match.
 Configuration arrives in-band on ingress. The block is built on ASAP7 with
 OpenROAD-flow-scripts and signed off flat as level `match_slice`.
 
-![layout at global route, run full-1](runs/images/full_pass_1_grt.png)
+![layout of the final database, run full-2](runs/images/full_pass_2_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 [doc/interface.rst](doc/interface.rst) and the review table
@@ -20,18 +20,24 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 
 ## Status
 
-**Not signed off.** The first full pass (run full-1, RTL 1455284) reached
-detailed routing with no global-route overflow, but the router had not
-finished when these figures were taken, so no whole `signoff run` has been
-made yet. The sign-off checks that need no routed layout pass: lock, design,
-bench, coverage and mutants on the RTL, and size, structure, crossings,
-equiv, rtl and gatesim on the placed netlist (`signoff run --only`).
+**Not signed off.** The second full pass (run full-2: RTL 1455284, flow of
+1c59168) went from the floorplan to GDS, and the whole `signoff run` on it
+ended SIGNOFF FAIL with 26 checks passed and two failed, both on slew:
+
+- clocks: 10 of 10,929 register clock pins reach 62.5 ps at TT against the
+  60 ps clock slew limit;
+- electrical: 67 pins over the 150 ps data slew limit at SS (3 at TT, 1 at
+  FF), the worst `scan_out[6]` at 209.5 ps.
+
+Both are rows of signoff/pending with their figures, so the next whole run
+reads SIGNOFF OPEN until they are mended. Timing, DRC, LVS, IR drop and
+every function and logic check passed. Figures below come from full-2
+(record in runs/full_pass_2.rst) unless the row says otherwise.
 
 The RTL is frozen at 1455284 (see RTL freeze in doc/plan.rst): die 316.22 x
 82.08 um (core 311.90 x 77.76 um, 4.01:1), 51,134 cells after synthesis with
-the 13 macros, 8,261.2 um2 of standard cells placed with taps, 51.74%
-utilization at the floorplan. Later RTL changes need a reason from a report,
-a review or a failing test.
+the 13 macros, 51.74% utilization at the floorplan. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 Closed:
 - Specification, interface, review table (first review and the three cases
@@ -44,50 +50,51 @@ Closed:
   in `make`, each stage rerun only when its inputs' content changes:
   synthesis with scan flops, the designed floorplan and power grid, 16 scan
   chains stitched by location that end on flops set by reset, the
-  trunk-and-arm clock trees, routing, fill and GDS. The stages from fill
-  on have not run yet.
+  trunk-and-arm clock trees, global and detailed routing (no overflow, no
+  router violation), fill and GDS.
+- Whole `signoff run` on the GDS (full-2), with the two misses listed.
 - Our own checks (four-state simulation, latency, SLVT share, hold-buffer
   area, utilization, scan chains with a shift simulation, clock arrival by
-  group), each seen to fail on a bad input (`make checks-bad`).
+  group) pass on the final database, and each fails on a bad input
+  (`make checks-bad`).
+- ECO trial on the routed database: 764 cells added and 76 moved, 1.42% of
+  the placed instances against the 3% cap.
 
-Open (figures in runs/full_pass_1.rst):
-- Detailed routing, fill, GDS and the whole `signoff run` of full-1. The
-  router converges too slowly: 23,960, 4,690 and 3,659 violations after
-  passes of 44, 62 and 65 minutes on 8 threads, most of the rest on M2 at
-  the cell pins. The south band runs denser than planned while the channels
-  between the macros stay nearly empty.
-- Setup at global route misses by 6.9 ps (TNS -64.9 ps) at SS, on the path
-  from `out_ready` through the pop logic into a lane 0 queue slot, in the
-  flow's own estimate. Hold met at FF (+4.5 ps).
-- The ECO trial on the globally routed database added and moved 2.07% of
-  the placed instances, within the 3% cap, but did not reach the ECO's
-  targets: hold repair at 10 ps stops on the registers behind `out_ready`,
-  which are clocked up to 58 ps after the clock's mean at FF. The trial on
-  the detailed-routed database is still to be made.
-- The table macros are clocked 31 to 108 ps after the flops that launch into
-  them, which costs hold buffers on their inputs.
+Open:
+- The slew misses above, to be mended by an ECO on the routed database. In
+  a flow session at SS the 13 leaf nets that also clock a table or context
+  macro reach over 75 ps at their registers and 162 to 167 ps at three
+  macros' clock pins; the `scan_out` ports are driven straight from the last
+  flop of each chain over a long wire.
+- Hold is met but thin: +1.1 ps at FF on the registers that capture
+  `out_ready` and on the scan inputs, where the flow stopped at its 5 ps
+  margin. The hold-margin ECO is still to come.
 - One mutant survives (the context store's load round-robin, which changes
   only which lane waits a cycle and no port shows). Coverage misses the
   saturation of the ingress drop counter, which needs 65,535 drops.
+- Hand-off views (LEF, Liberty, netlist, SPEF, SDC) are not written yet.
 
 ## Targets against measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, three lanes | at least 26.5 Gb/s | 26.972 Gb/s | `make bench`, 1455284 |
-| Latency, lane-buffer exit to egress | fixed, at most 8 cycles | 5 cycles on every record of basic, span and workload | `make checks`, 1455284 |
-| Setup at SS, 888.8 ps, 30 ps uncertainty | WNS 0 | placed +20.2 ps (ideal clocks); global route -6.9 ps, TNS -64.9 ps (flow's estimate, propagated clocks) | place-6, full-1 |
-| Hold at FF, 5 ps uncertainty | 0 | global route +4.5 ps (flow's estimate) | full-1 |
-| Utilization at the start | 52% (cells and taps over core less macros) | 51.74% at the floorplan, 57.07% at global route | place-6, full-1 |
-| Outline | about 4:1, fixed at RTL freeze | die 316.22 x 82.08 um, core 311.90 x 77.76 um (4.01:1) | place-6, 1455284 |
-| SLVT cells | at most 25% | 0% | full-1, global route |
-| Hold buffers | at most 7% of cell area | 1.58% | full-1, global route |
-| Scan | 16 chains of at most 800 flops | 16 chains, 670 to 725 flops, every flop, each ending on a reset flop | place-6 |
-| Cells as placed | about 50,000 (estimate) | 55,679 standard cells with taps, 8,261 um2; 10,929 flops | place-6, 1455284 |
-| Global route overflow | none | 0 on every layer | full-1 |
-| Transition, extracted timing, IR drop, DRC, LVS | see doc/plan.rst | not measured yet (detailed routing unfinished) | |
+| Sustained throughput, three lanes | at least 26.5 Gb/s | 26.972 Gb/s | whole `signoff run`, full-2 |
+| Latency, lane-buffer exit to egress | fixed, at most 8 cycles | 5 cycles on every record of basic, span and workload | `make checks`, full-2 |
+| Setup at SS, 888.8 ps, 30 ps uncertainty | WNS 0 | +2.7 ps, TNS 0 (sign-off, func); shift +265.0 ps | full-2 |
+| Hold, 5 ps uncertainty | 0 | +1.1 ps at FF (func and shift), +4.0 ps at TT, +8.4 ps at SS | full-2 |
+| Utilization at the start | 52% (cells and taps over core less macros) | 51.74% at the floorplan, 56.72% at the final database | full-2 |
+| Outline | about 4:1, fixed at RTL freeze | die 316.22 x 82.08 um, core 311.90 x 77.76 um (4.01:1) | full-2, 1455284 |
+| SLVT cells | at most 25% | 0% | full-2, final database |
+| Hold buffers | at most 7% of cell area | 1.11% | full-2, final database |
+| Scan | 16 chains of at most 800 flops | 16 chains, every flop, each ending on a reset flop; shift simulation passes on the final netlist | full-2 |
+| Cells as placed | about 50,000 (estimate) | 55,949 standard cells without taps and fill (59,261 with taps), 8,667.4 um2; 10,929 flops | full-2 |
+| Global route overflow | none | 0 on every layer | full-2 |
+| Transition | 150 ps data, 100 ps clock nets | 67 data pins over at SS (worst 209.5 ps); clock pins up to 62.5 ps at TT against sign-off's 60 | full-2 (open) |
+| DRC, LVS | clean | 0 router violations, DRC deck 0, LVS clean | full-2 |
+| IR drop | at most 3% per rail | VSS 1.84%, VDD 0.82% | full-2 |
+| Power on the workload | (reported) | 91.7 mW, 78.3 mW of it the macros' stated power | full-2 |
 
-Figures of full-1 come from the flow of dbbb261 on the RTL of 1455284.
+Figures of full-2 come from the flow of 1c59168 on the RTL of 1455284.
 
 ## Tools
 
@@ -106,13 +113,16 @@ lock,design,bench,coverage,mutants`, the flow through global placement
 without timing-driven mode together with its constraint, layout and
 floorplan checks (and the floorplan check on its planted bad settings), and
 `signoff run --early` on the placed database. `.ci/run` installs what it
-uses and calls it. On a clean clone with an empty HOME it took 932 s (commit
-615aa06, while a detailed route shared the machine).
+uses and calls it. On a clean clone with an empty HOME it took 1,209 s
+(commit 1c59168, while a detailed route shared the machine).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, then runs
 the whole `signoff run` and our own checks (`make checks checks-bad`). It
-runs outside CI. It has not yet been run to its end: in full-1 detailed
-routing alone took over three hours on 8 threads without finishing.
+runs outside CI. In full-2 its stages took about 20 minutes to placement,
+7 to the clock trees, 19 to global routing, 2 h 23 min for detailed routing
+on 12 threads, 7 for the final step and GDS, and 16 for the whole `signoff
+run` on 12 threads; the stages ran one by one (`make grt`, `make gds`), then
+the sign-off and our checks.
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make cts`, `make grt`, `make route`, `make final`,
