@@ -27,14 +27,6 @@ PNR_CTS = PRE_CTS_TCL=$(abspath flow/scripts/cts_trunk.tcl) POST_CTS_TCL=$(abspa
 
 PNR_ROUTE = PRE_GLOBAL_ROUTE_TCL=$(abspath flow/scripts/route_layers.tcl)
 
-# The ECO on the routed database (eco_route.tcl) runs as the hook of the fill step. Clock pins over 58 ps at SS
-# get a stronger leaf (the limit is 60 ps at TT, which reads about 8% below SS), data nets are repaired to 135 ps
-# (the limit is 150), and hold to the flow's 5 ps margin. The fill step erases the flow's variables of earlier
-# stages, so the fill cells and the macro halo are passed again.
-PNR_ECO = POST_DENSITY_FILL_TCL=$(abspath flow/scripts/eco_route.tcl) ECO_CLOCK_SLEW=58 \
-	ECO_MACRO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R ECO_LEAF_BUFFER=BUFx12f ECO_MAX_TRANSITION=135 ECO_HOLD_MARGIN=5 \
-	ECO_FILL_CELLS='$$(FILL_CELLS)' ECO_MACRO_HALO='$$(MACRO_ROWS_HALO_X)'
-
 PNR_SETTINGS = $(PNR_CORNERS) $(PNR_CTS) $(PNR_ROUTE)
 
 PNR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(PNR_WORK) \
@@ -48,7 +40,7 @@ PNR_CTS_INPUTS = $(PNR_STAMPS)/import.hash flow/scripts/cts_trunk.tcl flow/scrip
 	$(wildcard flow/constraints/*.sdc) /opt/signoff/sdc.tcl
 PNR_GRT_INPUTS = $(PNR_STAMPS)/cts.hash flow/scripts/route_layers.tcl
 PNR_ROUTE_INPUTS = $(PNR_STAMPS)/grt.hash
-PNR_FINAL_INPUTS = $(PNR_STAMPS)/route.hash flow/scripts/eco_route.tcl flow/scripts/route_layers.tcl
+PNR_FINAL_INPUTS = $(PNR_STAMPS)/route.hash
 PNR_GDS_INPUTS = $(PNR_STAMPS)/final.hash
 PNR_TOOLS = $(FLOW_DONT_USE) $(shell openroad -version) $(shell klayout -v)
 
@@ -72,7 +64,7 @@ $(PNR_STAMPS)/route.hash: $(PNR_STAMPS)/grt.done FORCE
 	$(call pnr_hash,route,$(PNR_ROUTE_INPUTS),$(PNR_TOOLS))
 
 $(PNR_STAMPS)/final.hash: $(PNR_STAMPS)/route.done FORCE
-	$(call pnr_hash,final,$(PNR_FINAL_INPUTS),$(PNR_TOOLS) $(subst ',,$(PNR_ECO)))
+	$(call pnr_hash,final,$(PNR_FINAL_INPUTS),$(PNR_TOOLS))
 
 $(PNR_STAMPS)/gds.hash: $(PNR_STAMPS)/final.done FORCE
 	$(call pnr_hash,gds,$(PNR_GDS_INPUTS),$(PNR_TOOLS))
@@ -105,8 +97,7 @@ $(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.hash
 
 $(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.hash
 	rm -f $@ $(PNR_RESULTS)/6_*
-	$(PNR_ORFS) NUM_CORES=$(PNR_ROUTE_THREADS) $(PNR_ECO) do-6_1_fill
-	$(PNR_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(PNR_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $< $@
 
 $(PNR_STAMPS)/gds.done: $(PNR_STAMPS)/gds.hash

@@ -1,4 +1,8 @@
-# ECO on the routed database, run as the hook after the fill step (POST_DENSITY_FILL_TCL): the design in memory is
+# NOT IN THE FLOW YET. Its first run (run full-2, see runs/full_pass_2.rst) stopped in detailed routing, which read
+# 725,682 violations at 30% of its first pass, so no make target calls it. The flow places fill only after detailed
+# routing; this script places it before, which is the first suspect.
+#
+# ECO on the routed database, meant as the hook after the fill step (POST_DENSITY_FILL_TCL): the design in memory is
 # 5_route.odb with its SDC, and the result replaces 6_1_fill.odb, which the final step reads. The fill step erases
 # the flow's own variables of earlier stages, so fill cells and the hold margin come as ECO_ variables.
 #
