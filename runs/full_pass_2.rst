@@ -298,4 +298,66 @@ groups (21 groups reported).
 database (two logic cells in five swapped, 39.99% of the logic cells) read
 18.46% and passed, because the check counted the 61,972 fill cells in the
 share. The check now judges the share of logic cells, the only ones with a
-Vt to choose, and prints the share of all standard cells beside it.
+Vt to choose, and prints the share of all standard cells beside it. Run
+again on the final database, ``make checks-bad`` saw every check fail on its
+bad input::
+
+    FAIL  3123 samples with X or Z on a control output
+    FAIL  latency from the lane buffer exit must be fixed and at most 8 cycles
+    FAIL  SLVT share of logic cells 39.99%, limit 25%
+    FAIL  hold buffer area 8.44%, limit 7%
+    FAIL  tests/cases/checks/not_a_database.odb is not an OpenROAD database
+    FAIL  compared 12191 scan_out bits and every flop after each of 1444 edges, 1402 flop values wrong
+    FAIL  tests/cases/checks/not_a_database.odb is not an OpenROAD database
+
+ECO on the routed database: first attempt
+-----------------------------------------
+
+``flow/scripts/eco_route.tcl`` was written to mend the two misses and ran
+once, as the hook of the fill step (so that its result would replace
+6_1_fill.odb). On the extracted database it first read the same state as
+sign-off::
+
+    [INFO FLW-0980] Routed database: setup WNS 2.7 ps, TNS 0.0 ps, hold WNS 0.7 ps, 0 hold and 67 slew violations
+
+then gave each of the 13 macros a BUFx4 clock buffer beside its clock pin,
+made 20 leaf drivers whose clock pins exceeded 58 ps at SS BUFx12f (the 13
+macro leaves, the gated leaves of lane 2's windows 7, 12, 14 and 15, two
+north leaves and one FIFO leaf of ``pkt_clk``), and repaired::
+
+    [INFO RSZ-0034] Found 37 slew violations.
+    [INFO RSZ-0038] Inserted 33 buffers in 37 nets.
+    [INFO RSZ-0046] Found 77 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 57 hold buffers.
+    [INFO FLW-0984] ECO: 125 instances added, 300 nets to route again
+
+The detailed router then read 725,682 violations at 30% of its first pass,
+where the full route had read 4,172 at the same point, and the run was
+stopped. The script places fill before the router (the flow places it only
+after detailed routing); that is the first suspect. The script stays in the
+repository, marked as not in the flow, and the final stage is that of
+full-2, so the figures above stand. A probe (the router on the unchanged
+5_route.odb, which already holds its fill) was started to separate the two
+causes; see the end of this record.
+
+What was not run
+----------------
+
+The ECO's database was not finished, extracted or signed off. The ECO trial
+figures after repair are estimates (see above). Hand-off views (LEF,
+Liberty, netlist, SPEF, SDC) were not written. The ten clock pins over the
+limit at TT were not listed one by one (our sessions load only SS and FF).
+
+What we would change
+--------------------
+
+* Run the ECO's router before fill, as the flow does, and judge it on a
+  probe first: the router on the unchanged routed database.
+* Give each macro its clock buffer in ``cts_repair.tcl`` already, so that the
+  hold repair after the tree sees the macros' real clock arrival, rather
+  than mending it after routing.
+* Leave the ``scan_out`` ports a buffer beside the pin: they are the worst
+  data slew, on long wires from the last flop of each chain.
+* Hold is met with 1.1 ps at FF on the ``out_ready`` capture registers and
+  the scan inputs; the hold-margin ECO (10 ps) needs about 60 to 80 hold
+  buffers there by both trials.

@@ -119,3 +119,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 59,261 (55,949 and 3,312 taps)
      - 8,764.0 (8,667.4 without taps)
      - full_pass_2.rst
+   * - eco-1 (attempt)
+     - ECO on full-2's routed database; stopped in detailed routing
+     - 1455284
+     - +2.7 before the ECO (extracted, flow's view)
+     - 0
+     - +0.7 before the ECO (flow's view)
+     - n/a
+     - 725,682 at 30% of the first pass, stopped
+     - 125 instances added
+     - not measured
+     - full_pass_2.rst

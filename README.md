@@ -61,7 +61,11 @@ Closed:
   the placed instances against the 3% cap.
 
 Open:
-- The slew misses above, to be mended by an ECO on the routed database. In
+- The slew misses above, to be mended by an ECO on the routed database.
+  Its first attempt (`flow/scripts/eco_route.tcl`, not in the flow yet)
+  added 13 macro clock buffers, 20 stronger leaf drivers, 33 slew and 57
+  hold buffers, but the detailed router then read 725,682 violations at 30%
+  of its first pass and was stopped (runs/full_pass_2.rst). In
   a flow session at SS the 13 leaf nets that also clock a table or context
   macro reach over 75 ps at their registers and 162 to 167 ps at three
   macros' clock pins; the `scan_out` ports are driven straight from the last
