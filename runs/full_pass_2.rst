@@ -188,7 +188,14 @@ power, ir, drc, lvs, corners, parasitics, slack, sdc, constrained,
 exceptions and goals. frozen, rebuilt, levels and faults have nothing to
 judge here, the kit has no antenna rules, and record had no figures to
 compare with (this run wrote runs/signoff.csv). Both misses are now rows of
-signoff/pending, with these figures.
+signoff/pending, with these figures. A second whole run on the same database
+(``-j 8``, 24 minutes while CI shared the machine), with those rows in place,
+ended::
+
+    OPEN  electrical   7 of 13 items passed, 329 s
+    OPEN  clocks       14 of 16 items passed, 738 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN match_slice (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Main figures (report.json of this run):
 
@@ -336,9 +343,10 @@ where the full route had read 4,172 at the same point, and the run was
 stopped. The script places fill before the router (the flow places it only
 after detailed routing); that is the first suspect. The script stays in the
 repository, marked as not in the flow, and the final stage is that of
-full-2, so the figures above stand. A probe (the router on the unchanged
-5_route.odb, which already holds its fill) was started to separate the two
-causes; see the end of this record.
+full-2, so the figures above stand. A probe that would separate the two
+causes (the router on the unchanged 5_route.odb, which already holds its
+fill) was started and stopped during pin access to free the machine for the
+second whole sign-off run; it gave no result.
 
 What was not run
 ----------------

@@ -29,8 +29,9 @@ ended SIGNOFF FAIL with 26 checks passed and two failed, both on slew:
 - electrical: 67 pins over the 150 ps data slew limit at SS (3 at TT, 1 at
   FF), the worst `scan_out[6]` at 209.5 ps.
 
-Both are rows of signoff/pending with their figures, so the next whole run
-reads SIGNOFF OPEN until they are mended. Timing, DRC, LVS, IR drop and
+Both are rows of signoff/pending with their figures; a second whole run on
+the same database with those rows in place ended SIGNOFF OPEN (27 passed,
+open: clocks, electrical). Timing, DRC, LVS, IR drop and
 every function and logic check passed. Figures below come from full-2
 (record in runs/full_pass_2.rst) unless the row says otherwise.
 
