@@ -118,8 +118,8 @@ lock,design,bench,coverage,mutants`, the flow through global placement
 without timing-driven mode together with its constraint, layout and
 floorplan checks (and the floorplan check on its planted bad settings), and
 `signoff run --early` on the placed database. `.ci/run` installs what it
-uses and calls it. On a clean clone with an empty HOME it took 1,209 s
-(commit 1c59168, while a detailed route shared the machine).
+uses and calls it. On a clean clone with an empty HOME it took 1,167 s
+(commit c692f30, while a sign-off run shared the machine).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, then runs
 the whole `signoff run` and our own checks (`make checks checks-bad`). It
