@@ -32,9 +32,11 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_names.tcl
 export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/scan_flops.tcl
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze, from the frozen netlist at 52% utilization and an aspect of 4 (see RTL freeze
+# in the plan). Its height is a multiple of 2.16 um, the common multiple of the rows and the macros' M4 pin pitch.
+export DIE_AREA = 0 0 316.224 82.08
+export CORE_AREA = 2.16 2.16 314.064 79.92
 export FLOORPLAN_UTILIZATION = 52
-export FLOORPLAN_ASPECT = 4
-export CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_tie.tcl
 

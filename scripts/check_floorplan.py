@@ -9,6 +9,8 @@ UTILIZATION = 52.0          # percent, standard cells and taps over the core les
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 4.0                # core width over height
 ASPECT_TOLERANCE = 0.4
+DIE = (316.224, 82.08)      # um, fixed at RTL freeze
+CORE_MARGIN = 2.16          # um on every side
 TOP_LAYER = 7               # signal routing on M1 to M7
 CHAINS = {"core_clk": 13, "pkt_clk": 3}
 CHAIN_LIMIT = 800
@@ -69,8 +71,13 @@ def check_settings(settings):
           f" within M1 to M{TOP_LAYER}")
     check(float(settings.get("FLOORPLAN_UTILIZATION", "nan")) == UTILIZATION,
           f"FLOORPLAN_UTILIZATION {settings.get('FLOORPLAN_UTILIZATION')} is {UTILIZATION:g}")
-    check(abs(float(settings.get("FLOORPLAN_ASPECT", "nan")) - ASPECT) <= ASPECT_TOLERANCE,
-          f"FLOORPLAN_ASPECT {settings.get('FLOORPLAN_ASPECT')} is about {ASPECT:g}")
+    die = [float(value) for value in settings.get("DIE_AREA", "").split()]
+    core = [float(value) for value in settings.get("CORE_AREA", "").split()]
+    expected_core = [CORE_MARGIN, CORE_MARGIN, DIE[0] - CORE_MARGIN, DIE[1] - CORE_MARGIN]
+    check(die == [0.0, 0.0, DIE[0], DIE[1]] and len(core) == 4
+          and all(abs(a - b) < 1e-6 for a, b in zip(core, expected_core)),
+          f"DIE_AREA {settings.get('DIE_AREA')} and CORE_AREA {settings.get('CORE_AREA')} are the fixed outline"
+          f" {DIE[0]:g} x {DIE[1]:g} um with a {CORE_MARGIN:g} um core margin")
     check(int(settings.get("SCAN_CHAINS_CORE", -1)) == CHAINS["core_clk"]
           and int(settings.get("SCAN_CHAINS_PKT", -1)) == CHAINS["pkt_clk"],
           f"scan chains {settings.get('SCAN_CHAINS_CORE')} on core_clk and {settings.get('SCAN_CHAINS_PKT')}"
@@ -82,7 +89,14 @@ def check_settings(settings):
 # UTILIZATION AND OUTLINE
 def check_start(block):
     core = block.getCoreArea()
+    die = block.getDieArea()
     width, height = microns(block, core.dx()), microns(block, core.dy())
+    margins = [microns(block, value) for value in (core.xMin() - die.xMin(), core.yMin() - die.yMin(),
+                                                     die.xMax() - core.xMax(), die.yMax() - core.yMax())]
+    check(abs(microns(block, die.dx()) - DIE[0]) < 1e-6 and abs(microns(block, die.dy()) - DIE[1]) < 1e-6
+          and all(abs(margin - CORE_MARGIN) < 1e-6 for margin in margins),
+          f"die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, core margins "
+          f"{', '.join(f'{margin:.3f}' for margin in margins)} um: the fixed outline")
     cells = sum(area(block, inst) for inst in block.getInsts() if not inst.getMaster().isBlock())
     macros = sum(area(block, inst) for inst in block.getInsts() if inst.getMaster().isBlock())
     utilization = 100.0 * cells / (width * height - macros)

@@ -72,3 +72,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_gbps"          # sustained workload, three lanes
 min = 26.5
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"        # 316.224 x 82.08 um, about 4:1
+min = 25955.0
+max = 25956.5

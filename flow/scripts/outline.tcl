@@ -1,8 +1,3 @@
-if {[env_var_exists_and_non_empty CORE_AREA]} {
-    puts "Outline fixed by CORE_AREA: $::env(CORE_AREA)"
-    return
-}
-
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -16,29 +11,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# OUTLINE
-# Taps do not exist yet. Each row segment gets two endcaps and a tap about every 100 um, and the rows beside the
-# macros have seven segments (six pair channels and the context channel).
-set util [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect $::env(FLOORPLAN_ASPECT)
+# START UTILIZATION
+# The outline is fixed, so a netlist change shows here as a change of utilization. Taps do not exist yet: each row
+# segment gets two endcaps and a tap about every 100 um, and the rows beside the macros have seven segments.
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+set width [expr {$x1 - $x0}]
+set height [expr {$y1 - $y0}]
 set row_height 0.27
 set tap_area [expr {0.108 * $row_height}]
-set core_area [expr {$cell_area / $util + $macro_area}]
-set width [expr {sqrt($core_area * $aspect)}]
-set rows [expr {$width / $aspect / $row_height}]
-set macro_rows [expr {42.0 / $row_height}]
-set tap_count [expr {$rows * (2 + $width / 100.0) + $macro_rows * 2 * 6}]
-set core_area [expr {($cell_area + $tap_count * $tap_area) / $util + $macro_area}]
-
-# Height on a 2.16 um grid, the common multiple of the rows and the macros' M4 pin pitch.
-set grid 2.16
-set height [expr {$grid * round(sqrt($core_area / $aspect) / $grid)}]
-set width [expr {0.432 * round($core_area / $height / 0.432)}]
-set margin $::env(CORE_MARGIN)
-
-puts [format "Cells %.0f um2 with scan flops, taps about %.0f um2, macros %.0f um2" \
-    $cell_area [expr {$tap_count * $tap_area}] $macro_area]
-puts [format "Core %.3f x %.3f um at %.0f%% utilization" $width $height $::env(FLOORPLAN_UTILIZATION)]
-
-set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+set tap_count [expr {$height / $row_height * (2 + $width / 100.0) + 42.0 / $row_height * 2 * 6}]
+set free_area [expr {$width * $height - $macro_area}]
+set utilization [expr {100.0 * ($cell_area + $tap_count * $tap_area) / $free_area}]
+utl::info FLW 940 [format "Core %.3f x %.3f um (fixed), cells %.0f um2 with scan flops, taps about %.0f um2, macros %.0f um2" \
+    $width $height $cell_area [expr {$tap_count * $tap_area}] $macro_area]
+utl::info FLW 941 [format "Utilization at the start %.2f%% against %d%%" $utilization $::env(FLOORPLAN_UTILIZATION)]
