@@ -171,8 +171,11 @@ tb/match_slice_tb.sv.
 Second review
 -------------
 
-A second reading of the plan against the requirements gave three more cases
-(R). Each was tried on the design as it stood.
+A second reading of the plan against the requirements gave four more cases
+(R). Each was tried on the design as it stood. R4 changed the RTL after its
+freeze, so the change got a review of its own before the RTL was written,
+which worked concrete cases through the interface text and the lane
+pipeline. Its findings are rows R4.1 to R4.6.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +218,69 @@ A second reading of the plan against the requirements gave three more cases
        cut packet at the next first beat without a save.
      - Run ``pkt_reset`` (cut table write of row 17 read back unchanged,
        "AB" before and "CD" after the reset give no hit).
+   * - R4
+     - The rule evaluator closes each packet's verdict a set window after
+       its last byte, but cannot see the lane-buffer exit. A packet with no
+       hit on its last byte showed nothing at egress, and two packets of one
+       context back to back gave records that were not separated.
+     - high
+     - Every data packet ends in one record marked last: the younger hit
+       record of its last byte, or an end record without a hit (count 0) at
+       the same 5-cycle latency. A truncated packet ends in an end record
+       marked as cut.
+     - Runs ``basic``, ``span``, ``protocol``, ``pkt_reset`` and
+       ``core_reset``; the latency check on end records.
+   * - R4.1
+     - The latency check matched a record to its byte by context, offset
+       and last flag. The older record of a last byte with two hits now has
+       last clear, so it found no byte and failed (shown with a patched
+       encoder on run ``basic``).
+     - medium
+     - The check matches on context and offset, times end records like hit
+       records and checks cut records for order only.
+     - ``make checks`` (latency) and its bad input in ``make checks-bad``.
+   * - R4.2
+     - "Every data packet ends in one record marked last" was false for
+       packets that the ingress drops, for a packet whose first beat a reset
+       flushes from the lane FIFO, and for an illegal last beat with no keep
+       bit set.
+     - medium
+     - The rule covers every data packet whose first beat the lane reads,
+       names the exceptions and assumes legal keep values.
+     - Run ``protocol`` (dropped packets give no record).
+   * - R4.3
+     - After ``core_rst_n`` falls, ``out_valid`` stays up for two or three
+       edges, so the evaluator can take hit records of packets that never
+       get an end record, with no defined point to drop them.
+     - medium
+     - The evaluator drops its open verdicts for the slice when
+       ``core_rst_n`` is released. No record leaves from the fall of
+       ``out_valid`` until the sweep ends.
+     - Run ``core_reset``.
+   * - R4.4
+     - After a packet reset the cut record waited for the lane's next first
+       beat, without bound. A lane with no more traffic never closed the
+       packet.
+     - medium
+     - The lane closes an open packet when its ``core_clk`` copy of the
+       packet reset asserts, and sends the cut record after the bytes
+       already in its beat register.
+     - Run ``pkt_reset``.
+   * - R4.5
+     - The ordering rule for two records on a last byte and the offset field
+       contradicted the cut case.
+     - low
+     - Both rows now state the cut case.
+     - Interface text.
+   * - R4.6
+     - Only the interface had changed. A cut record added to the encoder as
+       a third record of the last byte would overflow the queue's two
+       records a cycle, and a slot that skipped the queue-space check or the
+       drain check could overflow the queue or be overtaken by a readback
+       record.
+     - medium
+     - The cut record travels in a byte-register slot that carries no byte,
+       waits for queue space and counts as busy. Model, cases, testbench,
+       plan and freeze list follow the change.
+     - Runs ``protocol`` and ``pkt_reset`` with a nearly full queue, and a
+       configuration packet right behind a cut packet.

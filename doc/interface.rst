@@ -57,11 +57,20 @@ must run while a reset is asserted, and a reset pulse must last at least four
        sides. ``in_ready`` is low from the ``pkt_clk`` edge at which the
        synchronized reset asserts. Lanes, queues, tables, windows, contexts
        and counters keep their contents.
-   * - ``pkt_rst_n`` released alone
-     - A packet that a lane was scanning has lost its remaining beats. The
-       lane closes it at the next first beat that reaches it, without saving
-       its context and without forwarding its states, and counts one
-       protocol error.
+   * - ``pkt_rst_n`` asserted, lanes
+     - A data packet that a lane was scanning has lost its remaining beats.
+       The lane closes it when the ``core_clk`` copy of the packet reset
+       asserts: it scans the bytes already in its beat register, sends the
+       packet's end record marked as cut (see End of packet), saves no
+       context, forwards no states and counts one protocol error. A
+       configuration packet that was open is closed in the same way and
+       counted, without a record; commands that the lane had already taken
+       from its FIFO are applied, the rest are flushed. A lane with no open
+       packet is not affected, even if the ingress had an open packet for
+       it whose first beat was still in the FIFO. A packet is open in the
+       lane from the cycle in which the lane takes its first beat from the
+       FIFO, which the ports do not show, so a packet that starts near the
+       reset may end in a cut record or send nothing.
 
 The first transfer after a reset can take place at the first edge at which
 ``in_ready`` (or ``out_valid``) is high again. ``scan_en`` must be low in
@@ -127,7 +136,7 @@ never blocked by a fault.
      - Written; the lane becomes open (unless the beat is also last).
    * - First beat, lane 0 to 2, that lane already open
      - Written; the lane FIFO's reader closes the earlier packet as
-       truncated (see Resets above) and counts one protocol error.
+       truncated (see End of packet) and counts one protocol error.
    * - Non-first beat, lane 0 to 2, that lane not open
      - Dropped and counted.
    * - Any beat for lane 0 to 2 while a lane-3 packet is open
@@ -198,20 +207,23 @@ Match record (bit 31 = 0):
      - Even parity over the record.
    * - 29
      - last
-     - The byte is the last byte of its packet.
+     - The record ends its packet (see End of packet).
    * - 28:27
      - count
-     - Hits on this byte: 1, 2, or 3 for three or more.
+     - Hits on this byte: 1, 2, or 3 for three or more. 0 marks an end
+       record without a hit.
    * - 26:19
      - context
      - Flow context of the packet.
    * - 18:14
      - literal
-     - Literal number, 0 to 31.
+     - Literal number, 0 to 31. In an end record without a hit, bit 14 is
+       the cut flag and bits 18:15 are 0.
    * - 13:0
      - offset
-     - Offset of the literal's last byte in its packet. 0 is the packet's
-       first scanned byte; the count saturates at 16383.
+     - Offset of the literal's last byte in its packet, or in an end
+       record the offset of the packet's last scanned byte. 0 is the
+       packet's first scanned byte; the count saturates at 16383.
 
 Readback record (bit 31 = 1):
 
@@ -242,6 +254,44 @@ Readback record (bit 31 = 1):
    * - 15:0
      - data
      - The 16-bit chunk. Bits above a value's width read 0.
+
+End of packet
+-------------
+
+Every data packet whose first beat the lane reads ends in exactly one match
+record with ``last`` set, so the rule evaluator can close the packet's
+verdict on it and can tell two packets of one context apart. A packet that
+the ingress drops, or whose first beat a reset flushes from the lane FIFO,
+sends no record at all. These rules assume legal ``in_keep`` values.
+
+* If the packet's last scanned byte has hits, its last record (the second
+  record where the byte has two or more hits) has ``last`` set. The byte's
+  first record has ``last`` clear when a second record follows.
+* If that byte has no hit, the lane sends an end record: ``last`` 1,
+  ``count`` 0, cut flag 0, the packet's context and the offset of its last
+  scanned byte.
+* A packet that the lane closes as truncated ends in an end record with the
+  cut flag set, its context, and the offset of the last byte that was
+  scanned from it. Hits on that byte give their records with ``last``
+  clear, and the end record follows them. A lane truncates a packet when
+  the packet reset reaches it (see Clocks and resets), or when a first beat
+  reaches it while the packet is still open (a protocol error).
+* A configuration packet sends no end record.
+* Packets lost to ``core_rst_n`` send no end record. Records can still
+  leave in the cycles before ``out_valid`` falls, and they belong to packets
+  that are lost. The rule evaluator drops its open verdicts for this slice
+  when ``core_rst_n`` is released. No record leaves the slice from the fall
+  of ``out_valid`` until the sweep has ended.
+
+An end record of a packet that is not truncated is on ``out_record`` in the
+same cycle as a match record of the packet's last byte would be (see
+Latency). The end record of a truncated packet takes a pipeline cycle that
+carries no byte, after the packet's last scanned byte and before the first
+byte of the next packet. It follows every record of that packet and comes
+before every record of the next one, with no fixed latency.
+End records wait under ``out_ready`` backpressure like any other record,
+and they come before the readback records of a later configuration packet
+in the same lane.
 
 Scanning
 --------
@@ -278,10 +328,12 @@ Start states:
 
 Latency. A record's byte leaves the lane buffer in cycle 0 and the record is
 on ``out_record`` in cycle 5, fixed, as long as ``out_ready`` of that lane has
-been high and the lane's queue holds no older record. The queue holds 32
+been high and the lane's queue holds no older record. This holds for end
+records of packets that are not truncated, counted from the packet's last
+scanned byte. The queue holds 32
 records. A lane stops scanning while its free queue space is smaller than the
-records that may still be in flight, so no record is ever lost to a full
-queue.
+records that may still be in flight (end records included), so no record is
+ever lost to a full queue.
 
 Throughput. With ``out_ready`` high and the FIFO never empty, a lane scans one
 byte per cycle. A packet whose states are forwarded starts with no idle cycle
@@ -445,5 +497,9 @@ Shared resources and ordering
        of a configuration packet's writes.
    * - Two records in one cycle
      - Both enter the queue in one cycle; the lower literal number is older.
+       On the last byte of a packet that is not truncated, the older
+       record has ``last`` clear and the younger has it set.
+   * - A packet's end record and its hit records
+     - The end record is the packet's last record.
    * - Readback records and match records
      - In lane stream order.

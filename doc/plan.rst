@@ -152,7 +152,8 @@ buffer's exit.
      - The encoder takes the two lowest-numbered hits from the octet
        summaries and builds up to two records. The count field comes from
        at-least-one, -two and -three flags, not from a full population
-       count.
+       count. On a packet's last byte without a hit it builds the packet's
+       end record instead.
    * - 4
      - Records enter the 32-entry queue, two in and two out per cycle. An
        empty queue loads its output registers straight from the encoder.
@@ -175,6 +176,15 @@ registered beside the windows.
 A stalled machine re-reads its current row from the held-state register, a
 rising-edge copy of its address pins, because the macro gives no valid data
 without a read. The byte-valid bit keeps a re-read PMV from hitting twice.
+
+Every data packet ends in one record marked last (see End of packet in the
+interface), because the rule evaluator closes a packet's verdict on it. A
+truncated packet's end record, marked as cut, travels in a byte-register
+slot that carries no byte. The slot follows the packet's last scanned byte,
+waits for queue space like a byte, steps no machine and makes no hit, and
+the lane counts it as busy, so a readback record cannot overtake it. Such a
+slot costs no throughput: a truncated packet never forwards its states, so
+the next packet spends a cycle on its load in any case.
 
 Memories
 --------
@@ -407,8 +417,10 @@ configuration and readback, spanning literals (back to back and with another
 flow between), windows, two and three hits on one byte, backpressure,
 protocol errors, a context write followed by a packet of that context, each
 reset alone in mid-traffic with a transfer in the first cycle after it ends,
-and a sustained workload of at least 100 packets per lane of 64 to 1,500
-bytes that prints ``FIGURE gbps``.
+the end record of every packet (no hit on the last byte, one, two and three
+hits there, packets of one context back to back, and packets cut by each
+reset and by a protocol error), and a sustained workload of at least 100
+packets per lane of 64 to 1,500 bytes that prints ``FIGURE gbps``.
 
 RTL freeze
 ----------
@@ -420,10 +432,25 @@ a review or a failing test, and are listed here with it.
 .. list-table::
    :header-rows: 1
 
+   * - Change
+     - Reason
+   * - Every data packet ends in one record marked last, an end record
+       without a hit where its last byte has none, and a truncated packet
+       in an end record marked as cut. The packet reset closes an open
+       packet in each lane at once.
+     - Second review, R4: the rule evaluator could not see when a packet's
+       last byte was scanned, and two packets of one context gave records
+       that were not separated. The change was reviewed before the RTL
+       (rows R4.1 to R4.6 of the review table).
+
+.. list-table::
+   :header-rows: 1
+
    * - Item
      - Frozen value
    * - Die
-     - 316.22 x 82.08 um (core 311.90 x 77.76 um, 2.16 um margin, 4.01:1)
+     - 316.224 x 82.08 um (core 311.904 x 77.76 um, 2.16 um margin,
+       4.01:1), fixed
    * - Synthesis
      - 51,134 cells including the 13 macros
    * - Placed
@@ -433,6 +460,10 @@ a review or a failing test, and are listed here with it.
      - 51.74% (7,995 um2 of cells and taps in 15,452 um2 of core less
        macros)
 
-The outline is derived by the floorplan script from the frozen netlist, so
-it stays as given while the RTL is frozen. The placed figures come from run
-place-6 (``make place``).
+The outline was derived from the netlist frozen at R2 (52% utilization,
+aspect 4, height on a 2.16 um grid) and is now set in the flow as fixed
+numbers, so a later RTL change moves the utilization, not the outline. The
+floorplan reports the utilization at the start against 52%, and the
+floorplan check in CI holds the outline. The synthesis, placed and
+utilization figures above come from run place-6 (``make place``), before the
+R4 change.

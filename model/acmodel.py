@@ -47,6 +47,11 @@ ENTRY_BOUNDARY = 2
 
 FULL_MASK = 0xFFFFFFFF
 DATA_UNKNOWN_MASK = FULL_MASK & ~((1 << 30) | 0xFFFF)
+OFFSET_UNKNOWN_MASK = FULL_MASK & ~((1 << 30) | OFFSET_MAX)
+
+# literal field of an end record
+END_CLEAN = 0
+END_CUT = 1
 
 # Drops are counted on pkt_clk, so a status read sees them only after the
 # count has crossed into core_clk. An idle gap this long settles it.
@@ -221,6 +226,10 @@ def match_record(last, count, context, literal, offset):
     return with_parity(record)
 
 
+def end_record(context, offset, cut=False):
+    return match_record(True, 0, context, END_CUT if cut else END_CLEAN, offset)
+
+
 def readback_record(source, chunk, final, address, data):
     record = (1 << 31) | (source << 27) | (chunk << 25) | (int(final) << 24) | (address << 16) | data
     return with_parity(record)
@@ -292,6 +301,7 @@ class Packet:
     pending_write: tuple = None
     beats: int = 0
     save_stamp: int = None
+    last_offset: int = None
 
 
 @dataclass
@@ -310,6 +320,10 @@ class Lane:
     scanned_bytes: int = 0
     quiet_beats: int = 0
     mark_view: tuple = None
+    recent: deque = field(default_factory=lambda: deque(maxlen=2 * FIFO_DEPTH))
+    ending: list = field(default_factory=list)
+    ending_beats: int = 0
+    ending_quiet: int = 0
 
     def reset_core(self):
         self.tables = [[0] * STATES for _ in range(MACHINES)]
@@ -322,6 +336,8 @@ class Lane:
         self.config_stamp = None
         self.quiet_beats = 0
         self.mark_view = None
+        self.recent.clear()
+        self.ending = []
 
 
 class Slice:
@@ -415,8 +431,14 @@ class Slice:
 
     def _deliver(self, lane, first, last, config, context, keep, data):
         emitted = lane.emitted
+        quiet = lane.quiet_beats
+        lane.ending = []
         self._apply(lane, first, last, config, context, keep, data)
         lane.quiet_beats = 0 if lane.emitted > emitted else lane.quiet_beats + 1
+        lane.recent.append((first, config))
+        if lane.ending:
+            only_ending = lane.emitted - emitted == len(lane.ending)
+            lane.ending_quiet = quiet + 1 if only_ending else 0
 
     def _apply(self, lane, first, last, config, context, keep, data):
         if first:
@@ -445,7 +467,12 @@ class Slice:
         lane.previous = None
         lane.packet = Packet(False, context, states)
 
-    def _truncate(self, lane):
+    def _truncate(self, lane, mask=FULL_MASK):
+        packet = lane.packet
+        if not packet.config:
+            if packet.last_offset is None:
+                raise OrderHazard(f"lane {lane.number} truncates a packet with no scanned byte")
+            self.emit(lane, end_record(packet.context, packet.last_offset, cut=True), mask)
         lane.counters[STATUS_PROTOCOL_ERRORS] = min(lane.counters[STATUS_PROTOCOL_ERRORS] + 1, COUNTER_MAX)
         lane.packet = None
         lane.previous = None
@@ -483,8 +510,18 @@ class Slice:
             offset = packet.offset
             if hits:
                 hits = self._window_filter(lane, hits, offset)
+            ending = last_beat and position == top
+            if ending:
+                # The save is granted within a few cycles of the last byte,
+                # well before that byte's record reaches the port, so the
+                # record orders the save for a drain.
+                packet.save_stamp = lane.emitted
+                lane.ending_beats = packet.beats
             if hits:
-                self._hit_records(lane, packet, hits, offset, last_beat and position == top)
+                self._hit_records(lane, packet, hits, offset, ending)
+            elif ending:
+                lane.ending.append(self.emit(lane, end_record(packet.context, offset)))
+            packet.last_offset = offset
             packet.offset = min(offset + 1, OFFSET_MAX)
             lane.scanned_bytes += 1
 
@@ -499,16 +536,15 @@ class Slice:
                     passed |= 1 << literal
         return passed
 
-    def _hit_records(self, lane, packet, hits, offset, last):
-        if last:
-            # The save is granted within a few cycles of the last byte, well
-            # before that byte's record reaches the port, so the record
-            # orders the save for a drain.
-            packet.save_stamp = lane.emitted
+    def _hit_records(self, lane, packet, hits, offset, ending):
         numbers = [literal for literal in range(LITERALS) if (hits >> literal) & 1]
         count = min(len(numbers), 3)
-        for literal in numbers[:2]:
-            self.emit(lane, match_record(last, count, packet.context, literal, offset))
+        kept = numbers[:2]
+        for rank, literal in enumerate(kept):
+            last = ending and rank == len(kept) - 1
+            index = self.emit(lane, match_record(last, count, packet.context, literal, offset))
+            if ending:
+                lane.ending.append(index)
         if len(numbers) > 2:
             lane.counters[STATUS_LOST_HITS] = min(lane.counters[STATUS_LOST_HITS] + len(numbers) - 2, COUNTER_MAX)
 
@@ -609,9 +645,20 @@ class Slice:
     def drain_counts(self):
         return [len(self.lane_entries(lane.number)) for lane in self.lanes]
 
-    def core_reset(self):
+    def core_reset(self, cut=()):
+        """Core reset right after the last beat of the stream.
+
+        Lanes in cut have just taken the last beat of a data packet of two or
+        more beats, with their FIFO full, so the reset surely stops the lane
+        before that beat's bytes and the packet's last records never come.
+        """
         if any(self.open) or self.open_all or self.dropping_all:
             raise OrderHazard("core reset with an ingress packet open")
+        dropped = []
+        for number in cut:
+            dropped += self._drop_ending(self.lanes[number])
+        for index in sorted(dropped, reverse=True):
+            del self.entries[index]
         for lane in self.lanes:
             if lane.config_stamp is not None and lane.drained <= lane.config_stamp:
                 raise OrderHazard(f"lane {lane.number} may have configuration in flight at a core reset")
@@ -624,6 +671,17 @@ class Slice:
         self.poisoned = set()
         self.drops_unsettled = False
         self.pending_drop_reads = []
+
+    def _drop_ending(self, lane):
+        if not lane.ending or lane.ending_beats < 2:
+            raise OrderHazard(f"lane {lane.number} did not just end a data packet of two or more beats")
+        if lane.drained > lane.emitted - len(lane.ending):
+            raise OrderHazard(f"lane {lane.number} has drained the records of the packet the reset cuts")
+        dropped = lane.ending
+        lane.emitted -= len(dropped)
+        lane.quiet_beats = lane.ending_quiet
+        lane.ending = []
+        return dropped
 
     def lane_view(self, lane):
         """Everything of a lane that a later read can see, and whether it has a packet open."""
@@ -638,13 +696,16 @@ class Slice:
     def pkt_reset(self, settled=(), open_lanes=(), marked=()):
         """Packet reset in mid-traffic.
 
-        Lanes in settled have read every beat sent to them. Lanes in open_lanes
-        are inside a data packet that has sent twice as many beats as the FIFO
-        holds, so the lane has surely read its first beat and will close it as
-        truncated. Lanes in marked have read every beat up to their mark, and
-        the beats after it must change nothing that can be seen, so that the
-        lane ends the same whether the flush takes them or not. Every other
-        lane is left in an unknown state.
+        Every lane closes the packet it has open as truncated when the reset
+        reaches it. Lanes in settled have read every beat sent to them, so the
+        cut record is exact. Lanes in open_lanes are inside a data packet that
+        has sent twice as many beats as the FIFO holds, so the lane has surely
+        read its first beat, but the offset of its last scanned byte is not
+        known. Lanes in marked have read every beat up to their mark, and the
+        beats after it must change nothing that can be seen, so that the lane
+        ends the same whether the flush takes them or not. Every other lane is
+        left in an unknown state, and must not be able to have a data packet
+        open.
         """
         for number in marked:
             lane = self.lanes[number]
@@ -656,7 +717,11 @@ class Slice:
         self.dropping_all = False
         for lane in self.lanes:
             lane.mark_view = None
+            lane.ending = []
             if lane.number in settled:
+                if lane.packet is not None:
+                    self._truncate(lane)
+                    lane.quiet_beats = 0
                 continue
             if lane.config_stamp is not None and lane.drained <= lane.config_stamp:
                 raise OrderHazard(f"lane {lane.number} may have configuration in flight at a packet reset")
@@ -669,14 +734,21 @@ class Slice:
                 packet = lane.packet
                 if packet is None or packet.config or packet.beats < 2 * FIFO_DEPTH:
                     raise OrderHazard(f"lane {lane.number} is not surely inside a data packet")
+                self._truncate(lane, OFFSET_UNKNOWN_MASK)
+                lane.quiet_beats = 0
                 continue
+
+            # Whether the flush takes a packet's first beat or a later one
+            # decides between no record and a cut record.
+            if lane.packet is not None and not lane.packet.config:
+                raise OrderHazard(f"lane {lane.number} may or may not send a cut record")
+            if self._records_at_risk(lane) and any(not first and not config for first, config in lane.recent):
+                raise OrderHazard(f"lane {lane.number} may have a later beat of a data packet flushed")
             lane.uncertain.add(STATUS_PROTOCOL_ERRORS)
             for context, accesses in self.context_access.items():
                 stamps = accesses.get(lane.number, {})
                 if stamps.get("write", -1) >= lane.drained:
                     self.poisoned.add(context)
-            if lane.packet is not None and not lane.packet.config:
-                self.poisoned.add(lane.packet.context)
             if lane.previous is not None:
                 self.poisoned.add(lane.previous[0])
             lane.packet = None

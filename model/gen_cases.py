@@ -188,9 +188,9 @@ class Case:
         self.op(OP_DRAIN, value)
         self.model.drain()
 
-    def core_reset(self, cycles=RESET_CYCLES):
+    def core_reset(self, cycles=RESET_CYCLES, cut=()):
         self.op(OP_CORE_RESET, cycles)
-        self.model.core_reset()
+        self.model.core_reset(cut)
 
     def pkt_reset(self, cycles=RESET_CYCLES, settled=(), open_lanes=(), marked=()):
         self.op(OP_PKT_RESET, cycles)
@@ -426,6 +426,8 @@ def run_basic():
     case.note("Matches on all lanes, window edges just inside and outside, two and three hits on one "
               "byte, hits on the last byte with a full and a partial last beat, a one-byte packet, "
               "literals split across beats.")
+    case.note("End of packet: packets whose last byte has no hit (end record), one hit, two hits "
+              "(older record without last) and three hits, and a one-byte packet without a hit.")
 
     chain, pair, twin = lit[1], lit[4], lit[8]
 
@@ -448,6 +450,9 @@ def run_basic():
         planted(rng, 41, [end_at(pair, 40)]),
         scattered(rng, 200, others, 12),
         scattered(rng, 150, others + [chain, twin], 10),
+        planted(rng, 31, [end_at(twin, 30)]),
+        planted(rng, 27, [end_at(chain, 26)]),
+        bytes([lit[0][0] ^ 0x80]),
     ]
     queues = {lane: [] for lane in range(ac.LANES)}
     for index, payload in enumerate(packets):
@@ -467,6 +472,11 @@ def run_basic():
     for number, inside, outside in ((5, (13, 39), (12, 40)), (9, (23, 59), (22, 60)), (7, (105, 299), (104, 300)),
                                     (6, (2,), (12,)), (0, (0,), (5,))):
         assert set(inside) <= offsets[number] and not set(outside) & offsets[number], number
+    ending = [(hit["count"], hit["offset"]) for hit in hits if hit["last"]]
+    assert {0, 1, 2, 3} <= {count for count, _ in ending} and (0, 0) in ending
+    for older, younger in zip(hits, hits[1:]):
+        if younger["last"] and younger["count"] >= 2:
+            assert (older["offset"], older["count"], older["last"]) == (younger["offset"], younger["count"], 0)
 
     case.note("Octets of the hit vector: a group in which literals of different octets end on the same "
               "bytes, so one byte hits two literals in octets 0 and 1, 2 and 3, or 0 and 3, three in "
@@ -534,9 +544,12 @@ def run_span():
                   (lit[11][11:] + random_bytes(rng, 5), 41)]
     queues[0] += [(random_bytes(rng, 30) + chain[:3], 43), (chain[3:] + random_bytes(rng, 12), 43)]
 
-    case.note("Lane 1: a literal over three short packets of one flow, and a literal across two "
-              "packets with a configuration packet between them.")
+    case.note("Lane 1: a literal over three short packets of one flow, a literal whose first two bytes "
+              "come in two one-byte packets of its flow, and a literal across two packets with a "
+              "configuration packet between them. Every packet of a flow ends in its own record with "
+              "last, so the forwarded packets stay apart.")
     queues[1] += [(lit[12][:5], 50), (lit[12][5:11], 50), (lit[12][11:] + random_bytes(rng, 3), 50)]
+    queues[1] += [(lit[14][:1], 54), (lit[14][1:2], 54), (lit[14][2:] + random_bytes(rng, 4), 54)]
     queues[1] += [(random_bytes(rng, 17) + lit[13][:6], 51), [ac.status_read()],
                   (lit[13][6:] + random_bytes(rng, 9), 51)]
     queues[1] += [(planted(rng, 40, [(3, lit[14])]), 52)]
@@ -568,10 +581,14 @@ def run_span():
     case.drain()
     assert case.model.lanes[0].counters[ac.STATUS_CONTEXT_ERRORS] == 0
 
+
     hits = {lane: [(hit["context"], hit["literal"], hit["offset"]) for record in case.model.records(lane)
                    if not record >> 31 for hit in [ac.decode(record)]] for lane in range(ac.LANES)}
     assert (40, 10, 6) in hits[0] and (41, 11, 4) in hits[0] and (43, 1, 2) in hits[0] and (43, 2, 2) in hits[0]
-    assert (50, 12, 4) in hits[1] and (51, 13, 5) in hits[1]
+    assert (50, 12, 4) in hits[1] and (51, 13, 5) in hits[1] and (54, 14, 9) in hits[1]
+    ends = [(hit["context"], hit["offset"]) for record in case.model.records(1) if not record >> 31
+            for hit in [ac.decode(record)] if hit["last"] and not hit["count"]]
+    assert ends.count((54, 0)) == 2 and (50, 4) in ends and (50, 5) in ends
     assert (60, 4, 1) in hits[2] and (60, 5, 1) not in hits[2]
     assert (61, 8, 1) in hits[2] and (61, 9, 1) not in hits[2]
     assert (62, 14, 4) in hits[2]
@@ -589,6 +606,18 @@ def run_span():
             records = case.data(lane, payload, 140 + 10 * lane + index)
             assert ac.decode(records[0])["offset"] == 0 and ac.decode(records[0])["literal"] == 0
         case.drain()
+
+    case.note("Lane 2, last in the run because the testbench ends its latency check at a truncation: a "
+              "packet of flow 64 ends its second beat with the 6-byte literal, so its last scanned byte "
+              "has three hits, and the flow's next first beat truncates it. Both records have last "
+              "clear, and the cut record follows them before the next packet's records.")
+    head = case.data_beats(2, random_bytes(rng, 10) + chain + random_bytes(rng, 8), 64)
+    case.send(head[:2])
+    records = case.data(2, random_bytes(rng, 3) + pair + random_bytes(rng, 6), 64)
+    cut = [ac.decode(record) for record in case.model.records(2)[-len(records) - 2:]]
+    assert [(hit["count"], hit["last"], hit["offset"]) for hit in cut[:3]] == [(3, 0, 15), (3, 0, 15), (0, 1, 15)]
+    assert cut[2]["literal"] == ac.END_CUT and cut[3]["offset"] == 7 and cut[3]["count"] == 1
+    case.drain()
     return case
 
 
@@ -681,17 +710,21 @@ def run_protocol():
 
     case.note("Truncation: lane 0 packet of flow 72 ends with the first 9 bytes of a literal and "
               "never sends its last beat; the next first beat of flow 72 carries the rest. The "
-              "earlier packet is neither saved nor forwarded, so no hit.")
+              "earlier packet ends in a cut record at offset 23 ahead of the next packet's records, "
+              "and is neither saved nor forwarded, so no hit.")
     head = case.data_beats(0, random_bytes(rng, 15) + lit[10][:9] + random_bytes(rng, 8), 72)
     case.send(head[:3])
     records = case.data(0, lit[10][9:] + random_bytes(rng, 20), 72)
+    assert records[0] == ac.end_record(72, 23, cut=True)
     assert not literal_hits(records, 10)
     assert group.vector(group.run(lit[10][9:], group.run(lit[10][:9])[-1])[-1]) >> 10 & 1
 
     case.note("Truncated configuration packet in lane 2: its status read is answered, then the next "
-              "first beat closes it and counts a protocol error.")
+              "first beat closes it and counts a protocol error, with no record.")
     case.config(2, [ac.status_read()], last=False)
-    case.data(2, planted(rng, 30, [(5, lit[16])]), 73)
+    records = case.data(2, planted(rng, 30, [(5, lit[16])]), 73)
+    assert all(ac.decode(record)["context"] == 73 and ac.decode(record)["literal"] != ac.END_CUT
+               for record in records)
     case.config(2, [ac.status_read()])
 
     case.note("Bad parity loads: contexts 80 and 81 are written raw with a wrong parity bit in the low "
@@ -710,7 +743,8 @@ def run_protocol():
     case.note("Save of a one-byte packet: in every lane a packet, a one-byte packet of the same flow "
               "right behind it, then one beat of a third packet of that flow, truncated by a "
               "configuration packet that reads the context. The read must give the states after the "
-              "one-byte packet, which the third packet's first byte would change.")
+              "one-byte packet, which the third packet's first byte would change, and its readback "
+              "records follow the third packet's cut record.")
     for lane in range(ac.LANES):
         for index in range(4):
             flow = 180 + 10 * lane + index
@@ -720,7 +754,10 @@ def run_protocol():
             saved = ac.context_states(case.model.contexts[flow])
             assert group.step(saved, third.data & 0xFF) != saved
             case.send([third])
+            before = len(case.model.records(lane))
             case.config(lane, [ac.context_read(flow)])
+            cut, readback = case.model.records(lane)[before:before + 2]
+            assert cut == ac.end_record(flow, 7, cut=True) and readback >> 31
 
     case.status_all()
     case.drain()
@@ -841,17 +878,22 @@ def run_core_reset():
     lit = [literal.pattern for literal in group.literals]
     case.setup(group)
     case.note("Small group of 8 literals. Traffic on all lanes, then a core reset of 8 pkt_clk cycles "
-              "right after the last beat. Lanes whose records may be cut get a reset boundary; "
-              "lane 1 ends with a long packet without hits, so its records are exact.")
+              "right after the last beat. Lanes whose records may be cut get a reset boundary. Lane 1 "
+              "sends the last packet alone, 240 bytes without hits after its first 40, so its FIFO is "
+              "full when the last beat goes in: the reset surely cuts the packet, which must send no "
+              "end record, and the lane's earlier records are exact.")
     others = lit[1:]
     queues = {
         0: [(scattered(rng, rng.randint(40, 90), others, 6), 100 + index) for index in range(5)]
            + [(random_bytes(rng, 20) + lit[2][:3], 104)],
-        1: [(scattered(rng, 60, others, 8), 110), (scattered(rng, 40, others, 8) + random_bytes(rng, 200), 111)],
+        1: [(scattered(rng, 60, others, 8), 110)],
         2: [(scattered(rng, rng.randint(40, 90), others, 6), 120 + index) for index in range(5)],
     }
     case.mix({lane: case.queue(lane, items) for lane, items in queues.items()})
-    case.core_reset()
+    case.send(case.data_beats(1, scattered(rng, 40, others, 8) + random_bytes(rng, 200), 111))
+    case.core_reset(cut={1})
+    entries = case.model.lane_entries(1)
+    assert entries[-1][0] == KIND_RECORD and ac.decode(entries[-1][2])["offset"] < 40
 
     case.note("After the reset a lane-3 packet, sent at once, reads tables (root), windows (kept) and "
               "status (zero), and lane 0 reads contexts (root); the tables are then written again "
@@ -864,14 +906,18 @@ def run_core_reset():
     case.setup(group, windows=False)
 
     case.note("Flow 104 continues with the rest of the literal it began before the reset: the context "
-              "is back at the root, so no hit.")
+              "is back at the root, so no hit. Flow 111 starts again in lane 1 and ends in its own "
+              "record with last at offset 69.")
     queues = {
         0: [(lit[2][3:] + scattered(rng, 60, others, 8), 104)],
         1: [(scattered(rng, 70, others, 8), 111)],
         2: [(scattered(rng, 70, others, 8), 120)],
     }
+    before = len(case.model.records(1))
     case.mix({lane: case.queue(lane, items) for lane, items in queues.items()})
     assert all(hit["offset"] > 2 for hit in literal_hits(case.model.records(0), 2) if hit["context"] == 104)
+    after = [ac.decode(record) for record in case.model.records(1)[before:]]
+    assert [(hit["context"], hit["offset"]) for hit in after if hit["last"]] == [(111, 69)]
     case.status_all()
     case.drain()
     return case
@@ -888,7 +934,9 @@ def run_pkt_reset():
     case.note("Small group of 8 literals and 'ABCD' (literal 8). Lane 2 sends three beats of a flow-130 "
               "packet ending with half a literal and waits. Lanes 0 and 1 send packets and then 20 and "
               "24 beats of a packet whose last beats never come; lane 0 hits up to the end (reset "
-              "boundary), lane 1 has no hits in its last 19 beats (exact).")
+              "boundary), lane 1 has no hits in its last 19 beats (exact). Their cut records give the "
+              "offset that the lane had reached, which the model cannot know, so the offset and parity "
+              "bits of those two records are masked.")
     head = case.data_beats(2, planted(rng, 21, [(2, lit[1])]) + lit[3][:3] + random_bytes(rng, 8), 130)
     case.send(head[:3])
     open0 = case.data_beats(0, scattered(rng, 200, others, 5), 132)[:20]
@@ -900,10 +948,14 @@ def run_pkt_reset():
     case.mix(queues)
     case.pkt_reset(32, settled={2}, open_lanes={0, 1})
 
-    case.note("A packet reset of 32 pkt_clk cycles. The first beat after it is a one-beat lane-1 "
-              "packet; then the leftover beats of lanes 0 and 1 are dropped (five drops), every lane "
-              "closes its open packet as truncated, and flow 130 continues without the hit.")
+    case.note("A packet reset of 32 pkt_clk cycles. Every lane closes its open packet at the reset with "
+              "a cut record, lane 2's at offset 23. The first beat after it is a one-beat lane-1 packet, "
+              "and a window read on lane 2 follows, whose readback must come after the cut record. "
+              "Then the leftover beats of lanes 0 and 1 are dropped (five drops), and flow 130 "
+              "continues without the hit.")
     case.data(1, planted(rng, 8, [(0, lit[0]), (2, lit[4])]), 135)
+    assert case.model.records(2)[-1] == ac.end_record(130, 23, cut=True)
+    case.config(2, [ac.window_read(4)])
     case.send(case.data_beats(1, random_bytes(rng, 24), 134)[1:])
     case.send(case.data_beats(0, random_bytes(rng, 32), 132)[1:])
     case.data(0, scattered(rng, 60, others, 6), 136)
@@ -918,9 +970,11 @@ def run_pkt_reset():
 
     case.note("A second packet reset, with every lane quiet. Lane 1 sends the command beat of a table "
               "write to machine 2 row 17 and waits 32 pkt_clk cycles, so the lane has taken it. Lane 0 "
-              "has scanned the first two beats of a flow-140 packet ending in 'AB'. Lane 1's data beat "
-              "(the row's own value) and next command (a window write of an unchanged window) are sent "
-              "and the reset follows at once, so the flush may take either of them.")
+              "has scanned the first two beats of a flow-140 packet ending in 'AB', and sends its cut "
+              "record at offset 15 at the reset. Lane 1's data beat (the row's own value) and next "
+              "command (a window write of an unchanged window) are sent and the reset follows at once, "
+              "so the flush may take either of them. The reset closes lane 1's configuration packet "
+              "without a record.")
     row = case.model.lanes[1].tables[2][17]
     assert row != 0
     first, last = group.windows[4]
@@ -932,12 +986,15 @@ def run_pkt_reset():
     case.idle(ac.DROP_SETTLE_CYCLES)
     case.model.mark(1)
     case.send(table_packet[1:3])
+    records = len(case.model.records(1))
     case.pkt_reset(8, settled={0, 2}, marked={1})
+    assert case.model.records(0)[-1] == ac.end_record(140, 15, cut=True)
+    assert len(case.model.records(1)) == records
 
     case.note("The first transfer after it is lane 1's table read beat, in the first cycle in which "
               "in_ready is high again. It and the rest of both packets, 'CD' included, are dropped "
-              "(four drops). Lane 1 then reads row 17, which must be unchanged (its next first beat "
-              "is not write data), and its status (two protocol errors, nine drops). Lane 0 starts a "
+              "(four drops). Lane 1 then reads row 17, which must be unchanged (no later beat is taken "
+              "as write data), and its status (two protocol errors, nine drops). Lane 0 starts a "
               "new flow-140 packet with 'CD', which loads the root because the truncated packet was "
               "not saved, so 'ABCD' must not hit. 'ABCD' whole hits in lanes 0 and 2.")
     case.send(table_packet[3:])
@@ -956,6 +1013,29 @@ def run_pkt_reset():
     case.status_all()
     case.drain()
     assert [lane.counters[ac.STATUS_PROTOCOL_ERRORS] for lane in case.model.lanes] == [2, 2, 1]
+
+    case.note("Bytes still in the beat register at a packet reset. Lane 0 alone takes a group in which "
+              "literals 0 and 1 are both 'A', and its out_ready is held low (egress mode 3). An 8-byte "
+              "packet of 'A' puts 16 records in its queue, and the first beat of a packet of 'A' that "
+              "never ends follows, so the lane must stop inside that beat for queue space. After 48 "
+              "pkt_clk cycles a packet reset closes the packet, and with out_ready high again the rest "
+              "of the beat is scanned: 16 records with last clear, the cut record at offset 7, then the "
+              "readback of a window read sent right after the reset.")
+    case.config(0, ac.group_setup_commands(ac.Group([Literal(b"A"), Literal(b"A")])))
+    case.drain()
+    case.egress(3)
+    case.data(0, b"A" * 8, 150)
+    before = len(case.model.records(0))
+    case.send(case.data_beats(0, b"A" * 16, 151)[:1])
+    case.idle(48)
+    case.pkt_reset(8, settled={0, 1, 2})
+    case.egress(0)
+    case.config(0, [ac.window_read(1)])
+    records = [ac.decode(record) for record in case.model.records(0)[before:]]
+    assert [(hit["count"], hit["last"]) for hit in records[:17]] == [(2, 0)] * 16 + [(0, 1)]
+    assert (records[16]["literal"], records[16]["offset"], records[16]["context"]) == (ac.END_CUT, 7, 151)
+    assert [hit["kind"] for hit in records[17:]] == [1, 1]
+    case.drain()
     return case
 
 

@@ -179,7 +179,11 @@ def test_record_formats():
                       "literal": 17, "offset": 16383}
     readback = ac.readback_record(ac.SOURCE_CONTEXT, 2, True, 0xFF, 0x3)
     assert readback >> 31 == 1 and ac.decode(readback)["source"] == 5
-    for value in (record, readback, ac.match_record(False, 1, 0, 0, 0)):
+    end = ac.end_record(0x3C, 517, cut=True)
+    assert ac.decode(end) == {"kind": 0, "parity": ac.decode(end)["parity"], "last": 1, "count": 0,
+                              "context": 0x3C, "literal": ac.END_CUT, "offset": 517}
+    assert (end >> 14) & 0x1F == 1 and ac.end_record(0x3C, 517) == end ^ (1 << 14) ^ (1 << 30)
+    for value in (record, readback, end, ac.match_record(False, 1, 0, 0, 0)):
         assert bin(value).count("1") % 2 == 0
 
 
@@ -205,6 +209,15 @@ def settle(model):
 
 def matches(model, lane):
     return [ac.decode(record) for record in model.records(lane) if not record >> 31]
+
+
+def hits(model, lane):
+    return [fields for fields in matches(model, lane) if fields["count"]]
+
+
+def ends(model, lane):
+    return [(fields["context"], fields["offset"], fields["literal"]) for fields in matches(model, lane)
+            if not fields["count"]]
 
 
 def readbacks(model, lane):
@@ -240,21 +253,22 @@ def test_setup_writes_every_row_and_window(model, group):
 
 def test_match_fields_and_offsets(model):
     send(model, 1, b"xx" + b"spanning" + b"yyyy", 9)
-    assert matches(model, 1) == [{"kind": 0, "parity": matches(model, 1)[0]["parity"], "last": 0,
-                                  "count": 1, "context": 9, "literal": 1, "offset": 9}]
+    assert matches(model, 1)[0] == {"kind": 0, "parity": matches(model, 1)[0]["parity"], "last": 0,
+                                    "count": 1, "context": 9, "literal": 1, "offset": 9}
     send(model, 1, b"\x7e\x7eqspanning", 10)
-    hits = matches(model, 1)[1:]
-    assert [(hit["literal"], hit["offset"], hit["last"]) for hit in hits] == [(0, 0, 0), (1, 10, 1)]
+    found = [(hit["literal"], hit["offset"], hit["last"]) for hit in matches(model, 1)]
+    assert found == [(1, 9, 0), (0, 13, 1), (0, 0, 0), (1, 10, 1)]
+    assert ends(model, 1) == [(9, 13, 0)]
     assert model.records(0) == [] and model.records(2) == []
 
 
 def test_three_hits_give_two_records_and_a_lost_hit(model):
     send(model, 0, b"zzabcdefzz", 1)
-    hits = matches(model, 0)
-    assert [(hit["literal"], hit["count"], hit["offset"]) for hit in hits] == [(2, 3, 7), (3, 3, 7)]
+    found = hits(model, 0)
+    assert [(hit["literal"], hit["count"], hit["offset"]) for hit in found] == [(2, 3, 7), (3, 3, 7)]
     assert model.lanes[0].counters == [0, 0, 1]
     send(model, 0, b"cdef", 1)
-    assert [(hit["literal"], hit["count"]) for hit in matches(model, 0)[2:]] == [(3, 2), (4, 2)]
+    assert [(hit["literal"], hit["count"]) for hit in hits(model, 0)[2:]] == [(3, 2), (4, 2)]
 
 
 def test_window_edges(model):
@@ -262,7 +276,8 @@ def test_window_edges(model):
         payload = bytearray(b"." * 40)
         payload[end - 5:end + 1] = b"window"
         send(model, 2, bytes(payload), end)
-    assert [hit["context"] for hit in matches(model, 2)] == [15, 29]
+    assert [hit["context"] for hit in hits(model, 2)] == [15, 29]
+    assert [end[0] for end in ends(model, 2)] == [14, 15, 29, 30]
 
 
 def test_span_forwarded_loaded_and_rejected(model, group):
@@ -273,8 +288,8 @@ def test_span_forwarded_loaded_and_rejected(model, group):
     send(model, 0, b"nning", 4)
     send(model, 0, b"wind", 6)
     send(model, 0, b"ow", 6)
-    hits = [(hit["context"], hit["literal"], hit["offset"]) for hit in matches(model, 0)]
-    assert hits == [(3, 1, 3), (4, 1, 4)]
+    found = [(hit["context"], hit["literal"], hit["offset"]) for hit in hits(model, 0)]
+    assert found == [(3, 1, 3), (4, 1, 4)]
     assert model.contexts[4] == ac.context_word(group.run(b"..spa" + b"nning")[-1])
 
 
@@ -291,23 +306,27 @@ def test_forwarding_ignores_the_context_store():
     configure(model, 1, [ac.context_write(20, bad), ac.context_read(20)])
     model.drain()
     send(model, 0, b"ning", 20)
-    assert [(hit["literal"], hit["offset"]) for hit in matches(model, 0)] == [(1, 5), (0, 3)]
+    assert [(hit["literal"], hit["offset"]) for hit in hits(model, 0)] == [(1, 5), (0, 3)]
     assert model.lanes[0].counters[0] == 0
     assert model.contexts[20] == ac.context_word(group.run(b"..spanning")[-1])
 
 
-def test_save_without_a_later_record_is_not_ordered(model):
+def test_save_is_ordered_by_the_end_record(model):
     send(model, 0, b"..spa", 21)
-    model.drain()
     with pytest.raises(ac.OrderHazard):
         configure(model, 1, [ac.context_read(21)])
+
+    model = ac.Slice()
+    send(model, 0, b"..spa", 21)
+    model.drain()
+    configure(model, 1, [ac.context_read(21)])
 
 
 def test_config_packet_between_forces_a_load(model, group):
     send(model, 0, b"..spann", 7)
     configure(model, 0, [ac.context_write(7, ac.context_word(group.run(b"abcde")[-1]))])
     send(model, 0, b"fing", 7)
-    assert [(hit["literal"], hit["offset"]) for hit in matches(model, 0)] == [(2, 0), (3, 0)]
+    assert [(hit["literal"], hit["offset"]) for hit in hits(model, 0)] == [(2, 0), (3, 0)]
 
 
 def test_offset_saturates(model):
@@ -315,7 +334,8 @@ def test_offset_saturates(model):
     payload[16370:16378] = b"spanning"
     payload[16381:16389] = b"spanning"
     send(model, 1, bytes(payload), 2)
-    assert [hit["offset"] for hit in matches(model, 1)] == [16377, 16383]
+    assert [hit["offset"] for hit in hits(model, 1)] == [16377, 16383]
+    assert ends(model, 1) == [(2, 16383, 0)]
     assert model.lanes[1].packet is None
 
 
@@ -324,12 +344,13 @@ def test_bad_parity_load_starts_from_root(model, group):
     bad = ac.context_word(states) ^ (1 << 33)
     configure(model, 2, [ac.context_write(40, bad), ac.context_read(40)])
     send(model, 2, b"g.", 40)
-    assert matches(model, 2) == []
+    assert hits(model, 2) == []
     assert model.lanes[2].counters[0] == 1
     assert ac.context_parity_good(model.contexts[40])
     configure(model, 2, [ac.context_write(41, ac.context_word(states))])
     send(model, 2, b"g.", 41)
-    assert [hit["literal"] for hit in matches(model, 2)] == [1]
+    assert [hit["literal"] for hit in hits(model, 2)] == [1]
+    assert ends(model, 2) == [(40, 1, 0), (41, 1, 0)]
     read = readbacks(model, 2)
     assert [(record["chunk"], record["final"]) for record in read] == [(0, 0), (1, 0), (2, 1)]
     assert read[2]["data"] == bad >> 32
@@ -389,7 +410,7 @@ def test_lane3_context_write_leaves_a_spanning_flow_alone(model, group):
     send(model, 1, b"......spann", 7)
     configure(model, ac.ALL_LANES, [ac.context_write(7, ac.context_word([0] * ac.MACHINES)), ac.status_read()])
     send(model, 1, b"ing...", 7)
-    assert [(hit["context"], hit["literal"], hit["offset"]) for hit in matches(model, 1)] == [(7, 1, 2)]
+    assert [(hit["context"], hit["literal"], hit["offset"]) for hit in hits(model, 1)] == [(7, 1, 2)]
     assert readbacks(model, 0)[1]["data"] == 1
     assert model.contexts[7] == ac.context_word(group.run(b"......spanning...")[-1])
 
@@ -447,13 +468,40 @@ def test_core_reset(model, group):
     send(model, 1, b"spann", 2)
     model.core_reset()
     assert [entry[0] for entry in model.lane_entries(0)] == [1] * 5 + [2]
+    assert [entry[0] for entry in model.lane_entries(1)] == [1] * 5 + [2]
     assert [entry[0] for entry in model.lane_entries(2)] == [1] * 4
     assert all(lane.tables[machine][1] == 0 for lane in model.lanes for machine in range(ac.MACHINES))
     assert model.lanes[0].windows[5] == group.windows[5]
     assert model.contexts[2] == 0 and model.drops == 0
     configure(model, ac.ALL_LANES, ac.group_setup_commands(group, windows=False))
     send(model, 1, b"ing", 2)
-    assert matches(model, 1) == []
+    assert hits(model, 1) == [] and ends(model, 1) == [(2, 4, 0), (2, 2, 0)]
+
+
+def test_core_reset_cuts_a_long_packet_without_its_end(model, group):
+    settle(model)
+    send(model, 0, b"ab" + b"." * 30 + b"spanning", 5)
+    send(model, 1, b"." * 40, 6)
+    before = len(model.records(1))
+    model.core_reset(cut={0, 1})
+    assert ends(model, 0) == [] and hits(model, 0) == []
+    assert [entry[0] for entry in model.lane_entries(0)] == [1] * 4
+    # 40 bytes without a hit leave the earlier records safe, so no boundary
+    assert len(model.records(1)) == before - 1 and [entry[0] for entry in model.lane_entries(1)] == [1] * 4
+    configure(model, ac.ALL_LANES, ac.group_setup_commands(group, windows=False))
+    send(model, 1, b"...", 6)
+    assert ends(model, 1) == [(6, 2, 0)]
+
+
+def test_core_reset_cut_needs_a_just_ended_long_packet(model):
+    send(model, 0, b"spanning", 5)
+    with pytest.raises(ac.OrderHazard):
+        model.core_reset(cut={0})
+    model = ac.Slice()
+    send(model, 0, b"." * 20, 5)
+    configure(model, 0, [ac.command(0)])
+    with pytest.raises(ac.OrderHazard):
+        model.core_reset(cut={0})
 
 
 def test_core_reset_with_open_ingress_packet_is_refused(model):
@@ -462,17 +510,53 @@ def test_core_reset_with_open_ingress_packet_is_refused(model):
         model.core_reset()
 
 
-def test_packet_reset_truncates_at_next_first_beat(model):
+def test_packet_reset_closes_the_open_packet_at_once(model):
     settle(model)
     send(model, 2, b"xyz", 3)
     model.drain()
-    model.beat(2, True, False, False, 4, 0xFF, int.from_bytes(b"...spann", "little"))
-    model.pkt_reset(settled={2})
+    model.beat(2, True, False, False, 4, 0xFF, int.from_bytes(b"..spannc", "little"))
+    model.beat(2, False, False, False, 4, 0xFF, int.from_bytes(b"def.....", "little"))
+    model.pkt_reset(settled={0, 1, 2})
+    assert ends(model, 2) == [(3, 2, 0), (4, 15, ac.END_CUT)]
+    assert model.lanes[2].counters[1] == 1 and model.lanes[2].packet is None
+    configure(model, 2, [ac.status_read()])
+    assert readbacks(model, 2)[-3]["data"] == 1
     model.beat(2, False, True, False, 4, 0xFF, int.from_bytes(b"ing.....", "little"))
     assert model.drops == 1
     send(model, 2, b"ing", 4)
     assert model.lanes[2].counters[1] == 1
-    assert matches(model, 2) == []
+    assert hits(model, 2)[-1]["context"] == 4 and ends(model, 2)[-1] == (4, 2, 0)
+    # the cut packet saved nothing, so flow 4 loaded the root and 'spanning' never hit
+    assert all(hit["literal"] != 1 for hit in hits(model, 2))
+
+
+def test_packet_reset_of_a_lane_inside_a_long_packet_masks_the_offset(model):
+    settle(model)
+    model.drain()
+    for index in range(2 * ac.FIFO_DEPTH):
+        model.beat(0, index == 0, False, False, 8, 0xFF, 0)
+    model.pkt_reset(settled={1, 2}, open_lanes={0})
+    kind, lane, record, mask = model.lane_entries(0)[-1]
+    assert kind == ac.ENTRY_RECORD and mask == ac.OFFSET_UNKNOWN_MASK
+    assert ac.decode(record)["count"] == 0 and ac.decode(record)["literal"] == ac.END_CUT
+    assert ac.decode(record)["last"] == 1 and ac.decode(record)["context"] == 8
+
+
+def test_packet_reset_refuses_an_unknown_lane_with_a_data_packet(model):
+    model.beat(0, True, False, False, 8, 0xFF, 0)
+    with pytest.raises(ac.OrderHazard):
+        model.pkt_reset(settled={1, 2})
+    model = ac.Slice()
+    send(model, 0, bytes(20), 8)
+    with pytest.raises(ac.OrderHazard):
+        model.pkt_reset(settled={1, 2})
+
+
+def test_packet_reset_closes_an_open_configuration_packet_without_a_record(model):
+    configure(model, 1, [ac.window_read(1)], last=False)
+    records = len(model.records(1))
+    model.pkt_reset(settled={0, 1, 2})
+    assert len(model.records(1)) == records and model.lanes[1].counters[1] == 1
 
 
 def test_packet_reset_poisons_unsettled_contexts(model):
@@ -512,3 +596,100 @@ def test_packet_reset_refuses_beats_after_the_mark_that_matter(model):
     model.beat(1, False, True, True, 0, 0xFF, 0)
     with pytest.raises(ac.OrderHazard):
         model.pkt_reset(settled={0, 2}, marked={1})
+
+
+# END OF PACKET
+
+def last_records(model, lane):
+    return [fields for fields in matches(model, lane) if fields["last"]]
+
+
+def test_end_record_on_a_last_byte_without_a_hit(model):
+    send(model, 0, b"spanning..", 30)
+    send(model, 0, b"\x00", 31)
+    assert ends(model, 0) == [(30, 9, 0), (31, 0, 0)]
+    assert [fields["last"] for fields in matches(model, 0)] == [0, 1, 1]
+    end = model.records(0)[-1]
+    assert end == ac.match_record(True, 0, 31, 0, 0) and bin(end).count("1") % 2 == 0
+
+
+@pytest.mark.parametrize("tail, literals, count", [
+    (b"..spanning", [1], 1),
+    (b"....cdef", [3, 4], 2),
+    (b"..abcdef", [2, 3], 3),
+])
+def test_last_flag_on_the_younger_record_of_the_last_byte(model, tail, literals, count):
+    send(model, 2, bytes(17) + tail, 50)
+    found = matches(model, 2)
+    assert [(hit["literal"], hit["count"]) for hit in found] == [(number, count) for number in literals]
+    assert [hit["last"] for hit in found] == [0] * (len(literals) - 1) + [1]
+    assert ends(model, 2) == []
+
+
+def test_one_byte_packets_back_to_back_are_forwarded(model):
+    for byte in b"spanning":
+        send(model, 1, bytes([byte]), 60)
+    found = matches(model, 1)
+    assert [(hit["count"], hit["offset"], hit["last"]) for hit in found] == [(0, 0, 1)] * 7 + [(1, 0, 1)]
+    assert found[-1]["literal"] == 1
+
+
+def test_protocol_truncation_ends_in_a_cut_record(model, group):
+    send(model, 0, b"..", 70)
+    model.beat(0, True, False, False, 71, 0xFF, int.from_bytes(b"zzabcdef", "little"))
+    send(model, 0, b"ef", 71)
+    found = matches(model, 0)
+    assert [(hit["count"], hit["literal"], hit["last"], hit["offset"], hit["context"]) for hit in found] == [
+        (0, 0, 1, 1, 70), (3, 2, 0, 7, 71), (3, 3, 0, 7, 71), (0, ac.END_CUT, 1, 7, 71),
+        (1, 4, 1, 1, 71)]
+    assert model.lanes[0].counters[ac.STATUS_PROTOCOL_ERRORS] == 1
+    # the cut packet saved nothing, so 'ef' completes a literal only from the root
+    assert model.contexts[71] == ac.context_word(group.run(b"ef")[-1])
+
+
+def test_configuration_packet_behind_a_cut_packet(model):
+    model.beat(1, True, False, False, 72, 0xFF, 0)
+    configure(model, 1, [ac.window_read(0)])
+    records = model.records(1)
+    assert [ac.decode(record)["kind"] for record in records] == [0, 1, 1]
+    assert ends(model, 1) == [(72, 7, ac.END_CUT)]
+
+
+def test_truncated_configuration_packet_sends_no_record(model):
+    configure(model, 2, [ac.command(0)], last=False)
+    send(model, 2, b"..", 73)
+    assert ends(model, 2) == [(73, 1, 0)] and model.lanes[2].counters[1] == 1
+
+
+@pytest.mark.parametrize("seed", range(6))
+def test_every_data_packet_ends_in_one_last_record(model, seed):
+    rng = random.Random(seed)
+    pool = [b"spanning", b"abcdef", b"cdef", b"ef", b"\x7e", b"window"]
+    ended = {lane: 0 for lane in range(ac.LANES)}
+    open_lane = {lane: False for lane in range(ac.LANES)}
+    for _ in range(200):
+        lane = rng.randrange(ac.LANES)
+        payload = bytearray(rng.randbytes(rng.randint(1, 40)))
+        for _ in range(rng.randint(0, 3)):
+            pattern = rng.choice(pool)
+            at = rng.randrange(len(payload))
+            payload[at:at + len(pattern)] = pattern
+        context = rng.choice((1, 2, 3, 4)) + 10 * lane
+        chunks = [bytes(payload[start:start + 8]) for start in range(0, len(payload), 8)]
+        stop = len(chunks) if rng.random() < 0.8 or len(chunks) == 1 else rng.randrange(1, len(chunks))
+        ended[lane] += open_lane[lane]
+        for index in range(stop):
+            last = index == len(chunks) - 1
+            model.beat(lane, index == 0, last, False, context, (1 << len(chunks[index])) - 1,
+                       int.from_bytes(chunks[index], "little"))
+        open_lane[lane] = stop < len(chunks)
+        ended[lane] += not open_lane[lane]
+        if rng.random() < 0.1:
+            configure(model, lane, [ac.status_read()])
+            ended[lane] += open_lane[lane]
+            open_lane[lane] = False
+    for lane in range(ac.LANES):
+        last = last_records(model, lane)
+        assert len(last) == ended[lane]
+        cuts = [fields for fields in last if fields["count"] == 0 and fields["literal"] == ac.END_CUT]
+        assert len(cuts) == model.lanes[lane].counters[ac.STATUS_PROTOCOL_ERRORS]

@@ -79,7 +79,9 @@ def test_expected_format(generated, name):
         if kind == gen_cases.KIND_RECORD:
             record = entry & 0xFFFFFFFF
             mask = (entry >> 32) & 0xFFFFFFFC
-            assert mask == 0xFFFFFFFC, "no run should need a masked record"
+            if mask != 0xFFFFFFFC:
+                assert mask == ac.OFFSET_UNKNOWN_MASK & 0xFFFFFFFC, "only a cut record's offset may be masked"
+                assert record >> 27 == 0b00100 and (record >> 14) & 0x1F == ac.END_CUT
             assert bin(record).count("1") % 2 == 0
 
 
@@ -190,9 +192,12 @@ def test_workload_records_match_naive_search():
             hits = [number for number, literal in enumerate(literals)
                     if flow.endswith(literal)
                     and group.windows[number][0] <= offset[lane] <= group.windows[number][1]]
-            last = (word >> 120) & 1 and position == bin(keep).count("1") - 1
-            for number in hits[:2]:
+            ending = (word >> 120) & 1 and position == bin(keep).count("1") - 1
+            for rank, number in enumerate(hits[:2]):
+                last = ending and rank == len(hits[:2]) - 1
                 expected[lane].append(ac.match_record(last, min(len(hits), 3), context[lane], number, offset[lane]))
+            if ending and not hits:
+                expected[lane].append(ac.match_record(True, 0, context[lane], 0, offset[lane]))
             offset[lane] = min(offset[lane] + 1, ac.OFFSET_MAX)
     entries = hex_lines(CASES / "workload" / "expected.hex")[:-1]
     for lane in range(ac.LANES):
@@ -364,7 +369,7 @@ def test_pkt_reset_cuts_a_table_write(generated):
     # first command is a table write; after it only non-first beats of that
     # packet come, and the first word after the reset is a beat.
     words = hex_lines(generated / "pkt_reset" / "stimulus.hex")
-    resets = [index for index, word in enumerate(words) if word >> 124 == gen_cases.OP_PKT_RESET]
+    resets = [index for index, word in enumerate(words) if word >> 124 == gen_cases.OP_PKT_RESET][:2]
     assert len(resets) == 2
     for index in resets:
         assert words[index + 1] >> 124 == gen_cases.OP_BEAT
@@ -405,3 +410,83 @@ def test_basic_hits_in_different_octets(generated):
                  if first["offset"] == second["offset"] and first["context"] == second["context"]
                  and first["count"] >= 2}
         assert {(0, 1, 2), (2, 3, 2), (0, 3, 2), (1, 2, 3), (0, 1, 3), (1, 1, 2), (3, 3, 2), (0, 2, 3)} <= pairs
+
+
+# END OF PACKET
+
+def match_entries(entries, lane):
+    return [ac.decode(entry & 0xFFFFFFFF) for entry in entries
+            if (entry >> 92) == gen_cases.KIND_RECORD and (entry >> 64) & 3 == lane and not (entry >> 31) & 1]
+
+
+@pytest.mark.parametrize("name", ["config", "basic", "span", "backpressure", "lane3", "saturate", "workload"])
+def test_every_data_packet_ends_in_one_last_record(generated, name):
+    # Runs without resets or drops: a data packet ends at its last beat or
+    # at the next first beat of its lane.
+    words = hex_lines(generated / name / "stimulus.hex")
+    entries = hex_lines(generated / name / "expected.hex")[:-1]
+    assert not any(word >> 124 in (gen_cases.OP_CORE_RESET, gen_cases.OP_PKT_RESET) for word in words)
+    found = packets(words)
+    for lane in range(ac.LANES):
+        data = [packet for packet in found if packet["lane"] == lane and not packet["config"]]
+        later = [packet for packet in found if packet["lane"] == lane]
+        ended = sum(1 for packet in data if packet["complete"] or packet is not later[-1])
+        last = [fields for fields in match_entries(entries, lane) if fields["last"]]
+        assert len(last) == ended
+        cut = [fields for fields in last if not fields["count"] and fields["literal"] == ac.END_CUT]
+        assert len(cut) == sum(1 for packet in data if not packet["complete"])
+
+
+def test_basic_ends_on_every_hit_count(generated):
+    entries = hex_lines(generated / "basic" / "expected.hex")[:-1]
+    counts = set()
+    for lane in range(ac.LANES):
+        records = match_entries(entries, lane)
+        for older, younger in zip(records, records[1:]):
+            if younger["last"] and younger["count"] >= 2:
+                assert (older["offset"], older["last"], older["count"]) == (younger["offset"], 0, younger["count"])
+        counts |= {fields["count"] for fields in records if fields["last"]}
+        counts |= {"one byte" for fields in records if fields["last"] and not fields["count"] and not fields["offset"]}
+    assert counts == {0, 1, 2, 3, "one byte"}
+
+
+def test_span_cut_record_follows_the_hits_of_its_last_byte(generated):
+    entries = hex_lines(generated / "span" / "expected.hex")[:-1]
+    records = match_entries(entries, 2)
+    cuts = [index for index, fields in enumerate(records) if not fields["count"] and fields["literal"] == ac.END_CUT]
+    assert len(cuts) == 1
+    older, younger, cut = records[cuts[0] - 2:cuts[0] + 1]
+    assert older["count"] == younger["count"] == 3 and not older["last"] and not younger["last"]
+    assert older["offset"] == younger["offset"] == cut["offset"] and cut["last"]
+
+
+def test_pkt_reset_cut_records(generated):
+    # The cut record of each lane with an open data packet comes before any
+    # record of a packet sent after the reset.
+    words = hex_lines(generated / "pkt_reset" / "stimulus.hex")
+    entries = hex_lines(generated / "pkt_reset" / "expected.hex")[:-1]
+    assert sum(1 for word in words if word >> 124 == gen_cases.OP_PKT_RESET) == 3
+    cuts = {lane: [(fields["context"], fields["offset"]) for fields in match_entries(entries, lane)
+                   if not fields["count"] and fields["literal"] == ac.END_CUT] for lane in range(ac.LANES)}
+    assert [context for context, _ in cuts[0]] == [132, 140, 151] and cuts[0][1:] == [(140, 15), (151, 7)]
+    assert [context for context, _ in cuts[1]] == [134] and cuts[2] == [(130, 23)]
+    lane0 = [entry & 0xFFFFFFFF for entry in entries if (entry >> 64) & 3 == 0]
+    cut = lane0.index(ac.end_record(151, 7, cut=True))
+    assert [record >> 31 for record in lane0[cut - 16:cut + 3]] == [0] * 16 + [0, 1, 1]
+
+
+def test_core_reset_cut_packet_sends_no_end_record(generated):
+    words = hex_lines(generated / "core_reset" / "stimulus.hex")
+    entries = hex_lines(generated / "core_reset" / "expected.hex")[:-1]
+    reset = next(index for index, word in enumerate(words) if word >> 124 == gen_cases.OP_CORE_RESET)
+    lane1 = [packet for packet in packets(words[:reset]) if packet["lane"] == 1 and not packet["config"]]
+    assert lane1[-1]["context"] == 111 and lane1[-1]["bytes"] == 240 and lane1[-1]["complete"]
+    lane1 = [ac.decode(entry & 0xFFFFFFFF) for entry in entries
+             if (entry >> 92) == gen_cases.KIND_RECORD and (entry >> 64) & 3 == 1]
+    start = next(index for index, fields in enumerate(lane1) if not fields["kind"] and fields["context"] == 111)
+    readback = next(index for index in range(start, len(lane1)) if lane1[index]["kind"])
+    before = [fields for fields in lane1[start:readback]]
+    after = [fields for fields in lane1[readback:] if not fields["kind"] and fields["context"] == 111]
+    assert before and all(fields["offset"] < 40 and not fields["last"] for fields in before)
+    assert [fields["offset"] for fields in after if fields["last"]] == [69]
+    assert not any((entry >> 92) == gen_cases.KIND_BOUNDARY and (entry >> 64) & 3 == 1 for entry in entries)

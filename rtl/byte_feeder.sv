@@ -17,6 +17,7 @@ module byte_feeder (
   output logic [7:0]  byte_data,
   output logic        byte_valid,
   output logic        byte_last,
+  output logic        byte_cut,           // end record slot of a truncated packet, no byte
   output logic [7:0]  byte_context,
   output logic [13:0] byte_offset,
   output logic        load_select,
@@ -32,6 +33,7 @@ module byte_feeder (
   input  logic        load_valid,
   input  logic [33:0] context_rdata,
   input  logic        sweep_active,
+  input  logic        packet_reset,       // core_clk copy of the packet reset
 
   output logic        parity_error,
   output logic        protocol_error
@@ -53,6 +55,8 @@ module byte_feeder (
   logic        continue_beat;
   logic        first_beat;
   logic        take;
+  logic        cut_issue;
+  logic        cut_done;
   logic        take_load;
   logic        direct_start;
   logic        start;
@@ -82,6 +86,8 @@ module byte_feeder (
   logic        beat_start_q;            // a loaded start state must be read first
   logic [7:0]  byte_q;
   logic        byte_valid_q;
+  logic        cut_pending_q;           // a truncated data packet still owes its end record
+  logic        cut_valid_q;
   logic        byte_last_q;
   logic [7:0]  byte_context_q;
   logic [13:0] offset_q;
@@ -120,7 +126,9 @@ module byte_feeder (
   assign head_ready = running & head_valid;
 
   // PACKET FRAMING
-  assign truncate = head_ready & head_first & (data_open_q | config_open_q);
+  // The packet reset flushes the lane buffer, so no beat can reach the lane
+  // in the cycle it closes a packet.
+  assign truncate = ((head_ready & head_first) | packet_reset) & (data_open_q | config_open_q);
   assign next_data = head_ready & head_first & ~head_config & ~data_open_q & ~config_open_q;
   assign forward_match = forward_q & (head_context == beat_context_q);
   assign load_match = load_ready_q & (head_context == load_context_q);
@@ -147,18 +155,25 @@ module byte_feeder (
   assign save_block = (stage_last & capture_q) | ((stage_last | capture_q) & save_req_q);
   assign capture_now = capture_q & ~save_req_q;
 
+  // CUT RECORD
+  // The end record of a truncated packet takes the byte register once the
+  // packet's last bytes have left the beat register. The next packet's first
+  // beat is held back until then, so the slot always comes between them.
+  assign cut_issue = cut_pending_q & ~beat_valid_q & space_ok;
+  assign cut_done = ~cut_pending_q | cut_issue;
+
   // BYTE ISSUE
   assign emit = beat_valid_q & ~beat_start_q & space_ok & ~save_block;
   assign start = beat_valid_q & beat_start_q & ~save_block;
   assign beat_free = ~beat_valid_q | (emit & beat_final);
-  assign take = (continue_beat | first_beat) & beat_free;
+  assign take = (continue_beat | first_beat) & beat_free & cut_done;
   assign take_load = take & head_first & ~forward_match;
   assign direct_start = take_load & ~beat_valid_q & ~save_block;
 
   // CONFIGURATION HAND-OFF
   // Commands wait until every earlier byte has left the pipeline and its
   // final states are in the save register.
-  assign drained = ~beat_valid_q & ~byte_valid_q & ~capture_q & ~pipeline_busy;
+  assign drained = ~beat_valid_q & ~byte_valid_q & ~cut_pending_q & ~cut_valid_q & ~capture_q & ~pipeline_busy;
   assign command_valid = head_ready & drained & ~load_req_q & ~load_wait_q
                        & ((head_first & head_config & ~data_open_q & ~config_open_q) | (~head_first & config_open_q));
 
@@ -244,12 +259,20 @@ module byte_feeder (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       byte_valid_q <= 1'b0;
-    else
+      cut_pending_q <= 1'b0;
+      cut_valid_q <= 1'b0;
+    end else begin
       byte_valid_q <= emit;
+      cut_pending_q <= (cut_pending_q & ~cut_issue) | (truncate & data_open_q);
+      cut_valid_q <= cut_issue;
+    end
   end
 
+  // A cut slot keeps the context and offset of the packet's last scanned
+  // byte. Its last flag is cleared, because the encoder forms the cut
+  // record's parity on that assumption.
   always_ff @(posedge clk) begin
     if (emit) begin
       byte_q <= picked;
@@ -259,6 +282,8 @@ module byte_feeder (
         offset_q <= 14'd0;
       else
         offset_q <= offset_next;
+    end else if (cut_issue) begin
+      byte_last_q <= 1'b0;
     end
   end
 
@@ -333,6 +358,7 @@ module byte_feeder (
   assign byte_data = byte_q;
   assign byte_valid = byte_valid_q;
   assign byte_last = byte_last_q;
+  assign byte_cut = cut_valid_q;
   assign byte_context = byte_context_q;
   assign byte_offset = offset_q;
   assign load_select = load_select_q;

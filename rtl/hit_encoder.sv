@@ -8,6 +8,7 @@ module hit_encoder (
   input  logic [7:0]  hit_context,
   input  logic [13:0] hit_offset,
   input  logic        hit_parity,
+  input  logic        hit_cut,          // end record slot of a truncated packet
   input  logic [1:0]  readback_valid,
   input  logic [63:0] readback_record,
   output logic [1:0]  record_valid,
@@ -33,6 +34,7 @@ module hit_encoder (
   logic [7:0][2:0] quad_count;
   logic [2:0]      at_least;            // one, two and three or more hits
   logic [1:0]      count;
+  logic            first_last;
   logic [4:0]      first;
   logic [4:0]      second;
   logic            first_parity;
@@ -43,6 +45,8 @@ module hit_encoder (
 
   octet_t [3:0]    octet_q;
   logic            summary_valid_q;
+  logic            end_q;               // the slot ends its packet
+  logic            cut_q;
   logic            last_q;
   logic [7:0]      context_q;
   logic [13:0]     offset_q;
@@ -157,10 +161,14 @@ module hit_encoder (
   end
 
   // RECORDS
-  // A record is only valid with a hit, and then the parity of its count field
-  // is 1 unless the count is 3.
-  assign count = {at_least[1], at_least[2] | ~at_least[1]};
-  assign first_record = {1'b0, ~(parity_q ^ at_least[2] ^ first_parity), last_q, count, context_q, first, offset_q};
+  // Without a hit the first record is the end record, with count 0 and the
+  // cut flag in the literal's low bit. parity_q includes the byte's last
+  // flag, so the parity is corrected where a second record takes that flag.
+  // A cut slot comes with last clear, so its last and cut bits cancel.
+  assign count = {at_least[1], at_least[2] | (at_least[0] & ~at_least[1])};
+  assign first_last = (last_q & ~at_least[1]) | cut_q;
+  assign first_record = {1'b0, parity_q ^ first_parity ^ (at_least[0] & ~at_least[2]) ^ (last_q & at_least[1]),
+                         first_last, count, context_q, first[4:1], first[0] | cut_q, offset_q};
   assign second_record = {1'b0, ~(parity_q ^ at_least[2] ^ second_parity), last_q, count, context_q, second, offset_q};
 
   // LOST HITS
@@ -183,14 +191,18 @@ module hit_encoder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       summary_valid_q <= 1'b0;
+      end_q <= 1'b0;
+      cut_q <= 1'b0;
       valid_q <= 2'b00;
       stage_valid_q <= 1'b0;
       count_valid_q <= 2'b00;
       lost_q <= 5'd0;
     end else begin
       summary_valid_q <= hit_valid;
-      valid_q <= readback_valid | at_least[1:0];
-      stage_valid_q <= summary_valid_q;
+      end_q <= (hit_valid & hit_last) | hit_cut;
+      cut_q <= hit_cut;
+      valid_q <= readback_valid | {at_least[1], at_least[0] | end_q};
+      stage_valid_q <= summary_valid_q | cut_q;
       count_valid_q <= {count_valid_q[0], stage_valid_q};
       lost_q <= excess[5] ? 5'd0 : excess[4:0];
     end
@@ -207,6 +219,6 @@ module hit_encoder (
   assign record = record_q;
   assign lost = lost_q;
   assign lost_busy = |count_valid_q;
-  assign busy = summary_valid_q | stage_valid_q;
+  assign busy = summary_valid_q | cut_q | stage_valid_q;
 
 endmodule

@@ -28,6 +28,7 @@ module lane #(
 
   input  logic        sweep_active,
   input  logic [7:0]  sweep_row,
+  input  logic        packet_reset,
   input  logic [15:0] ingress_drops,
 
   output logic [1:0]  out_valid,
@@ -46,6 +47,7 @@ module lane #(
   logic [7:0]          byte_data;
   logic                byte_valid;
   logic                byte_last;
+  logic                byte_cut;
   logic [7:0]          byte_context;
   logic [13:0]         byte_offset;
   logic                load_select;
@@ -65,6 +67,7 @@ module lane #(
   logic [27:0]         window_read;
   logic [31:0]         hit;
   logic                hit_valid;
+  logic                hit_cut;
   logic                hit_last;
   logic [7:0]          hit_context;
   logic [13:0]         hit_offset;
@@ -92,6 +95,7 @@ module lane #(
     .byte_data      (byte_data),
     .byte_valid     (byte_valid),
     .byte_last      (byte_last),
+    .byte_cut       (byte_cut),
     .byte_context   (byte_context),
     .byte_offset    (byte_offset),
     .load_select    (load_select),
@@ -106,6 +110,7 @@ module lane #(
     .load_valid     (load_valid),
     .context_rdata  (context_rdata),
     .sweep_active   (sweep_active),
+    .packet_reset   (packet_reset),
     .parity_error   (parity_error),
     .protocol_error (protocol_error)
   );
@@ -141,6 +146,7 @@ module lane #(
     .scan_en        (scan_en),
     .byte_valid     (byte_valid),
     .byte_last      (byte_last),
+    .byte_cut       (byte_cut),
     .byte_context   (byte_context),
     .byte_offset    (byte_offset),
     .pmv            (pmv),
@@ -154,6 +160,7 @@ module lane #(
     .hit_offset     (hit_offset),
     .hit_parity     (hit_parity),
     .hit_valid      (hit_valid),
+    .hit_cut        (hit_cut),
     .busy           (filter_busy)
   );
 
@@ -167,6 +174,7 @@ module lane #(
     .hit_context     (hit_context),
     .hit_offset      (hit_offset),
     .hit_parity      (hit_parity),
+    .hit_cut         (hit_cut),
     .readback_valid  (readback_valid),
     .readback_record (readback_record),
     .record_valid    (record_valid),

@@ -5,6 +5,7 @@ module match_filter (
   input  logic            scan_en,
   input  logic            byte_valid,
   input  logic            byte_last,
+  input  logic            byte_cut,
   input  logic [7:0]      byte_context,
   input  logic [13:0]     byte_offset,
   input  logic [3:0][31:0] pmv,
@@ -18,6 +19,7 @@ module match_filter (
   output logic [13:0]     hit_offset,
   output logic            hit_parity,       // parity of last, context and offset
   output logic            hit_valid,
+  output logic            hit_cut,          // end record slot of a truncated packet
   output logic            busy
 );
 
@@ -28,6 +30,8 @@ module match_filter (
   logic [7:0]  context_1_q;
   logic [13:0] offset_1_q;
   logic        valid_2_q;
+  logic        cut_1_q;
+  logic        cut_2_q;
   logic        last_2_q;
   logic [7:0]  context_2_q;
   logic [13:0] offset_2_q;
@@ -68,9 +72,13 @@ module match_filter (
     if (!rst_n) begin
       valid_1_q <= 1'b0;
       valid_2_q <= 1'b0;
+      cut_1_q <= 1'b0;
+      cut_2_q <= 1'b0;
     end else begin
       valid_1_q <= byte_valid;
       valid_2_q <= valid_1_q;
+      cut_1_q <= byte_cut;
+      cut_2_q <= cut_1_q;
     end
   end
 
@@ -94,6 +102,7 @@ module match_filter (
   assign hit_offset = offset_2_q;
   assign hit_parity = ^{last_2_q, context_2_q, offset_2_q};
   assign hit_valid = valid_2_q;
-  assign busy = valid_1_q | valid_2_q;
+  assign hit_cut = cut_2_q;
+  assign busy = valid_1_q | valid_2_q | cut_1_q | cut_2_q;
 
 endmodule

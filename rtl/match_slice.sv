@@ -242,6 +242,7 @@ module match_slice #(
       .context_rdata  (context_rdata),
       .sweep_active   (sweep_active),
       .sweep_row      (sweep_row),
+      .packet_reset   (~pkt_reset_core_n),
       .ingress_drops  (drop_total_q),
       .out_valid      (out_valid[2*l +: 2]),
       .out_record     (out_record[64*l +: 64]),

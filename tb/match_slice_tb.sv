@@ -147,6 +147,9 @@ module match_slice_tb;
     if (record[31])
       return $sformatf("%08h (readback source %0d chunk %0d final %0d address %0d data %04h)",
                        record, record[29:27], record[26:25], record[24], record[23:16], record[15:0]);
+    if (record[28:27] == 2'd0)
+      return $sformatf("%08h (%s end last %0d context %0d offset %0d)", record, record[14] ? "cut" : "clean",
+                       record[29], record[26:19], record[13:0]);
     return $sformatf("%08h (match last %0d count %0d context %0d literal %0d offset %0d)",
                      record, record[29], record[28:27], record[26:19], record[18:14], record[13:0]);
   endfunction
@@ -314,7 +317,10 @@ module match_slice_tb;
   // beat of at least four bytes the chain must start after one idle cycle. A
   // chain may pause only where the bench wrote a beat too late to keep the lane
   // FIFO from running empty. Records are placed by context, offset and last
-  // flag, and while several placements fit, each is followed. The check stops
+  // flag, and while several placements fit, each is followed. An end record
+  // is placed on its packet's last byte like a hit, and the older of two
+  // records there has last clear. A cut record has no fixed latency, so the
+  // lane starts over behind it. The check stops
   // for the rest of a run at a reset or a dropped or truncated beat, and a lane
   // starts over after out_ready was low within READY_SETTLE cycles or behind a
   // readback record of the same burst.
@@ -423,9 +429,11 @@ module match_slice_tb;
     end
   endfunction
 
-  function automatic bit fits(int lane, int k, int flow, int offset, bit last);
+  // the older of two records on a packet's last byte has last clear
+  function automatic bit fits(int lane, int k, int flow, int offset, bit last, bit older);
     bit ends_here = packets[lane][k].complete && offset == packets[lane][k].length - 1;
-    return packets[lane][k].flow == flow && offset < packets[lane][k].length && last == ends_here;
+    return packets[lane][k].flow == flow && offset < packets[lane][k].length
+           && (last == ends_here || (ends_here && older));
   endfunction
 
   function automatic int beat_of(int lane, int k, int offset);
@@ -488,6 +496,7 @@ module match_slice_tb;
     int flow = record[26:19];
     int offset = record[13:0];
     bit last = record[29];
+    bit older = !record[29] && record[28:27] >= 2'd2;
     guess_t guess;
     longint base;
     longint spot;
@@ -510,7 +519,7 @@ module match_slice_tb;
       end
 
       for (k = first_live[lane]; k < packet_count[lane]; k++) begin
-        if (!fits(lane, k, flow, offset, last)) continue;
+        if (!fits(lane, k, flow, offset, last, older)) continue;
         beat = beat_of(lane, k, offset);
         if (too_new(lane, beat, arrival)) break;
         if (too_old(lane, beat, arrival)) continue;
@@ -533,7 +542,7 @@ module match_slice_tb;
         for (k = guess.packet; k < packet_count[lane] && packets[lane][k].chain == guess.chain; k++) begin
           if (spot < packets[lane][k].start) break;
           if (spot < packets[lane][k].start + packets[lane][k].length) begin
-            if (fits(lane, k, flow, offset, last) && spot - packets[lane][k].start == offset)
+            if (fits(lane, k, flow, offset, last, older) && spot - packets[lane][k].start == offset)
               add_guess(guess.chain, guess.shift, k, spot);
             break;
           end
@@ -543,7 +552,7 @@ module match_slice_tb;
       // same chain after a pause the bench caused
       if (starved(lane, guess, arrival)) begin
         for (k = guess.packet; k < packet_count[lane] && packets[lane][k].chain == guess.chain; k++) begin
-          if (!fits(lane, k, flow, offset, last)) continue;
+          if (!fits(lane, k, flow, offset, last, older)) continue;
           spot = packets[lane][k].start + offset;
           if (spot < guess.position || arrival - spot <= guess.shift) continue;
           if (too_new(lane, beat_of(lane, k, offset), arrival)) break;
@@ -555,7 +564,7 @@ module match_slice_tb;
       base = guess.shift + chain_length[lane][guess.chain];
       for (int c = guess.chain + 1; c < chain_count[lane]; c++) begin
         for (k = chain_first[lane][c]; k < packet_count[lane] && packets[lane][k].chain == c; k++) begin
-          if (!fits(lane, k, flow, offset, last)) continue;
+          if (!fits(lane, k, flow, offset, last, older)) continue;
           beat = beat_of(lane, k, offset);
           if (too_new(lane, beat, arrival)) break;
           spot = packets[lane][k].start + offset;
@@ -582,7 +591,7 @@ module match_slice_tb;
       guess = guesses[lane][0];
       spot = -1;
       for (k = guess.packet; k < packet_count[lane] && packets[lane][k].chain == guess.chain; k++)
-        if (fits(lane, k, flow, offset, last) && packets[lane][k].start + offset >= guess.position) begin
+        if (fits(lane, k, flow, offset, last, older) && packets[lane][k].start + offset >= guess.position) begin
           spot = guess.shift + packets[lane][k].start + offset;
           break;
         end
@@ -601,6 +610,30 @@ module match_slice_tb;
     end else begin
       keep_guesses(lane);
     end
+  endtask
+
+  // END OF PACKET
+  // Every data packet that a lane reads ends in exactly one match record with
+  // last. At each drain every packet that the ingress has ended (last beat, or
+  // a first beat on an open lane) has sent that record. A reset can flush a
+  // first beat, so after one the counts start again at the next drain.
+  int packets_ended [LANES];
+  int last_records [LANES];
+  int ended_base [LANES];
+  int last_base [LANES];
+  bit ends_counted;
+
+  task automatic count_ends(string where);
+    for (int l = 0; l < LANES; l++) begin
+      if (ends_counted && packets_ended[l] - ended_base[l] != last_records[l] - last_base[l])
+        fail($sformatf("lane %0d: %0d data packets ended %s, but %0d records with last arrived", l,
+                       packets_ended[l] - ended_base[l], where, last_records[l] - last_base[l]));
+      if (!ends_counted) begin
+        ended_base[l] = packets_ended[l];
+        last_base[l] = last_records[l];
+      end
+    end
+    ends_counted = 1'b1;
   endtask
 
   // INGRESS RULES
@@ -649,6 +682,8 @@ module match_slice_tb;
     end
     if (sop) begin
       if (lane_open[lane]) irregular();
+      if (lane_open[lane] && !lane_config[lane]) packets_ended[lane]++;
+      if (eop && !config_packet) packets_ended[lane]++;
       lane_open[lane] = !eop;
       lane_config[lane] = config_packet;
       if (config_packet) begin
@@ -660,6 +695,7 @@ module match_slice_tb;
       return;
     end else if (eop) begin
       lane_open[lane] = 1'b0;
+      if (!lane_config[lane]) packets_ended[lane]++;
     end
     if (tracking && !lane_config[lane]) add_data_beat(lane, word, alone_segment[stim_index]);
   endfunction
@@ -707,6 +743,7 @@ module match_slice_tb;
     idle_inputs();
     resets_done++;
     tracking = 1'b0;
+    ends_counted = 1'b0;
     hold_ready = '1;
     hold_armed = 1'b0;
     if (core) core_rst_n = 1'b0;
@@ -766,6 +803,7 @@ module match_slice_tb;
     repeat (word[31:0]) @(posedge core_clk);
     pkt_step();
     progress_cycle = cycle;
+    count_ends($sformatf("before drain word %0d", stim_index + 1));
     if (tracking && !all_open && !all_dropping && lane_open[0] == 1'b0 && lane_open[1] == 1'b0 && lane_open[2] == 1'b0)
       start_tracking();
   endtask
@@ -805,6 +843,8 @@ module match_slice_tb;
       fail(missing_text());
       return;
     end
+    count_ends("in the run");
+    if (failed) return;
 
     if (window_bits > 0) begin
       if (!first_seen || !last_has_flag) begin
@@ -826,7 +866,8 @@ module match_slice_tb;
       end
     end
     $display("latency: %0d match records placed on their packet chains, %0d loads timed", latency_checked, loads_timed);
-    for (int l = 0; l < LANES; l++) $display("lane %0d: %0d records", l, matched[l]);
+    for (int l = 0; l < LANES; l++)
+      $display("lane %0d: %0d records, %0d with last", l, matched[l], last_records[l]);
     $display("FIGURE cycles %0d", cycle);
     finished = 1'b1;
     if (failed) return;
@@ -872,7 +913,12 @@ module match_slice_tb;
       matched[l] = 0;
       lane_open[l] = 1'b0;
       lane_config[l] = 1'b0;
+      packets_ended[l] = 0;
+      last_records[l] = 0;
+      ended_base[l] = 0;
+      last_base[l] = 0;
     end
+    ends_counted = 1'b1;
     stim_index = 0;
     start_tracking();
     trace = $test$plusargs("trace");
@@ -950,7 +996,11 @@ module match_slice_tb;
   end
 
   task automatic take(int lane, logic [31:0] record);
+    bit cut;
     if (trace) $display("record lane %0d cycle %0d %s", lane, cycle, record_text(record));
+    if (!record[31] && record[28:27] == 2'd0 && (!record[29] || record[18:15] != 4'd0))
+      fail($sformatf("lane %0d end record %s must have last set and literal bits 18:15 clear", lane,
+                     record_text(record)));
     compare(lane, record);
     progress_cycle = cycle;
     if (hold_armed) hold_ready[lane] = 1'b0;
@@ -962,6 +1012,9 @@ module match_slice_tb;
       return;
     end
 
+    if (record[29]) last_records[lane]++;
+    cut = record[28:27] == 2'd0 && record[14];
+
     if (window_open) begin
       if (!first_seen) first_arrival = $realtime;
       first_seen = 1'b1;
@@ -970,7 +1023,7 @@ module match_slice_tb;
     end
 
     if (tracking) begin
-      if (egress_mode != 0 || ready_run[lane] < READY_SETTLE || burst_readback[lane])
+      if (egress_mode != 0 || ready_run[lane] < READY_SETTLE || burst_readback[lane] || cut)
         drop_anchor(lane);
       else
         follow(lane, record, cycle);
