@@ -719,6 +719,20 @@ def run_protocol():
     assert not literal_hits(records, 10)
     assert group.vector(group.run(lit[10][9:], group.run(lit[10][:9])[-1])[-1]) >> 10 & 1
 
+    case.note("The same truncation in lanes 1 and 2: three full beats, the last ending with literal 13, "
+              "then at once the first beat of another flow (lane 1) or of the same flow (lane 2). That "
+              "beat waits at the head of the FIFO and its context is loaded while the lane still scans "
+              "the cut packet's last beat, and the lane must not take it before the cut record has been "
+              "issued.")
+    for lane, flow, following in ((1, 74, 75), (2, 76, 76)):
+        head = case.data_beats(lane, random_bytes(rng, 24 - len(lit[13])) + lit[13] + random_bytes(rng, 8), flow)
+        case.send(head[:3])
+        records = case.data(lane, planted(rng, 20, [(0, lit[0])]), following)
+        assert records[0] == ac.end_record(flow, 23, cut=True)
+        tail = ac.decode(case.model.records(lane)[-len(records) - 1])
+        assert (tail["context"], tail["offset"], tail["last"], tail["literal"]) == (flow, 23, 0, 13)
+        assert (ac.decode(records[1])["context"], ac.decode(records[1])["offset"]) == (following, 0)
+
     case.note("Truncated configuration packet in lane 2: its status read is answered, then the next "
               "first beat closes it and counts a protocol error, with no record.")
     case.config(2, [ac.status_read()], last=False)
@@ -760,6 +774,42 @@ def run_protocol():
             assert cut == ac.end_record(flow, 7, cut=True) and readback >> 31
 
     case.status_all()
+    case.drain()
+
+    case.note("Truncation under backpressure: a lane-3 packet loads a group whose literals 0 and 1 are "
+              "both 'A', and out_ready stalls for long stretches (egress mode 2). Every lane gets three "
+              "beats of 'A' that never end, 48 records, then at once a 12-byte packet of 'A' of a new "
+              "flow (the same flow in lane 1). The queue fills inside the cut packet's last beat, so "
+              "the cut slot waits for queue space while the next first beat is ready to be taken.")
+    case.config(ac.ALL_LANES, ac.group_setup_commands(ac.Group([Literal(b"A"), Literal(b"A")])))
+    case.drain()
+    case.egress(2)
+    queues = {}
+    for lane in range(ac.LANES):
+        flow = 220 + lane
+        following = flow if lane == 1 else flow + 10
+        head = case.data_beats(lane, b"A" * 32, flow)[:3]
+        head[0].loads = True
+        queues[lane] = [head, case.data_beats(lane, b"A" * 12, following)]
+    before = [len(case.model.records(lane)) for lane in range(ac.LANES)]
+    case.mix(queues)
+    case.drain()
+    case.egress(0)
+    for lane in range(ac.LANES):
+        records = [ac.decode(record) for record in case.model.records(lane)[before[lane]:]]
+        assert [(hit["count"], hit["last"]) for hit in records] == [(2, 0)] * 48 + [(0, 1)] + [(2, 0)] * 23 + [(2, 1)]
+        assert (records[48]["literal"], records[48]["offset"], records[48]["context"]) == (ac.END_CUT, 23, 220 + lane)
+    case.status_all()
+    case.drain()
+
+    case.note("Context reads that wait for saves: lane 0 reads 16 contexts while lanes 1 and 2 send 32 "
+              "one-byte packets each, every one ending in a save, so most read requests meet a save "
+              "of another lane and are granted after it.")
+    reads = [ac.context_read(index) for index in range(240, 256)]
+    queues = {0: [case.config_beats(0, reads)]}
+    for lane in (1, 2):
+        queues[lane] = case.queue(lane, [(bytes([rng.randrange(256)]), 232 + lane)] * 32)
+    case.mix(queues, run_max=2)
     case.drain()
 
     case.note("A lane-3 packet of 300 context writes and reads, none applied or answered, takes lane "

@@ -326,6 +326,29 @@ def test_protocol_reads_the_save_of_a_one_byte_packet(generated):
     assert all(found[lane] >= 4 for lane in range(ac.LANES)), found
 
 
+def test_protocol_truncates_data_by_data_in_every_lane(generated):
+    # Packets of three or more full beats cut by the next data packet's first
+    # beat, sent at once, in every lane. The next packet's first record hits
+    # offset 0 and must come right behind the cut record.
+    words = hex_lines(generated / "protocol" / "stimulus.hex")
+    entries = hex_lines(generated / "protocol" / "expected.hex")[:-1]
+    assert 2 in [word & 0xFFFFFFFF for word in words if word >> 124 == gen_cases.OP_EGRESS]
+    streams = {}
+    for packet in packets(words):
+        streams.setdefault(packet["lane"], []).append(packet)
+    for lane in range(ac.LANES):
+        cuts = [earlier for earlier, later in zip(streams[lane], streams[lane][1:])
+                if not earlier["config"] and not later["config"] and not earlier["complete"]
+                and earlier["bytes"] >= 24]
+        assert len(cuts) >= 2, lane
+        records = [ac.decode(entry & 0xFFFFFFFF) for entry in entries
+                   if (entry >> 92) == gen_cases.KIND_RECORD and (entry >> 64) & 3 == lane]
+        behind = [cut for cut, following in zip(records, records[1:])
+                  if not cut["kind"] and not cut["count"] and cut["literal"] == ac.END_CUT
+                  and not following["kind"] and following["count"] and not following["offset"]]
+        assert len(behind) >= (1 if lane == 0 else 2), lane
+
+
 def readback_values(entries, lane, source, address):
     values = []
     for entry in entries:
