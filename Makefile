@@ -11,6 +11,7 @@ all: bench
 -include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+-include flow/views.mk
 
 # FUNCTION
 test-model:

@@ -406,6 +406,17 @@ strap layer. The static drop must stay within 3% per rail at the typical
 corner, with 3 mW per table macro and 1 mW for the context macro on top of
 their own Liberty power.
 
+The drop is computed by the sign-off command at the typical corner (TT,
+0.7 V, 25 C), from the power of the routed netlist with its parasitics on the
+activity of the sustained workload run at the signed-off period, plus the
+macro figures above. Each supply is fed over its pins, which are the whole
+M6 straps. That is the block's case: the chip grid lands on the M6 straps
+along their length, so the drop that the chip sees inside the block is the
+drop from any M6 strap to the farthest rail. The typical corner is where
+the specification sets the 3% budget. The drops of the chip grid above the
+straps add to the block's own, so the block's share is what it measures,
+and the rest of the 3% is left to the chip.
+
 Verification
 ------------
 

@@ -1,0 +1,442 @@
+Literal match slice: integration notes
+======================================
+
+``match_slice`` is a flat hard block on ASAP7, 316.224 x 82.08 um, with
+about 59,000 placed cells and 13 fakeram macros inside. It has two
+asynchronous clocks, two asynchronous resets, 16 scan chains and one
+supply pair. These notes give what the top needs to place, connect and
+time it. The figures come from run full-2, the base revision (RTL 1455284,
+flow of 1c59168), and those of the views were read from its final database
+by ``make views``. The block is not signed off yet (see Open items).
+
+Revisions and views
+-------------------
+
+There are two revisions with the same ports and cell name
+(``match_slice``):
+
+* ``match_slice``, the base, from the final database of the flow variant
+  ``base`` under build/pnr.
+* ``match_slice_eco``, the ECO revision, from the flow variant ``eco``.
+  Its sign-off adds eco/targets.sdc to each mode (the specification's
+  10 ps hold uncertainty and 100 ps data transition after the ECO), and its
+  views read that file too.
+
+``make views`` writes each revision's views into
+build/views/REVISION/. The views are build products and are not kept in
+the repository. Each view is rewritten only when the content of its inputs
+changes (database, GDS, constraints, scripts, tool versions), and every view
+is then read once in a fresh session. What was read is listed in
+read_check.log, and a view that fails to read fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner, mode
+     - How it is made
+   * - Layout
+     - match_slice.gds
+     - n/a
+     - Copy of the final GDS
+   * - Abstract
+     - match_slice.lef
+     - n/a
+     - ``write_abstract_lef``, obstructions as drawn
+   * - Timing models
+     - match_slice_MODE_CORNER.lib
+     - SS and FF in func and shift
+     - ``write_timing_model``, one session per corner
+   * - Netlist
+     - match_slice.v
+     - n/a
+     - ``write_verilog``, without cells that have no signal pin
+   * - Netlist with supplies
+     - match_slice_pg.v
+     - n/a
+     - ``write_verilog -include_pwr_gnd``, with taps and decaps, without fill
+   * - Parasitics
+     - match_slice_SS.spef, match_slice_FF.spef
+     - SS, FF
+     - ``extract_parasitics`` with the platform's RCX rules
+   * - Constraints
+     - match_slice_func.sdc, match_slice_shift.sdc
+     - func, shift
+     - Sign-off SDC read on the final database at SS, written back by ``write_sdc``
+   * - Pins
+     - pins.txt
+     - n/a
+     - Every pin shape with its edge, layer and centre
+   * - Clock report
+     - clocks_MODE_CORNER.txt
+     - SS and FF in func and shift
+     - Latency and skew as in Clocks below
+
+SS is 0.63 V and 100 C, FF 0.77 V and 0 C. The macros have only a typical
+Liberty view, which is loaded at both corners. The sign-off SDC derates
+them by 10% for that reason.
+
+Notes on the views:
+
+* Each timing model is written in a session with only its corner's
+  libraries loaded. With several corners in one session the fast model
+  takes the slow clock-to-output, which hides hold misses at the top.
+* The models are written from the mode's sign-off SDC without
+  ``set_driving_cell``, because ``write_timing_model`` counts the clock
+  port's driver into every arc. The top's own drivers and loads set the
+  slews. Every arc includes the block's clock insertion delay, and the
+  clock pins carry it as ``min_clock_tree_path`` and
+  ``max_clock_tree_path``.
+* ``write_timing_model`` gives ``VDD`` and ``VSS`` as plain input pins
+  without arcs. They are supplies and take no signal.
+* The models are per mode, so the top times func and shift separately, as
+  the block's sign-off does.
+* ASAP7 has one extraction rule set, so the SS and FF SPEF hold the same
+  extraction. setRC.tcl gives the vias their resistance. For full-2 the
+  values equal those of the sign-off SPEF (only the hierarchy divider
+  differs).
+* The written SDC has every object resolved on the final netlist. The port
+  delays refer to the register whose clock arrival is nearest the mean at
+  SS, which is ``g_lane[2].u_lane/u_filter/g_window[26].window_q[8]$_DFF_P_/CLK``
+  for ``core_clk`` and ``g_lane[2].u_fifo/g_entry[6].word_q[1]$_DFF_P_/CLK``
+  for ``pkt_clk`` (full-2). Read back on the netlist and SPEF, the func SDC
+  gives setup +2.7 ps and hold +11.0 ps at SS, the sign-off figures. The
+  shift SDC gives setup +567.6 ps at FF as sign-off does, but hold +3.6 ps
+  against sign-off's +1.1 ps, because our sessions leave the registers
+  behind clock gates untimed in shift mode (see Clocks).
+* The two fakeram cells of the GDS (13 instances) are empty, because the
+  kit ships these macros without layout. The top's DRC and LVS must treat
+  them as black boxes.
+
+Outline and pins
+----------------
+
+The die is 316.224 x 82.08 um (core 311.904 x 77.76 um, 2.16 um margin).
+Signal routing uses M2 to M7, so the top can route over the block on M8
+and M9, and on M7 only where the abstract shows no obstruction. Every
+signal pin is a 0.024 x 0.084 um shape at the die edge. The pin placer put
+each pin next to its logic, so the bits of a bus are not in index order
+along the edge. Exact centres are in pins.txt.
+
+.. list-table:: Pins of full-2, position along the edge from the south-west corner
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``core_clk``, ``pkt_clk``, ``scan_en``, ``core_rst_n``
+     - west
+     - M4
+     - y = 78.828, 78.732, 78.924, 79.116
+   * - ``pkt_rst_n``
+     - west
+     - M4
+     - y = 45.612
+   * - ``scan_in[15:0]``
+     - west
+     - M4
+     - y = 2.412 to 79.788
+   * - ``scan_out[15:0]``
+     - west
+     - M4
+     - y = 4.428 to 79.212
+   * - ``in_*`` (ingress, with ``in_ready``)
+     - north
+     - M5
+     - x = 105.420 to 138.444
+   * - Lane 0: ``out_record[63:0]``, ``out_valid[1:0]``, ``out_ready[0]``
+     - south
+     - M5
+     - x = 21.900 to 30.348, 26.988 and 57.036, 64.332
+   * - Lane 1: ``out_record[127:64]``, ``out_valid[3:2]``, ``out_ready[1]``
+     - south
+     - M5
+     - x = 199.212 to 207.564, 197.676 and 202.668, 200.364
+   * - Lane 2: ``out_record[191:128]``, ``out_valid[5:4]``, ``out_ready[2]``
+     - south
+     - M5
+     - x = 285.996 to 294.540, 254.604 and 290.124, 249.804
+
+The payload buffer should sit north of the block and the rule evaluator
+south of it, with each lane's egress below that lane.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are pins on M6, 15 horizontal straps each, from
+x = 2.16 to 314.064 um at a 5.4 um pitch (``VDD`` at y = 78.657 um and
+down, ``VSS`` 0.384 um below each). The top joins them from its own straps
+through M7. Give those ``add_pdn_connect`` commands a ``-cut_pitch``,
+because pdngen's default via arrays break the kit's V6 spacing rule.
+
+The specification allows 3% static drop per rail for the whole hierarchy,
+at the typical corner. Sign-off fed the block at its M6 pins, so the drop
+of the top's grid down to those pins adds to the block's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop (full-2)
+     - Left for the top
+   * - ``VDD``
+     - 0.82%
+     - 2.18%
+   * - ``VSS``
+     - 1.84% (12.9 mV)
+     - 1.16%
+
+The block drew 91.7 mW on the bench workload at 888.8 ps, 78.3 mW of it
+the macros' stated power (sign-off, full-2).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Domain
+   * - ``core_clk``
+     - 888.8 ps
+     - 10 ns
+     - Lanes, context store, egress
+   * - ``pkt_clk``
+     - 1250 ps, asynchronous to ``core_clk``
+     - 10 ns
+     - Ingress demux, FIFO write sides, ``in_ready``
+
+The only paths between the clocks are the synchronized crossings inside
+the block, so the top needs no relation between them. Both are rising-edge
+clocks with their own trees, built as a trunk and arms from the west pin.
+
+Insertion delay is counted from the clock edge at the port (driven by a
+BUFx4 as in the sign-off SDC) to each register's clock pin. A register's
+latency is midway between its early and late arrival. The port registers
+are those that capture an input or launch an output of the mode's timed
+ports. Their offset is measured from the mean of all the clock's
+registers, because the port budgets count from that mean.
+
+.. list-table:: Func mode, full-2 (clocks_func_SS.txt, clocks_func_FF.txt)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers
+     - Mean latency (ps)
+     - Early to late (ps)
+     - Port registers
+     - Port registers (ps)
+     - Furthest from mean (ps)
+   * - ``core_clk``, SS
+     - 8,779
+     - 629.0
+     - 563.1 to 756.8
+     - 321
+     - 609.2 to 651.2
+     - 22.2
+   * - ``core_clk``, FF
+     - 8,779
+     - 349.4
+     - 307.0 to 444.7
+     - 321
+     - 331.2 to 367.1
+     - 18.2
+   * - ``pkt_clk``, SS
+     - 2,163
+     - 526.3
+     - 475.4 to 581.3
+     - 148
+     - 524.0 to 541.8
+     - 15.5
+   * - ``pkt_clk``, FF
+     - 2,163
+     - 293.3
+     - 262.8 to 329.9
+     - 148
+     - 289.0 to 304.6
+     - 11.3
+
+The sign-off limit on the port registers' offset is 5% of the period,
+44.4 ps for ``core_clk`` and 62.5 ps for ``pkt_clk``. The top's tree must
+deliver each clock to the block's pin earlier than to its own registers
+that talk to the block, by the block's mean latency in the table, or the
+port budgets below do not hold.
+
+In shift mode OpenSTA passes no edge through a clock gate whose test enable
+is held at 1, so 5,760 ``core_clk`` and 1,992 ``pkt_clk`` registers have no
+arrival in our sessions. The remaining registers read the same latencies as
+in func mode (``core_clk`` 630.5 ps mean at SS). Sign-off times the gated
+registers too.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Active
+     - Synchronized
+     - Clears
+   * - ``core_rst_n``
+     - low, asynchronous at the pin
+     - two flops in each clock domain
+     - Lanes, queues, context store, FIFOs on both sides, status counters
+   * - ``pkt_rst_n``
+     - low, asynchronous at the pin
+     - two flops in each clock domain
+     - Ingress logic and the FIFOs on both sides
+
+Both clocks must run while a reset is asserted, and a pulse must last at
+least four ``pkt_clk`` cycles. The SDC bounds the path from each reset pin
+to its synchronizers at 888.8 ps with clock latency ignored and checks no
+hold, so the top can drive the resets from either clock domain. After
+``core_rst_n`` is released the block sweeps its tables and contexts for 256
+``core_clk`` cycles. Beats may be written into the FIFOs during the sweep,
+and they are scanned after it.
+
+Port budgets
+------------
+
+The budgets are those of the specification, set in the mode SDCs against
+the mean register arrival of the port's clock. The top's side of each port
+(its launch, wire and capture) must fit in the delay given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Mode
+   * - ``in_valid``, ``in_data``, ``in_keep``, ``in_sop``, ``in_eop``,
+       ``in_lane``, ``in_context``, ``in_config``
+     - ``pkt_clk``
+     - 500 ps max, 0 min
+     - n/a
+     - func
+   * - ``in_ready``
+     - ``pkt_clk``
+     - n/a
+     - 400 ps max, 0 min
+     - func
+   * - ``out_ready``
+     - ``core_clk``
+     - 500 ps max, 0 min
+     - n/a
+     - func
+   * - ``out_valid``, ``out_record``
+     - ``core_clk``
+     - n/a
+     - 400 ps max, 0 min
+     - func
+   * - ``scan_in``, ``scan_en``
+     - chain's clock (``scan_en`` both)
+     - 5 ns max, 0 min
+     - n/a
+     - shift
+   * - ``scan_out``
+     - chain's clock
+     - n/a
+     - 5 ns max, 0 min
+     - shift
+
+Every input is driven by a BUFx4_ASAP7_75t_R and every output loaded with
+5 fF in the sign-off SDC. ``out_valid`` and ``out_record`` come straight
+from registers, and ``out_ready`` drives only its lane's queue pop logic.
+Ports without a budget in a mode are bounded at 888.8 ps with clock latency
+ignored and have no hold check there.
+
+Hold at the ports is thin. Sign-off read +1.1 ps at FF on the registers
+that capture ``out_ready`` and on the scan inputs (full-2). With an ideal
+edge at the inputs (no driver) the block's worst hold at FF reads -1.3 ps
+(func, full-2), at ``g_lane[2].u_lane/u_queue/row_q[6]``, the register
+that sign-off reads at +1.1 ps from ``out_ready[2]``. The models' hold arcs
+assume no driver, so the top's own timing with its real drivers decides
+these paths, and a driver with a faster edge than a BUFx4 needs hold margin
+at the top.
+
+Scan
+----
+
+Every flop is a rising-edge scan flop (``SDFH``) on one of 16 chains.
+``scan_en`` is shared by all chains and must be low in functional
+operation. In shift mode both clocks run at 10 ns and ``scan_en`` is held
+high.
+
+.. list-table:: Chains of full-2 (our scan chain check on the final database)
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops per chain
+   * - 0 to 12
+     - ``scan_in[12:0]``, ``scan_out[12:0]``
+     - ``core_clk``
+     - 672 to 678 (8,766 in all)
+   * - 13 to 15
+     - ``scan_in[15:13]``, ``scan_out[15:13]``
+     - ``pkt_clk``
+     - 720 to 722 (2,163 in all)
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` with no inverting hop.
+The longest chain holds 722 flops, so a full load takes 722 shift cycles.
+No chain has a lockup latch, because no chain mixes clocks. Every chain ends on a flop that the reset sets, so
+``scan_out`` is known after reset in functional mode.
+
+End of packet at the rule evaluator
+-----------------------------------
+
+The rule evaluator closes each packet's verdict on its end record (see the
+interface's section End of packet). Every data packet ends in exactly one
+match record with ``last`` set, truncated packets included, whose end
+record has the cut flag set. Packets lost to ``core_rst_n`` send no end
+record, because the core reset clears every queue and output slot.
+The rule evaluator must therefore be reset by ``core_rst_n`` as well, and
+drop its open verdicts for this slice with it.
+
+Rebuilding
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make gds``
+     - The base revision from the RTL to build/pnr/results/asap7/match_slice/base/6_final.gds
+   * - ``make views-base``
+     - The base revision's views in build/views/match_slice/
+   * - ``make views-eco``
+     - The ECO revision's views in build/views/match_slice_eco/, once its
+       final database exists as build/pnr/results/asap7/match_slice/eco/6_final.odb
+   * - ``make views``
+     - Both, and fails while either final database is missing
+
+The ECO revision's database, GDS and further SDC files are set by
+``VIEWS_ECO_DB``, ``VIEWS_ECO_GDS`` and ``VIEWS_ECO_SDC`` (eco/targets.sdc),
+and its folder by ``VIEWS_ECO_NAME``. Each view session uses one thread, so ``make -j 4
+views`` runs four at a time. The base revision's views of full-2 took
+about 10 minutes with ``-j 3`` (6.5 for the views, 4 for reading them back),
+and a second ``make views-base`` with nothing changed took 6 s.
+
+Open items
+----------
+
+* The block is not signed off. The whole sign-off run on full-2 ended
+  SIGNOFF OPEN with two slew misses. Ten register clock pins reach 62.5 ps
+  at TT against the 60 ps clock slew limit, and 67 pins exceed the 150 ps
+  data slew limit at SS (worst ``scan_out[6]``, 209.5 ps). The ECO revision
+  is to mend both and to widen the hold margin.
+* The ECO revision's views have not been written, because its database does
+  not exist yet. Its rules ran on full-2's database under another name,
+  with eco/targets.sdc, and every view read back.
+* The views have not been read by a top-level flow. No top has placed the
+  abstract, timed the models against flat timing, or run DRC and LVS with
+  the GDS.
