@@ -21,11 +21,14 @@ PNR_CORNERS = CORNERS='slow fast' SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDIT
 
 # Timing repair after the tree is done by cts_repair.tcl, once the SDC has been read again.
 PNR_CTS = PRE_CTS_TCL=$(abspath flow/scripts/cts_trunk.tcl) POST_CTS_TCL=$(abspath flow/scripts/cts_repair.tcl) \
-	SKIP_CTS_REPAIR_TIMING=1 CTS_TRUNK_BUFFER=BUFx12_ASAP7_75t_R CTS_TRUNK_STEP=50 CTS_DELAY_BUFFER=BUFx2_ASAP7_75t_R CTS_BALANCE_TOLERANCE=10 \
-	CTS_BUF_LIST='BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R' \
+	SKIP_CTS_REPAIR_TIMING=1 CTS_TRUNK_BUFFER=BUFx12_ASAP7_75t_R CTS_TRUNK_STEP=50 CTS_DELAY_BUFFER=BUFx2_ASAP7_75t_R CTS_DELAY_STEP=25 CTS_EGRESS_LATE=15 CTS_BALANCE_TOLERANCE=10 \
+	CTS_BUF_LIST='BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R' CTS_MACRO_BUFFER=BUFx12_ASAP7_75t_R \
 	SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=5
 
-PNR_ROUTE = PRE_GLOBAL_ROUTE_TCL=$(abspath flow/scripts/route_layers.tcl)
+# Slew is repaired after global routing with a 20% margin, because extraction read up to 6% more than the global
+# routes on long wires (run full-2).
+PNR_ROUTE = PRE_GLOBAL_ROUTE_TCL=$(abspath flow/scripts/route_layers.tcl) \
+	POST_GLOBAL_ROUTE_TCL=$(abspath flow/scripts/grt_repair.tcl) SLEW_MARGIN=20
 
 PNR_SETTINGS = $(PNR_CORNERS) $(PNR_CTS) $(PNR_ROUTE)
 
@@ -38,7 +41,7 @@ PNR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
 PNR_IMPORT_INPUTS = $(addprefix $(PNR_SOURCE)/,$(PNR_IMPORTS))
 PNR_CTS_INPUTS = $(PNR_STAMPS)/import.hash flow/scripts/cts_trunk.tcl flow/scripts/cts_repair.tcl \
 	$(wildcard flow/constraints/*.sdc) /opt/signoff/sdc.tcl
-PNR_GRT_INPUTS = $(PNR_STAMPS)/cts.hash flow/scripts/route_layers.tcl
+PNR_GRT_INPUTS = $(PNR_STAMPS)/cts.hash flow/scripts/route_layers.tcl flow/scripts/grt_repair.tcl
 PNR_ROUTE_INPUTS = $(PNR_STAMPS)/grt.hash
 PNR_FINAL_INPUTS = $(PNR_STAMPS)/route.hash
 PNR_GDS_INPUTS = $(PNR_STAMPS)/final.hash

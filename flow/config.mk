@@ -53,7 +53,7 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_chains.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_pins.tcl
 export SCAN_CHAINS_CORE = 13
 export SCAN_CHAINS_PKT = 3
 export SCAN_CHAIN_LIMIT = 800

@@ -1,5 +1,164 @@
 set block [ord::get_db_block]
+
+# LEAF DRIVERS
+# Where a tree's registers lie in two bands (the window registers of one literal), the tree builder leaves some leaf
+# buffers at its branch points, up to 45 um from their registers, and their registers' clock slew rose to 62 ps at
+# TT. Such a buffer is moved to the centre of its registers.
+set leaf_limit [ord::microns_to_dbu 15]
+set leaves_moved 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set count 0
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} {
+        continue
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    lassign [$driver getAvgXY] found x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > $leaf_limit} {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+        incr leaves_moved
+    }
+}
+utl::info FLW 959 "Moved $leaves_moved leaf buffers to the centre of their registers"
+
+# MACRO CLOCK DRIVERS
+# Each macro gets a leaf buffer of its own beside its clock pin, so that hold repair after the tree sees the macro's
+# real arrival. On the registers' leaf, the macro's 25 fF pin and a wire of up to 80 um took the pin to 167 ps at SS
+# and 128 register clock pins over 75 ps. The buffer hangs on the net above the leaf that clocks most of the
+# registers launching into the macro. Its own delay into the 25 fF pin and the longer wire above it made the macro
+# up to 49 ps later than those registers, so a macro that is later than them by more than the tolerance moves one
+# level up the tree, where it stays if that brings it closer.
+proc leaf_of_registers {prefix} {
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string first $prefix $name] != 0 || ![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] eq "NULL"} {
+            dict incr counts [$net getName]
+        }
+    }
+    if {![dict size $counts]} {
+        utl::error FLW 955 "No register under $prefix on an ungated leaf"
+    }
+    return [lindex [lsort -integer -stride 2 -index 1 -decreasing $counts] 0]
+}
+
+proc net_above {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return NULL
+    }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+
+proc clock_arrival {inst pin} {
+    return [get_property [get_pins "[string map {\\ {}} [$inst getName]]/$pin"] arrival_max_rise]
+}
+
+set macro_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set macro_index 0
+set macro_buffers {}
+foreach macro_name $::cts_macros {
+    set macro [$block findInst $macro_name]
+    set prefix [regsub {/u_(table|ram)/u_macro$} [string map {\\ {}} $macro_name] /]
+    set leaf [$block findNet [leaf_of_registers $prefix]]
+    set registers {}
+    foreach iterm [$leaf getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend registers [$iterm getInst]
+        }
+    }
+
+    # beside the pin, outside the macro's halo
+    set pin [$macro findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [$macro getBBox]
+    set halo [$macro getHalo]
+    set gap [ord::microns_to_dbu 0.5]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - ($halo eq "NULL" ? 0 : [$halo xMin]) - $gap - [$macro_master getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + ($halo eq "NULL" ? 0 : [$halo xMax]) + $gap}]
+    }
+    set buffer [odb::dbInst_create $block $macro_master clock_macro_buffer[incr macro_index]]
+    $buffer setLocation $x [expr {$pin_y - [$macro_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set parent [net_above $leaf]
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block clock_macro_net$macro_index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    dict set macro_buffers $buffer [list $macro $registers $parent]
+}
+
+proc macro_lateness {macro registers} {
+    set sum 0.0
+    foreach inst $registers {
+        set sum [expr {$sum + [clock_arrival $inst CLK]}]
+    }
+    return [expr {[clock_arrival $macro clk] - $sum / [llength $registers]}]
+}
+
 estimate_parasitics -placement
+set moved {}
+dict for {buffer entry} $macro_buffers {
+    lassign $entry macro registers parent
+    set late [macro_lateness $macro $registers]
+    set above [net_above $parent]
+    if {$late > $::env(CTS_BALANCE_TOLERANCE) && $above ne "NULL"} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $above
+        dict set moved $buffer [list $late $parent $above]
+    }
+}
+if {[dict size $moved]} {
+    estimate_parasitics -placement
+    set restored 0
+    dict for {buffer entry} $moved {
+        lassign $entry late parent above
+        lassign [dict get $macro_buffers $buffer] macro registers
+        if {abs([macro_lateness $macro $registers]) > abs($late)} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $parent
+            incr restored
+        }
+    }
+    if {$restored} {
+        estimate_parasitics -placement
+    }
+}
+dict for {buffer entry} $macro_buffers {
+    lassign $entry macro registers
+    utl::info FLW 956 [format "%s clocked by %s from %s, %+.1f ps from its registers' mean" [$macro getName] \
+        [$buffer getName] [[[$buffer findITerm A] getNet] getName] [macro_lateness $macro $registers]]
+}
 
 # LATENCY BALANCE
 # The tree builder gives the clock gates and the free registers of each tap trees of their own, and balances
@@ -99,34 +258,69 @@ dict for {iterm root} $roots {
         $clock [llength $pins] [[$iterm getInst] getName] $count [mean_arrival $pins] [dict get $latest $clock]]
 }
 
-# MACRO CLOCK PINS
-# Each macro joins the leaf net that clocks most of the registers launching into it, so that its clock arrives
-# with theirs.
-proc leaf_of_registers {prefix} {
-    set counts {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        if {[string first $prefix $name] != 0 || ![string match SDFH* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm CLK] getNet]
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [[$driver getInst] findITerm GCLK] eq "NULL"} {
-            dict incr counts [$net getName]
-        }
+# EGRESS PORT REGISTERS
+# The egress budgets count from the mean arrival of every core_clk register. The out_ready paths into the queue's
+# output registers are the block's shortest (500 ps of input delay, then the queue's pop logic), and missed setup by
+# 3 to 14 ps at global route, while the paths from the same registers to out_valid and out_record have hundreds of
+# ps to spare. The egress registers of each lane (those that capture out_ready or drive out_valid and out_record) are
+# therefore aimed CTS_EGRESS_LATE after the mean, well inside the port skew limit: their pins on each leaf get delay
+# buffers of their own, one for each step of delay that they lack.
+set core_pins {}
+dict for {iterm root} $roots {
+    lassign $root clock pins
+    if {$clock eq "core_clk"} {
+        lappend core_pins {*}$pins
     }
-    if {![dict size $counts]} {
-        utl::error FLW 955 "No register under $prefix on an ungated leaf"
-    }
-    return [lindex [lsort -integer -stride 2 -index 1 -decreasing $counts] 0]
 }
+set core_mean [mean_arrival $core_pins]
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set egress_index 0
+for {set lane 0} {[llength [get_ports -quiet "out_ready\[$lane\]"]]} {incr lane} {
+    set ports [get_ports [list "out_valid\[[expr {2 * $lane}]\]" "out_valid\[[expr {2 * $lane + 1}]\]"]]
+    for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
+        lappend ports [get_ports "out_record\[$bit\]"]
+    }
+    set cells [concat [get_fanin -to $ports -startpoints_only -only_cells -flat] \
+        [get_fanout -from [get_ports "out_ready\[$lane\]"] -endpoints_only -only_cells -flat]]
+    set pins {}
+    foreach cell $cells {
+        if {[string match SDFH* [get_property $cell ref_name]]} {
+            lappend pins [get_pins [get_full_name $cell]/CLK]
+        }
+    }
+    set pins [lsort -unique $pins]
+    set early [expr {$core_mean + $::env(CTS_EGRESS_LATE) - [mean_arrival $pins]}]
+    set stages [expr {max(0, round($early / $::env(CTS_DELAY_STEP)))}]
 
-foreach macro_name $::cts_macros {
-    set macro [$block findInst $macro_name]
-    set prefix [regsub {/u_(table|ram)/u_macro$} [string map {\\ {}} $macro_name] /]
-    set leaf [leaf_of_registers $prefix]
-    [$macro findITerm clk] connect [$block findNet $leaf]
-    utl::info FLW 956 "[$macro getName] clocked by $leaf"
+    # egress clock pins by leaf net
+    set leaves {}
+    foreach pin $pins {
+        dict lappend leaves [get_nets -of_objects $pin] $pin
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set next {}
+        dict for {leaf loads} $leaves {
+            incr egress_index
+            set sum_x 0
+            set sum_y 0
+            foreach pin $loads {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]]
+            set y [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]
+            insert_buffer -buffer_cell [$delay_master getName] -net $leaf -load_pins $loads \
+                -location [list $x $y] -buffer_name clock_egress_delay$egress_index -net_name clock_egress_net$egress_index
+            set net [get_nets -of_objects [lindex $loads 0]]
+            [sta::sta_to_db_net $net] setSigType CLOCK
+            dict set next $net $loads
+        }
+        set leaves $next
+    }
+    estimate_parasitics -placement
+    utl::info FLW 960 [format "egress lane %d: %d registers %.1f ps short of their aim, %d delay stages on %d leaves, now %+.1f ps from the core_clk mean" \
+        $lane [llength $pins] $early $stages [dict size $leaves] [expr {[mean_arrival $pins] - $core_mean}]]
 }
 
 # CONSTRAINTS AFTER THE TREE

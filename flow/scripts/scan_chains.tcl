@@ -179,7 +179,9 @@ utl::info FLW 935 "[dict size $reset_flops] flops are set by reset, and [dict si
     synchronizers load only from ports and reset flops"
 
 # CHAINS BY LOCATION
-# Each clock's flops are split into chains of equal length by x, and each chain runs up and down columns 6 um wide.
+# Each clock's flops are split by y into stripes of equal count, one for each chain. A chain runs east along the
+# upper half of its stripe and back west along the lower half, so that it starts and ends near the west edge, where
+# its scan ports are. Chains that ran along columns ended up to 180 um from their ports.
 set chain_counts [dict create core_clk $::env(SCAN_CHAINS_CORE) pkt_clk $::env(SCAN_CHAINS_PKT)]
 set first_chain [dict create core_clk 0 pkt_clk $::env(SCAN_CHAINS_CORE)]
 set limit $::env(SCAN_CHAIN_LIMIT)
@@ -187,21 +189,17 @@ set limit $::env(SCAN_CHAIN_LIMIT)
 set chains {}
 set holder {}
 dict for {clock members} $domains {
-    set members [lsort -real -index 0 $members]
+    set members [lsort -real -index 1 $members]
     set count [dict get $chain_counts $clock]
     set total [llength $members]
     for {set chain 0} {$chain < $count} {incr chain} {
         set port [expr {[dict get $first_chain $clock] + $chain}]
-        set start [expr {$chain * $total / $count}]
-        set end [expr {($chain + 1) * $total / $count - 1}]
-        set column_order {}
-        foreach member [lrange $members $start $end] {
-            lassign $member x y inst
-            set column [expr {int(floor($x / 6.0))}]
-            lappend column_order [list $column [expr {$column % 2 ? -$y : $y}] $inst]
-        }
+        set stripe [lrange $members [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+        set half [expr {[llength $stripe] / 2}]
+        set outbound [lsort -real -index 0 [lrange $stripe $half end]]
+        set inbound [lsort -real -decreasing -index 0 [lrange $stripe 0 [expr {$half - 1}]]]
         set units {}
-        foreach member [lsort -integer -index 0 [lsort -real -index 1 $column_order]] {
+        foreach member [concat $outbound $inbound] {
             set inst [lindex $member 2]
             dict set holder $inst $port
             if {[dict exists $second_stage [$inst getName]]} {
@@ -215,30 +213,31 @@ dict for {clock members} $domains {
 }
 
 # CHAIN ENDS
-# A chain may run either way along its columns. The shortest hops from a chain's last flop to a known flop of its
-# clock are taken first, until every chain has its end. The end flop may come from a neighbouring chain, because the
-# window registers at the west end hold no reset flop.
+# Each chain ends on a known flop of its clock. The pairs of a chain and a flop are taken shortest first, counting the
+# hop from the chain's last flop and the flop's distance from the west edge, where scan_out leaves, until every
+# chain has its end. The end flop may come from a neighbouring chain, because a stripe's west end may hold no reset
+# flop.
+set core [$block getCoreArea]
 set pairs {}
 set original {}
 dict for {port chain} $chains {
     lassign $chain clock units
-    foreach direction {forward reverse} last [list [lindex $units end end] [lindex $units 0 end]] {
-        dict set original $port $direction $last
-        lassign [$last getLocation] last_x last_y
-        foreach inst [dict keys $known] {
-            if {[dict get $clocks $inst] eq $clock} {
-                lassign [$inst getLocation] x y
-                lappend pairs [list [expr {abs($x - $last_x) + abs($y - $last_y)}] $port $direction $inst]
-            }
+    set last [lindex $units end end]
+    dict set original $port $last
+    lassign [$last getLocation] last_x last_y
+    foreach inst [dict keys $known] {
+        if {[dict get $clocks $inst] eq $clock} {
+            lassign [$inst getLocation] x y
+            lappend pairs [list [expr {abs($x - $last_x) + abs($y - $last_y) + $x - [$core xMin]}] $port $inst]
         }
     }
 }
 set ends {}
 set used {}
 foreach pair [lsort -integer -index 0 $pairs] {
-    lassign $pair distance port direction inst
+    lassign $pair distance port inst
     if {![dict exists $ends $port] && ![dict exists $used $inst]} {
-        dict set ends $port [list $direction $inst]
+        dict set ends $port $inst
         dict set used $inst 1
     }
 }
@@ -247,19 +246,14 @@ dict for {port chain} $chains {
         utl::error FLW 934 "No flop on [lindex $chain 0] is left to end chain $port with a known value"
     }
 }
-dict for {port end} $ends {
-    lassign $end direction inst
+dict for {port inst} $ends {
     set donor [dict get $holder $inst]
     lassign [dict get $chains $donor] clock units
     set position [lsearch -exact $units $inst]
     dict set chains $donor [list $clock [lreplace $units $position $position]]
 }
-dict for {port end} $ends {
-    lassign $end direction inst
+dict for {port inst} $ends {
     lassign [dict get $chains $port] clock units
-    if {$direction eq "reverse"} {
-        set units [lreverse $units]
-    }
     dict set chains $port [list $clock [concat {*}$units $inst]]
 }
 
@@ -291,15 +285,15 @@ dict for {port chain} $chains {
     if {$old ne "NULL"} {
         drop_net $old
     }
-    lassign [dict get $ends $port] direction end
+    set end [dict get $ends $port]
     set added 0
-    if {$end ne [dict get $original $port $direction]} {
+    if {$end ne [dict get $original $port]} {
         lassign [[lindex $order end-1] getLocation] before_x before_y
         lassign [$end getLocation] x y
         set added [expr {abs($x - $before_x) + abs($y - $before_y)}]
     }
-    puts $report [format "%d %s %d %s %s %s, from chain %d, %.2f um added" $port $clock [llength $order] \
-        [[lindex $order 0] getName] [$end getName] $direction [dict get $holder $end] [ord::dbu_to_microns $added]]
+    puts $report [format "%d %s %d %s %s, from chain %d, %.2f um added" $port $clock [llength $order] \
+        [[lindex $order 0] getName] [$end getName] [dict get $holder $end] [ord::dbu_to_microns $added]]
 }
 close $report
 
