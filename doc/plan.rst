@@ -346,9 +346,23 @@ blanket false path is used.
 strip, where it splits into balanced east and west arms that feed one leaf
 tree per lane and one for the north band. The port registers of all lanes
 must arrive within 30 ps of their mean, which a tree tapped along a 300 um
-trunk cannot give. The table macros' clock pins sit on the register tree, so
-their arrival matches the flops that launch into them. ``pkt_clk`` reaches
-the three FIFO write sides the same way.
+trunk cannot give. ``pkt_clk`` reaches the three FIFO write sides the same
+way.
+
+The table macros' clock pins sit on the register tree, so that their
+arrival matches the flops that launch into them. Each macro has a leaf
+buffer of its own beside its clock pin, hung on the net above the leaf that
+clocks most of those flops, or one level higher where that brings it closer
+to their mean. A macro's 25 fF clock pin on a register leaf, 17 to 83 um
+from the leaf buffer, had taken the pin to 167 ps at SS and the leaf's
+registers over 75 ps (run full-2).
+
+The egress registers of each lane (those that capture ``out_ready`` or drive
+``out_valid`` and ``out_record``) get a delay stage of their own, aimed at
+15 ps after the ``core_clk`` mean. The ``out_ready`` paths are the block's
+shortest (see Port budgets), while the output paths from the same registers
+have hundreds of picoseconds to spare, and the port skew limit leaves room
+for it.
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, test enable on
 ``scan_en``) gate the window registers per literal, the queue entries and the
@@ -384,18 +398,34 @@ buffers. Without the exception the 768 write-data pins would each need
 them. With it, about 200 pins remain (the 96 address pins through their mux
 branches, chip and write enables), well inside the 7% hold-buffer budget.
 
+Transition
+----------
+
+Data transition is repaired after global routing with a 20% margin, to
+120 ps against the 150 ps limit, and once more on the final global routes,
+because the routes move as repair and hold buffers are added and the
+extracted wires read up to 6% more than the global routes (run full-2). The
+margin also leaves less for the ECO to do at its 100 ps. The 100 ps on clock
+nets at SS and FF is held by our own check (``make checks``), since the
+sign-off command judges clock pins at TT against its own 60 ps bar and the
+macros' clock pins against the data limit.
+
 Scan
 ----
 
 Every flop is a rising-edge scan flop, stitched by our own script into 16
-chains by location: 3 on ``pkt_clk`` (about 700 flops each, the FIFO write
-sides) and 13 on ``core_clk`` (about 580 each). No chain ends on a
+chains by location: 3 on ``pkt_clk`` (about 720 flops each, the FIFO write
+sides) and 13 on ``core_clk`` (about 675 each). Each clock's flops are split
+by height into stripes, and a chain runs east along the upper half of its
+stripe and back west along the lower half, so that it starts and ends near
+the west edge, where its ports are. Chains that ran along columns had ended
+up to 180 um from their ``scan_out`` pins. No chain ends on a
 synchronizer's first stage. Every chain ends on a flop that the reset sets
 and that loads only from ports and other reset flops, so no ``scan_out`` is
-unknown in functional mode after reset. The west end of the strip holds
-only window registers, which have no reset, so a chain there takes its last
-flop from a neighbouring chain. Scan ports are constrained in the ``shift``
-mode, 5 ns in and out at 10 ns.
+unknown in functional mode after reset; the one nearest the west edge and
+the chain's last flop is taken. After global placement each scan pin moves
+along the west edge to the height of the cells on its net. Scan ports are
+constrained in the ``shift`` mode, 5 ns in and out at 10 ns.
 
 Power grid
 ----------
