@@ -7,7 +7,8 @@ from pathlib import Path
 import odb
 
 SLVT_LIMIT = 25.0           # percent of standard cells
-HOLD_LIMIT = 7.0            # percent of standard-cell area
+HOLD_LIMIT = 7.0            # percent of standard-cell area at the base (the ECO passes --limit 10)
+MOVE_LIMIT = 3.0            # percent of the ECO start database's placed instances
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 PHYSICAL = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
 
@@ -76,7 +77,7 @@ def check_slvt(block):
 # HOLD BUFFERS
 # The resizer names each buffer that hold repair inserts holdN. The share is of the standard-cell area without taps,
 # fill and decap, as in the sign-off cell area.
-def check_hold(block):
+def check_hold(block, limit=HOLD_LIMIT):
     cells = [inst for inst in block.getInsts() if kind(inst) == "logic"]
     total = sum(area(block, inst) for inst in cells)
     hold = [inst for inst in cells if HOLD_NAME.search(inst.getName())]
@@ -86,7 +87,7 @@ def check_hold(block):
     print(f"hold buffers: {len(hold)}" + (" (" + ", ".join(f"{name} {count}" for name, count in
                                                            masters.most_common()) + ")" if hold else ""))
     print(f"hold buffer area {hold_area:.2f} um2 of {total:.2f} um2 in {len(cells)} cells = {share:.2f}%")
-    return share <= HOLD_LIMIT, f"hold buffer area {share:.2f}%, limit {HOLD_LIMIT:g}%"
+    return share <= limit, f"hold buffer area {share:.2f}%, limit {limit:g}%"
 
 
 # UTILIZATION
@@ -106,13 +107,73 @@ def check_utilization(block):
     return True, f"utilization {utilization:.2f}% (52% at the floorplan)"
 
 
-CHECKS = {"slvt": check_slvt, "hold": check_hold, "utilization": check_utilization}
+# ECO MOVEMENT
+# A cell counts as moved when its place or orientation differs from the start database, and a removed cell counts
+# too. Fill and decap are left out, because the ECO takes them out and fills again after routing.
+def placement(block):
+    return {inst.getName(): (inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient())
+            for inst in block.getInsts() if kind(inst) != "fill" and inst.isPlaced()}
+
+
+def check_moved(block, start, limit=MOVE_LIMIT):
+    before = placement(start)
+    after = placement(block)
+    if not before:
+        return False, "no placed instances in the start database"
+    moved = [name for name, (_, location, orient) in before.items()
+             if name in after and after[name][1:] != (location, orient)]
+    removed = [name for name in before if name not in after]
+    added = [name for name in after if name not in before]
+    resized = [name for name, (master, _, _) in before.items() if name in after and after[name][0] != master]
+    for name in sorted(moved)[:10]:
+        print(f"moved {name}: {before[name][1]} {before[name][2]} to {after[name][1]} {after[name][2]}")
+    for name in sorted(removed)[:10]:
+        print(f"removed {name}")
+    share = 100.0 * (len(moved) + len(removed)) / len(before)
+    print(f"start {len(before)} placed instances; {len(added)} added, {len(resized)} resized, {len(moved)} moved, "
+          f"{len(removed)} removed")
+    return share <= limit, f"moved and removed instances {share:.2f}% of {len(before)}, limit {limit:g}%"
+
+
+# MACROS
+# Every macro of the start database is where it was, with the same master and orientation, and none is added.
+def check_macros(block, start):
+    before = {inst.getName(): inst for inst in start.getInsts() if kind(inst) == "macro"}
+    after = {inst.getName(): inst for inst in block.getInsts() if kind(inst) == "macro"}
+    if not before:
+        return False, "no macros in the start database"
+    wrong = []
+    for name, inst in sorted(before.items()):
+        state = (inst.getMaster().getName(), tuple(inst.getLocation()), inst.getOrient())
+        other = after.get(name)
+        now = (other.getMaster().getName(), tuple(other.getLocation()), other.getOrient()) if other else None
+        if now != state:
+            wrong.append(name)
+            print(f"macro {name}: {state} in the start database, {now} now")
+    wrong += [name for name in after if name not in before]
+    return not wrong, f"{len(before) - len(set(wrong) & set(before))} of {len(before)} macros unchanged" + \
+        (f", {len(wrong)} moved, changed or added" if wrong else "")
+
+
+CHECKS = {"slvt": check_slvt, "hold": check_hold, "utilization": check_utilization, "moved": check_moved,
+          "macros": check_macros}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("check", choices=sorted(CHECKS))
 parser.add_argument("database")
+parser.add_argument("--start", help="the database that an ECO started from (moved, macros)")
+parser.add_argument("--limit", type=float, help="percent limit in place of the base's (hold, moved)")
 args = parser.parse_args()
 
-ok, summary = CHECKS[args.check](load(args.database))
+options = {}
+if args.check in ("moved", "macros"):
+    if not args.start:
+        fail(f"{args.check} needs --start")
+    options["start"] = load(args.start)
+if args.limit is not None:
+    if args.check not in ("hold", "moved"):
+        fail(f"{args.check} takes no --limit")
+    options["limit"] = args.limit
+ok, summary = CHECKS[args.check](load(args.database), **options)
 print(("PASS  " if ok else "FAIL  ") + summary)
 sys.exit(0 if ok else 1)

@@ -20,9 +20,9 @@ CHECKS_SPEF ?= $(wildcard $(CHECKS_PNR_RESULTS)/6_final.spef)
 CHECKS_STIMULUS ?= $(foreach case,basic span workload,tests/cases/$(case)/stimulus.hex)
 
 .PHONY: checks checks-bad check-four-state check-latency check-slvt check-hold check-utilization check-scan \
-	check-clocks
+	check-clocks check-clock-slew
 
-checks: check-four-state check-latency check-slvt check-hold check-utilization check-scan check-clocks
+checks: check-four-state check-latency check-slvt check-hold check-utilization check-scan check-clocks check-clock-slew
 
 $(CHECKS_DB_NETLIST): $(CHECKS_DB)
 	@mkdir -p $(@D)
@@ -59,6 +59,16 @@ check-scan: $(CHECKS_NETLIST)
 check-clocks:
 	CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) $(CHECKS_OPENROAD) scripts/check_clock_groups.tcl
 
+# The specification's 100 ps on clock nets at SS and FF, on every register, clock gate and macro clock pin. Sign-off
+# judges clock slew at TT against its own bar and clock pins of macros against the data limit.
+CHECKS_CLOCK_SLEW := 100
+
+check-clock-slew:
+	for corner in SS FF; do \
+		CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CORNER=$$corner CHECK_LIMIT=$(CHECKS_CLOCK_SLEW) \
+			$(CHECKS_OPENROAD) scripts/check_clock_slew.tcl || exit 1; \
+	done
+
 # BAD INPUTS
 # Each check must fail on its bad input, and for the reason planted there.
 CHECKS_BAD := $(CHECKS_WORK)/bad
@@ -88,4 +98,43 @@ checks-bad: $(CHECKS_DB)
 		--netlist $(CHECKS_BAD)/scan_swap.v --out $(CHECKS_BAD)/scan,scan,^FAIL  compared .* [1-9][0-9]* flop values wrong)
 	$(call checks_expect_fail,CHECK_DB=$(CHECKS_CASES)/not_a_database.odb $(CHECKS_OPENROAD) \
 		scripts/check_clock_groups.tcl,clocks,^FAIL .* is not an OpenROAD database)
+	$(CHECKS_PYTHON) $(CHECKS_CASES)/weak_macro_clock_drivers.py $(CHECKS_DB) $(CHECKS_BAD)/weak_clock.odb
+	$(call checks_expect_fail,CHECK_DB=$(CHECKS_BAD)/weak_clock.odb CHECK_SPEF=$(CHECKS_SPEF) CHECK_CORNER=FF \
+		CHECK_LIMIT=$(CHECKS_CLOCK_SLEW) $(CHECKS_OPENROAD) scripts/check_clock_slew.tcl,clock_slew,^FAIL  clock transition at FF)
 	@echo "every check failed on its bad input"
+
+# ECO
+# The ECO's own targets: hold buffers at most 10% of the cell area, at most 3% of the start database's placed
+# instances moved, and the macros where they were.
+CHECKS_ECO_START ?= $(CHECKS_PNR_RESULTS)/6_final.odb
+CHECKS_ECO_DB ?= build/pnr/results/asap7/match_slice/eco/6_final.odb
+CHECKS_ECO_HOLD_LIMIT := 10
+
+.PHONY: checks-eco checks-eco-bad check-eco-hold check-eco-moved check-eco-macros check-eco-clock-slew
+
+checks-eco: check-eco-hold check-eco-moved check-eco-macros check-eco-clock-slew
+
+check-eco-hold:
+	$(CHECKS_PYTHON) scripts/check_cells.py hold $(CHECKS_ECO_DB) --limit $(CHECKS_ECO_HOLD_LIMIT)
+
+check-eco-moved:
+	$(CHECKS_PYTHON) scripts/check_cells.py moved $(CHECKS_ECO_DB) --start $(CHECKS_ECO_START)
+
+check-eco-macros:
+	$(CHECKS_PYTHON) scripts/check_cells.py macros $(CHECKS_ECO_DB) --start $(CHECKS_ECO_START)
+
+check-eco-clock-slew:
+	$(MAKE) --no-print-directory check-clock-slew CHECKS_DB=$(CHECKS_ECO_DB) CHECKS_SPEF=$(CHECKS_ECO_DB:.odb=.spef)
+
+checks-eco-bad: $(CHECKS_ECO_DB)
+	@mkdir -p $(CHECKS_BAD)
+	$(CHECKS_PYTHON) $(CHECKS_CASES)/make_bad_eco_databases.py $(CHECKS_ECO_DB) $(CHECKS_ECO_START) $(CHECKS_BAD)
+	$(call checks_expect_fail,$(CHECKS_PYTHON) scripts/check_cells.py hold $(CHECKS_BAD)/eco_hold.odb \
+		--limit $(CHECKS_ECO_HOLD_LIMIT),eco_hold,^FAIL  hold buffer area .* limit 10%)
+	$(call checks_expect_fail,$(CHECKS_PYTHON) scripts/check_cells.py moved $(CHECKS_BAD)/eco_moved.odb \
+		--start $(CHECKS_ECO_START),eco_moved,^FAIL  moved and removed instances)
+	$(call checks_expect_fail,$(CHECKS_PYTHON) scripts/check_cells.py macros $(CHECKS_BAD)/eco_macro.odb \
+		--start $(CHECKS_ECO_START),eco_macro,^FAIL  12 of 13 macros unchanged)
+	$(call checks_expect_fail,$(CHECKS_PYTHON) scripts/check_cells.py moved $(CHECKS_ECO_DB) \
+		--start $(CHECKS_CASES)/not_a_database.odb,eco_start,^FAIL .* is not an OpenROAD database)
+	@echo "every ECO check failed on its bad input"

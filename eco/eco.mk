@@ -1,0 +1,71 @@
+ECO_VARIANT ?= eco
+ECO_WORK ?= $(PNR_WORK)
+ECO_STAMPS := $(ECO_WORK)/stamps/$(ECO_VARIANT)
+ECO_RESULTS := $(ECO_WORK)/results/asap7/match_slice/$(ECO_VARIANT)
+ECO_ROUTE_THREADS ?= 12
+
+# The ECO starts from the base's final database and sign-off's extraction of it, so that the repairs see the
+# parasitics that sign-off judged. A sign-off run of the base must therefore come first.
+ECO_START ?= $(PNR_WORK)/results/asap7/match_slice/base/6_final.odb
+ECO_START_DONE ?= $(PNR_WORK)/stamps/base/final.done
+ECO_SPEF_DIR ?= $(abspath build/signoff/match_slice/parasitics)
+ECO_SPEF = $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef
+
+# SETTINGS BY STEP
+# Margins are in ps (slew in percent) on top of the targets in eco/targets.sdc. ORFS erases the variables of other
+# stages in some steps (FILL_CELLS and DETAILED_ROUTE_END_ITERATION in the fill step), so the ECO names its own.
+ECO_SLEW_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 0
+ECO_FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+ECO_ROUTE_END_ITERATION = 64
+ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
+	ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) \
+	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	SKIP_REPORT_METRICS=$(SKIP_REPORT_METRICS) $(PNR_SETTINGS)
+
+# STAGE INPUTS
+ECO_INPUTS = $(ECO_START) $(ECO_SPEF) eco/eco.tcl eco/targets.sdc $(wildcard flow/constraints/*.sdc) \
+	flow/scripts/route_layers.tcl /opt/signoff/sdc.tcl
+ECO_FINAL_INPUTS = $(ECO_STAMPS)/eco.hash
+
+.PHONY: eco eco-route eco-changes
+
+$(ECO_STAMPS)/eco.hash: $(ECO_START_DONE) FORCE
+	@for spef in $(ECO_SPEF); do test -f $$spef || { echo "$$spef: no sign-off extraction of the base"; exit 1; }; done
+	@mkdir -p $(ECO_STAMPS)
+	$(call flow_hash,eco,$(ECO_INPUTS),$(PNR_TOOLS) $(ECO_SETTINGS))
+
+$(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/eco.done FORCE
+	$(call flow_hash,eco final,$(ECO_FINAL_INPUTS),$(PNR_TOOLS))
+
+# STAGES
+# eco.tcl writes 6_1_fill.odb and its SDC, which the flow's final report and GDS steps then read as for the base.
+$(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash
+	rm -f $@
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
+		ECO_START_DB=$(abspath $(ECO_START)) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+		ECO_TARGETS_SDC=$(abspath eco/targets.sdc) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(ECO_SETTINGS)
+	cp $< $@
+
+$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash
+	rm -f $@ $(ECO_RESULTS)/6_final.*
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	cp $< $@
+
+eco-route: $(ECO_STAMPS)/eco.done
+eco: $(ECO_STAMPS)/final.done
+
+# CHANGE LIST
+ECO_RUN ?= make eco
+eco-changes: $(ECO_STAMPS)/final.done
+	openroad -python -no_splash -exit eco/list_changes.py --start $(ECO_START) --eco $(ECO_RESULTS)/6_final.odb \
+		--steps $(ECO_RESULTS)/6_1_eco_steps.tsv --run '$(ECO_RUN)' --out eco/changes.csv
