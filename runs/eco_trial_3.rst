@@ -103,8 +103,10 @@ minutes::
         Completing 50% with 14082 violations.
         elapsed time = 00:37:54, memory = 20313.70 (MB).
 
-when the run was ended from outside by SIGTERM (``make`` reported
-``Terminated``), 1 h 55 min into detailed routing. It was not restarted.
+when we stopped it (SIGTERM, ``make`` reported ``Terminated``), 1 h 55 min
+into detailed routing, to give its memory and cores to the detailed route of
+run full-3, whose database the ECO must start from anyway. It was not
+restarted.
 DRT-1231 did not appear up to then. At this pace the ECO's route on 6
 threads takes about as long as the base's full route on 12, so ``make eco``
 will need roughly three hours with its default of 12 routing threads.
@@ -174,8 +176,8 @@ no cell, so it holds for the routed one too.
 What failed or was not run
 --------------------------
 
-* Detailed routing did not finish: the run was ended by SIGTERM during the
-  second pass and not restarted. There is no ECO ``6_final.odb``, GDS,
+* Detailed routing did not finish: we stopped the run during the second
+  pass for run full-3's route and did not restart it. There is no ECO ``6_final.odb``, GDS,
   final report or extraction yet, and ``signoff run
   signoff/match_slice_eco.toml`` has not run on the whole design. Every ECO figure
   above is the flow's, on parasitics estimated for the changed nets.

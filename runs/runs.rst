@@ -130,3 +130,15 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 125 instances added
      - not measured
      - full_pass_2.rst
+   * - eco-trial-3
+     - ECO (``make eco``) on full-2's final database; stopped by us in the
+       second pass of detailed routing
+     - 1455284
+     - +0.2 before routing (flow's view, at the ECO's targets)
+     - 0
+     - +5.0 at 10 ps uncertainty before routing (flow's view)
+     - n/a
+     - 18,628 after pass 1
+     - 3,357 added, 615 resized, 266 moved (0.45%)
+     - 9,020.9 (logic cells)
+     - eco_trial_3.rst
