@@ -1,0 +1,128 @@
+Third full pass
+===============
+
+Run full-3 takes the end-of-packet change (second review, R4) through the
+whole flow, with the clock tree, scan and slew repair mended at the causes
+that full-2 showed. The outline is now fixed in the flow (316.224 x 82.08 um).
+Each stage up to global route ran with 8 threads (the second global route
+with 12), detailed routing with 14. The RTL is that of 810858b, the flow
+that of 0757097.
+
+Synthesis and floorplan
+-----------------------
+
+The R4 change adds a cut-record slot to each lane's byte feeder and an end
+record to its encoder. With the outline fixed, the floorplan reports::
+
+    [INFO FLW-0940] Core 311.904 x 77.760 um (fixed), cells 7961 um2 with scan flops, taps about 97 um2, macros 8802 um2
+    [INFO FLW-0941] Utilization at the start 52.15% against 52%
+
+against 51.74% for the netlist frozen at R2 (run place-6).
+
+Scan
+----
+
+In full-2 the chains ran along columns of the strip, so a chain in the
+middle ended up to 180 um from its ``scan_out`` pin on the west edge, and
+the pins themselves were placed before global placement moved the chain
+ends (``scan_out[6]`` read 209.5 ps at SS). The chains now run in stripes,
+out to the east and back, and end on the known flop nearest the west edge.
+After global placement each scan pin moves along the west edge to the height
+of its cells::
+
+    [INFO FLW-0946] Moved 32 scan pins to the height of their cells
+
+Before that step the ``scan_out`` pins stood up to 60 um along the edge from
+their port buffers (checked on 3_3_place_gp.odb); after it they stand within
+0.2 um of the buffers' height.
+
+Clock trees
+-----------
+
+Three changes in ``cts_repair.tcl``, each from a full-2 finding.
+
+Macro clock leaves. In full-2 each macro hung on the register leaf that
+clocks most of its launching flops, 17 to 83 um from the leaf buffer, and
+our clock group script showed the macros +33 to +81 ps after the mean of
+those flops. A trial on full-2's placement (build/pnr_dev) gave each macro a
+BUFx8 of its own beside the pin, on the net above the leaf: the macros then
+came +28 to +49 ps late (the BUFx8 took 71 ps into the 25 fF pin), and setup
+after the tree's repair fell to -6.5 ps. With a BUFx12, and one level higher
+up the tree where that brings a macro closer to its flops, the macros sit
+within 25 ps of the mean::
+
+    [INFO FLW-0956] g_lane\[0\].u_lane/g_machine\[0\].u_machine/u_table/u_macro clocked by clock_macro_buffer1 from clknet_2_3_0_core_clk_tap_lane0_net_regs, -24.7 ps from its registers' mean
+    [INFO FLW-0956] g_lane\[2\].u_lane/g_machine\[3\].u_machine/u_table/u_macro clocked by clock_macro_buffer12 from clknet_3_3__leaf_core_clk_tap_lane2_net_regs, +25.2 ps from its registers' mean
+    [INFO FLW-0956] u_context/u_ram/u_macro clocked by clock_macro_buffer13 from clknet_2_3_0_core_clk_tap_lane1_net_regs, -14.1 ps from its registers' mean
+
+Leaf buffers. The 10 register clock pins over 60 ps at TT in full-2 were on
+two leaves of the window gates of lane 2, whose registers lie partly in the
+north band and partly in the south band. The tree builder had left those
+leaf buffers at its branch points, 30 to 45 um from their registers. Leaf
+buffers more than 15 um from the centre of their registers now move there::
+
+    [INFO FLW-0959] Moved 36 leaf buffers to the centre of their registers
+
+Egress registers. The ``out_ready`` paths into the queue's output registers
+missed setup by 14 ps at global route in the trial and by 2.9 ps in the
+first global route of this run, as the egress registers arrived before the
+mean that the port budget counts from. They now get a delay stage aimed at
+15 ps after the mean::
+
+    [INFO FLW-0960] egress lane 0: 107 registers 32.7 ps short of their aim, 1 delay stages on 19 leaves, now +19.3 ps from the core_clk mean
+    [INFO FLW-0960] egress lane 1: 107 registers 21.8 ps short of their aim, 1 delay stages on 17 leaves, now +30.6 ps from the core_clk mean
+    [INFO FLW-0960] egress lane 2: 107 registers 19.6 ps short of their aim, 1 delay stages on 18 leaves, now +32.5 ps from the core_clk mean
+
+One stage gives more than the 25 ps step the script assumes, so lanes 1 and
+2 overshoot to about +31 ps. That is inside the port skew limit (44.4 ps),
+but sign-off's port skew figure is the one to watch.
+
+Repair after the tree left setup at -12.8 ps (the packet reset's core copy,
+through the lane 2 FIFO flush into its configuration decode) and hold at
+-2.4 ps in the flow's view; global route repaired both.
+
+Global route
+------------
+
+No overflow on any layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              277484        141693           51.06%             0 /  0 /  0
+    M3              495008        206172           41.65%             0 /  0 /  0
+    M4              459049        167223           36.43%             0 /  0 /  0
+    M5              536090         83265           15.53%             0 /  0 /  0
+    M6              479672        103320           21.54%             0 /  0 /  0
+    M7              547833          5524            1.01%             0 /  0 /  0
+    Total          2795136        707197           25.30%             0 /  0 /  0
+
+The flow's repair after global route, now with a 20% slew margin, added 59
+buffers in 34 nets and 78 hold buffers, but still left 25 pins over 150 ps
+(one net of 25 loads in the lane 1 feeder at up to 155 ps): the hold buffers
+and the incremental routes come after the slew repair. The new
+``grt_repair.tcl`` repairs slew once more on the final routes, then timing::
+
+    [INFO FLW-0947] Before the second slew repair: 25 slew violations
+    [INFO FLW-0948] After the second slew repair: 0 slew violations, setup WNS -6.2 ps, hold WNS 5.0 ps
+    [INFO FLW-0949] After timing repair: 0 slew violations, setup WNS 0.8 ps, TNS 0.0 ps, hold WNS 5.0 ps
+
+.. list-table:: Global route, full-2 against full-3
+   :header-rows: 1
+
+   * - Figure
+     - full-2
+     - full-3
+   * - Setup WNS, SS
+     - +1.54 ps
+     - +0.8 ps
+   * - Hold WNS
+     - +4.99 ps
+     - +5.0 ps
+   * - Slew violations (150 ps)
+     - not counted
+     - 0
+   * - M2, M3 usage
+     - 54.2%, 44.9%
+     - 51.1%, 41.7%
+   * - Wire length
+     - not recorded
+     - 507,093 um

@@ -20,64 +20,66 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 
 ## Status
 
-**Not signed off.** The second full pass (run full-2: RTL 1455284, flow of
-1c59168) went from the floorplan to GDS, and the whole `signoff run` on it
-ended SIGNOFF FAIL with 26 checks passed and two failed, both on slew:
+**Not signed off.** The third full pass (run full-3) is in detailed
+routing; its record so far is runs/full_pass_3.rst. Its figures will replace
+those of full-2 below once its whole `signoff run` has run. Until then every
+figure below comes from run full-2 (RTL 1455284, flow of 1c59168), whose
+whole `signoff run` ended SIGNOFF FAIL with 26 checks passed and two failed,
+both on slew (both rows of signoff/pending with their figures):
 
 - clocks: 10 of 10,929 register clock pins reach 62.5 ps at TT against the
   60 ps clock slew limit;
 - electrical: 67 pins over the 150 ps data slew limit at SS (3 at TT, 1 at
   FF), the worst `scan_out[6]` at 209.5 ps.
 
-Both are rows of signoff/pending with their figures; a second whole run on
-the same database with those rows in place ended SIGNOFF OPEN (27 passed,
-open: clocks, electrical). Timing, DRC, LVS, IR drop and
-every function and logic check passed. Figures below come from full-2
-(record in runs/full_pass_2.rst) unless the row says otherwise.
+Full-3 carries the fixes at their causes (see the run record): a leaf
+buffer of its own for each macro clock pin, leaf buffers moved to their
+registers, scan chains that start and end at the west edge with their pins
+beside their cells, a delay stage for the egress registers, and slew repair
+with a 20% margin after global routing and again on the final routes. At
+global route it read no overflow, no slew violation, setup +0.8 ps and hold
++5.0 ps.
 
-The RTL is frozen at 1455284 (see RTL freeze in doc/plan.rst): die 316.22 x
-82.08 um (core 311.90 x 77.76 um, 4.01:1), 51,134 cells after synthesis with
-the 13 macros, 51.74% utilization at the floorplan. Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL changed once after its freeze, for the end-of-packet record
+(second review, R4; see RTL freeze in doc/plan.rst): every data packet now
+ends in one record marked last, an end record where its last byte has no
+hit, and a cut record for a truncated packet. The outline is fixed in the
+flow: die 316.224 x 82.08 um, core 311.904 x 77.76 um; the R4 netlist starts
+at 52.15% utilization.
 
 Closed:
-- Specification, interface, review table (first review and the three cases
-  of the second review), reference model (147 tests) and the generated bench
-  cases.
+- Specification, interface, review table (first review, the four cases of
+  the second review and the six findings of the R4 change's own review),
+  reference model (178 tests) and the generated bench cases.
 - RTL of every unit at full size (three lanes, 13 macros) and the
-  self-checking testbench: 10 runs pass, coverage 99.7% of lines and 99.2%
-  of branches, mutants 29 of 30 and 20 of 20 caught.
+  self-checking testbench: 10 runs pass at 26.972 Gb/s; coverage passes its
+  bar; mutants 29 of 30 and 19 of 20 caught (CI at b3edb90).
 - Constraints for the `func` and `shift` modes. The flow from RTL to GDS is
-  in `make`, each stage rerun only when its inputs' content changes:
-  synthesis with scan flops, the designed floorplan and power grid, 16 scan
-  chains stitched by location that end on flops set by reset, the
-  trunk-and-arm clock trees, global and detailed routing (no overflow, no
-  router violation), fill and GDS.
-- Whole `signoff run` on the GDS (full-2), with the two misses listed.
-- Our own checks (four-state simulation, latency, SLVT share, hold-buffer
-  area, utilization, scan chains with a shift simulation, clock arrival by
-  group) pass on the final database, and each fails on a bad input
-  (`make checks-bad`).
-- ECO trial on the routed database: 764 cells added and 76 moved, 1.42% of
-  the placed instances against the 3% cap.
+  in `make`, each stage rerun only when its inputs' content changes.
+- The ECO revision `match_slice_eco` (eco/, signoff/match_slice_eco.toml):
+  its script, sign-off configuration, own checks (hold-buffer area, moved
+  instances, macros, clock transition) and change list. Its trial on
+  full-2 legalized 3,357 added cells with 0.45% of the instances moved, but
+  its detailed route was stopped (runs/eco_trial_3.rst).
+- Hand-off views (`make views`) for both revisions, each read back in a
+  fresh session; built so far for full-2 (doc/integration.rst).
+- Our own checks (four-state simulation, latency with end records, SLVT
+  share, hold-buffer area, utilization, scan chains with a shift simulation,
+  clock arrival by group, 100 ps clock transition at SS and FF) and each one
+  fails on its bad input (`make checks-bad`).
 
 Open:
-- The slew misses above, to be mended by an ECO on the routed database.
-  Its first attempt (`flow/scripts/eco_route.tcl`, not in the flow yet)
-  added 13 macro clock buffers, 20 stronger leaf drivers, 33 slew and 57
-  hold buffers, but the detailed router then read 725,682 violations at 30%
-  of its first pass and was stopped (runs/full_pass_2.rst). In
-  a flow session at SS the 13 leaf nets that also clock a table or context
-  macro reach over 75 ps at their registers and 162 to 167 ps at three
-  macros' clock pins; the `scan_out` ports are driven straight from the last
-  flop of each chain over a long wire.
-- Hold is met but thin: +1.1 ps at FF on the registers that capture
-  `out_ready` and on the scan inputs, where the flow stopped at its 5 ps
-  margin. The hold-margin ECO is still to come.
-- One mutant survives (the context store's load round-robin, which changes
-  only which lane waits a cycle and no port shows). Coverage misses the
-  saturation of the ingress drop counter, which needs 65,535 drops.
-- Hand-off views (LEF, Liberty, netlist, SPEF, SDC) are not written yet.
+- Full-3's detailed route, final stage, whole `signoff run`, views and our
+  checks on it.
+- The ECO on full-3's routed database and the whole `signoff run` of
+  `match_slice_eco`. Its detailed route took over two hours on full-2 and
+  did not finish.
+- `make signoff` has not yet run as one command from a clean checkout.
+- Two mutants survive: the context store's load round-robin (changes only
+  which lane waits a cycle) and the encoder's busy term for a cut slot
+  (changes only the cycle of a readback behind a cut packet; the
+  specification fixes neither). Coverage misses the saturation of the
+  ingress drop counter, which needs 65,535 drops.
 
 ## Targets against measured results
 
@@ -132,7 +134,7 @@ the sign-off and our checks.
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make cts`, `make grt`, `make route`, `make final`,
 `make gds` (each stage reruns only when its inputs' content changes),
-`make eco-trial`, `make flow-report`, `make checks`, `make checks-bad`,
+`make eco`, `make eco-trial`, `make views`, `make flow-report`, `make checks`, `make checks-bad`, `make checks-eco`, `make checks-eco-bad`,
 `make cases`, `make test-model`, `make bench`, `make mutants`.
 
 ## Layout of the repository
