@@ -123,13 +123,15 @@ floorplan checks (and the floorplan check on its planted bad settings), and
 uses and calls it. On a clean clone with an empty HOME it took 1,167 s
 (commit c692f30, while a sign-off run shared the machine).
 
-`make signoff` rebuilds everything from a clean checkout to GDS, then runs
-the whole `signoff run` and our own checks (`make checks checks-bad`). It
-runs outside CI. In full-2 its stages took about 20 minutes to placement,
-7 to the clock trees, 19 to global routing, 2 h 23 min for detailed routing
-on 12 threads, 7 for the final step and GDS, and 16 for the whole `signoff
-run` on 12 threads; the stages ran one by one (`make grt`, `make gds`), then
-the sign-off and our checks.
+`make signoff` rebuilds both revisions from a clean checkout: the base to
+GDS and its whole `signoff run`, then the ECO on the base's routed database
+(it reads the base sign-off's extraction) and the whole `signoff run` of
+`match_slice_eco`, the hand-off views of both, and our own checks
+(`make checks checks-bad checks-eco checks-eco-bad`). It runs outside CI and
+has not yet run as one command. In full-2 the base's stages took about 20
+minutes to placement, 7 to the clock trees, 19 to global routing, 2 h 23 min
+for detailed routing on 12 threads, 7 for the final step and GDS, and 16 for
+the whole `signoff run` on 12 threads.
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make cts`, `make grt`, `make route`, `make final`,
