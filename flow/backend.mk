@@ -30,6 +30,10 @@ PNR_CTS = PRE_CTS_TCL=$(abspath flow/scripts/cts_trunk.tcl) POST_CTS_TCL=$(abspa
 PNR_ROUTE = PRE_GLOBAL_ROUTE_TCL=$(abspath flow/scripts/route_layers.tcl) \
 	POST_GLOBAL_ROUTE_TCL=$(abspath flow/scripts/grt_repair.tcl) SLEW_MARGIN=20
 
+# The routed database is repaired once more on its own extraction (route_repair.tcl): margins in ps.
+PNR_ROUTE_REPAIR = ROUTE_REPAIR_SETUP_MARGIN=3 ROUTE_REPAIR_HOLD_MARGIN=5 ROUTE_REPAIR_FILL_CELLS='$$(FILL_CELLS)' \
+	ROUTE_REPAIR_THREADS=$(PNR_ROUTE_THREADS)
+
 PNR_SETTINGS = $(PNR_CORNERS) $(PNR_CTS) $(PNR_ROUTE)
 
 PNR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(PNR_WORK) \
@@ -43,11 +47,14 @@ PNR_CTS_INPUTS = $(PNR_STAMPS)/import.hash flow/scripts/cts_trunk.tcl flow/scrip
 	$(wildcard flow/constraints/*.sdc) /opt/signoff/sdc.tcl
 PNR_GRT_INPUTS = $(PNR_STAMPS)/cts.hash flow/scripts/route_layers.tcl flow/scripts/grt_repair.tcl
 PNR_ROUTE_INPUTS = $(PNR_STAMPS)/grt.hash
-PNR_FINAL_INPUTS = $(PNR_STAMPS)/route.hash
+PNR_ROUTE_REPAIR_INPUTS = $(PNR_STAMPS)/route.hash flow/scripts/route_extract.tcl flow/scripts/route_repair.tcl \
+	flow/scripts/route_layers.tcl \
+	$(wildcard flow/constraints/*.sdc) /opt/signoff/sdc.tcl
+PNR_FINAL_INPUTS = $(PNR_STAMPS)/route_repair.hash
 PNR_GDS_INPUTS = $(PNR_STAMPS)/final.hash
 PNR_TOOLS = $(FLOW_DONT_USE) $(shell openroad -version) $(shell klayout -v)
 
-.PHONY: pnr-import cts grt route final gds eco-trial
+.PHONY: pnr-import cts grt route route-repair final gds eco-trial
 
 define pnr_hash
 	@mkdir -p $(PNR_STAMPS)
@@ -66,7 +73,10 @@ $(PNR_STAMPS)/grt.hash: $(PNR_STAMPS)/cts.done FORCE
 $(PNR_STAMPS)/route.hash: $(PNR_STAMPS)/grt.done FORCE
 	$(call pnr_hash,route,$(PNR_ROUTE_INPUTS),$(PNR_TOOLS))
 
-$(PNR_STAMPS)/final.hash: $(PNR_STAMPS)/route.done FORCE
+$(PNR_STAMPS)/route_repair.hash: $(PNR_STAMPS)/route.done FORCE
+	$(call pnr_hash,route repair,$(PNR_ROUTE_REPAIR_INPUTS),$(PNR_TOOLS) $(subst ',,$(PNR_ROUTE_REPAIR)))
+
+$(PNR_STAMPS)/final.hash: $(PNR_STAMPS)/route_repair.done FORCE
 	$(call pnr_hash,final,$(PNR_FINAL_INPUTS),$(PNR_TOOLS))
 
 $(PNR_STAMPS)/gds.hash: $(PNR_STAMPS)/final.done FORCE
@@ -98,6 +108,14 @@ $(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.hash
 	$(PNR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
+# The repair reads the filled database of the route stage and writes 5_route.odb again, so it can run again.
+$(PNR_STAMPS)/route_repair.done: $(PNR_STAMPS)/route_repair.hash
+	rm -f $@
+	$(PNR_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_extract.tcl) RUN_LOG_NAME_STEM=5_4_route_extract
+	$(PNR_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair \
+		$(PNR_ROUTE_REPAIR)
+	cp $< $@
+
 $(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.hash
 	rm -f $@ $(PNR_RESULTS)/6_*
 	$(PNR_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -112,6 +130,7 @@ pnr-import: $(PNR_STAMPS)/import.done
 cts: $(PNR_STAMPS)/cts.done
 grt: $(PNR_STAMPS)/grt.done
 route: $(PNR_STAMPS)/route.done
+route-repair: $(PNR_STAMPS)/route_repair.done
 final: $(PNR_STAMPS)/final.done
 gds: $(PNR_STAMPS)/gds.done
 

@@ -126,3 +126,47 @@ and the incremental routes come after the slew repair. The new
    * - Wire length
      - not recorded
      - 507,093 um
+
+Detailed route and first sign-off
+---------------------------------
+
+The detailed router on 14 threads converged in 7 passes and 2 h 13 min
+(peak 23.8 GB), a little faster than full-2 (2 h 17 min on 12)::
+
+    [INFO DRT-0199]   Number of violations = 19924.
+    [INFO DRT-0199]   Number of violations = 2700.
+    [INFO DRT-0199]   Number of violations = 1843.
+    [INFO DRT-0199]   Number of violations = 40.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report read setup +2.38 ps, TNS 0, and no slew or
+capacitance violation. The whole ``signoff run`` on that GDS (16 min on 12
+threads) ended::
+
+    FAIL  slack        33 of 36 items passed, 268 s
+            fail setup/func/SS: -0.001421 ns (at least 0), out_ready[0] to g_lane[0].u_lane/u_queue/level_q[2]$_SDFF_PN0_/D; 1 of 23042 endpoints miss, by 0.001421 ns in all
+            fail hold/func/FF: -0.00414 ns (at least 0), u_demux/write_entry_q[19]$_DFF_P_/QN to g_lane[0].u_fifo/g_entry[2].word_q[9]$_DFF_P_/SI; 18 of 22994 endpoints miss, by 0.0298 ns in all
+            fail hold/shift/FF: -0.00414 ns (at least 0), u_demux/write_entry_q[19]$_DFF_P_/QN to g_lane[0].u_fifo/g_entry[2].word_q[9]$_DFF_P_/SI; 18 of 22936 endpoints miss, by 0.03279 ns in all
+    FAIL  record       19 of 20 items passed, 0 s
+            fail wire_length_um: 4.0448e+05, recorded as 4.2803e+05 (within 8.56e+03)
+    SIGNOFF FAIL match_slice (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both of full-2's misses are gone::
+
+    PASS  clocks       16 of 16 items passed, 672 s
+    PASS  electrical   13 of 13 items passed, 262 s
+            pass slew/func/TT: 49.69 ps (at most 60), g_lane[2].u_lane/u_filter/g_window[8].window_q[19]$_DFF_P_/CLK; 0 of 10947 pins over
+            pass slew/func/SS: 0 pins over; worst u_context/_613_/A1 0.1426 ns (at most 0.15)
+            pass port_skew/func/SS/core_clk: 0.036073 ns (at most 0.04444), g_lane[2].u_lane/u_queue/level_q[21]$_SDFF_PN0_/CLK at 0.6525, mean 0.6164
+
+The record check compares with runs/signoff.csv, which full-2 wrote; the
+wire is 5.5% shorter now, so that file is written again by the run of
+record. The egress delay stage raised the worst port register's distance
+from the mean from 22.3 ps (full-2) to 36.1 ps at SS, against 44.4 ps.
+
+The hold misses are scan hops between neighbouring FIFO registers of the
+demux and lane 0, on the new stripes, where the flow's repair had seen
++5 ps on its own estimates. The setup miss is the ``out_ready`` class again,
+on a level register of the lane 0 queue.

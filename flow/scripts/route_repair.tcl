@@ -1,0 +1,119 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set block [ord::get_db_block]
+
+proc timing_summary {label} {
+    utl::info FLW 980 [format "%s: setup WNS %.1f ps, TNS %.1f ps, %d endpoints; hold WNS %.1f ps, %d endpoints;\
+        %d slew violations" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::endpoint_violation_count max] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+}
+
+# ROUTED TIMING
+# The flow repairs hold and setup on estimated parasitics, and sign-off of run full-3 still read 18 hold misses of
+# up to 4 ps at FF on short scan hops and one setup miss of 1.4 ps on out_ready. This stage repairs the routed
+# database on its own extraction, so that the repairs see what sign-off sees, and routes only what they touched.
+# The extraction comes from a session of its own (route_extract.tcl): extracted in this session, the detailed router
+# read about 700,000 violations at 30% of its first pass, as the first ECO attempt had.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_CONSTRAINTS)/flow.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+read_spef -corner slow $::env(RESULTS_DIR)/5_4_repair.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_4_repair.spef
+est::set_parasitics_src placement
+timing_summary "Routed database, extracted"
+
+# STATE BEFORE
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    return [lsort $pins]
+}
+
+remove_fillers
+set before_insts {}
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set before_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set before_nets [$net getName] [net_pins $net]
+    }
+}
+source $::env(FLOW_CONSTRAINTS)/../scripts/route_layers.tcl
+global_route -start_incremental
+
+# REPAIR
+# Setup first and last, since hold repair leaves alone the paths that miss setup, and its buffers can take setup
+# slack from others. Buffer removal is left out, so that no routed cell goes away.
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_buffer_removal -verbose
+}
+repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_buffer_removal -verbose
+}
+timing_summary "After repair, touched nets estimated"
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [[$inst getMaster] getName] eq [lindex [dict get $before_insts $name] 2]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTING
+# Every net whose pins changed, or whose instances were added, resized or moved, loses its wires.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne $state} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND}
+        && (![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net])} {
+        dict set touched $name 1
+    }
+}
+utl::info FLW 981 "[expr {[llength [$block getInsts]] - [dict size $before_insts]}] instances added,\
+    [dict size $touched] nets to route again"
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+# DETAILED ROUTE, THEN FILL
+set_thread_count $::env(ROUTE_REPAIR_THREADS)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+filler_placement $::env(ROUTE_REPAIR_FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
