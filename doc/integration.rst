@@ -2,12 +2,13 @@ Literal match slice: integration notes
 ======================================
 
 ``match_slice`` is a flat hard block on ASAP7, 316.224 x 82.08 um, with
-about 59,000 placed cells and 13 fakeram macros inside. It has two
+about 55,000 placed cells and 13 fakeram macros inside. It has two
 asynchronous clocks, two asynchronous resets, 16 scan chains and one
 supply pair. These notes give what the top needs to place, connect and
-time it. The figures come from run full-2, the base revision (RTL 1455284,
-flow of 1c59168), and those of the views were read from its final database
-by ``make views``. The block is not signed off yet (see Open items).
+time it. The figures come from run full-3, the base revision (RTL 810858b,
+flow of ab9208e), taken from its final database before the route repair
+stage, and those of the views were read from that database by
+``make views-base``. The block is not signed off yet (see Open items).
 
 Revisions and views
 -------------------
@@ -93,18 +94,23 @@ Notes on the views:
 * The models are per mode, so the top times func and shift separately, as
   the block's sign-off does.
 * ASAP7 has one extraction rule set, so the SS and FF SPEF hold the same
-  extraction. setRC.tcl gives the vias their resistance. For full-2 the
+  extraction. setRC.tcl gives the vias their resistance. For full-3 the
   values equal those of the sign-off SPEF (only the hierarchy divider
   differs).
 * The written SDC has every object resolved on the final netlist. The port
   delays refer to the register whose clock arrival is nearest the mean at
-  SS, which is ``g_lane[2].u_lane/u_filter/g_window[26].window_q[8]$_DFF_P_/CLK``
-  for ``core_clk`` and ``g_lane[2].u_fifo/g_entry[6].word_q[1]$_DFF_P_/CLK``
-  for ``pkt_clk`` (full-2). Read back on the netlist and SPEF, the func SDC
-  gives setup +2.7 ps and hold +11.0 ps at SS, the sign-off figures. The
-  shift SDC gives setup +567.6 ps at FF as sign-off does, but hold +3.6 ps
-  against sign-off's +1.1 ps, because our sessions leave the registers
-  behind clock gates untimed in shift mode (see Clocks).
+  SS, which in the func SDC is
+  ``g_lane[1].u_lane/u_queue/g_bank[1].g_entry[13].entry_q[17]$_DFF_P_/CLK``
+  for ``core_clk`` and ``g_lane[1].u_fifo/g_entry[7].word_q[9]$_DFF_P_/CLK``
+  for ``pkt_clk`` (full-3). Read back on the netlist and SPEF, the func SDC
+  gives setup -1.4 ps and hold +3.2 ps at SS, the sign-off figures. The
+  shift SDC gives setup +584.0 ps at FF as sign-off does, but hold -11.9 ps
+  against sign-off's -4.1 ps. Its worst path is ``scan_in[15]`` into the
+  first flop of chain 15, which sign-off reads at -3.8 ps. The shift SDC's
+  ``pkt_clk`` port delays refer to ``u_demux/write_entry_q[51]$_DFF_P_/CLK``,
+  picked in our session, where the registers behind clock gates have no
+  arrival in shift mode (see Clocks). That register's clock arrives about
+  8 ps earlier at FF than that of the register sign-off refers to.
 * The two fakeram cells of the GDS (13 instances) are empty, because the
   kit ships these macros without layout. The top's DRC and LVS must treat
   them as black boxes.
@@ -117,9 +123,10 @@ Signal routing uses M2 to M7, so the top can route over the block on M8
 and M9, and on M7 only where the abstract shows no obstruction. Every
 signal pin is a 0.024 x 0.084 um shape at the die edge. The pin placer put
 each pin next to its logic, so the bits of a bus are not in index order
-along the edge. Exact centres are in pins.txt.
+along the edge. The scan pins follow their cells (see Scan). Exact centres
+are in pins.txt.
 
-.. list-table:: Pins of full-2, position along the edge from the south-west corner
+.. list-table:: Pins of full-3, position along the edge from the south-west corner
    :header-rows: 1
 
    * - Ports
@@ -129,35 +136,36 @@ along the edge. Exact centres are in pins.txt.
    * - ``core_clk``, ``pkt_clk``, ``scan_en``, ``core_rst_n``
      - west
      - M4
-     - y = 78.828, 78.732, 78.924, 79.116
+     - y = 78.828, 79.404, 79.308, 75.180
    * - ``pkt_rst_n``
      - west
      - M4
-     - y = 45.612
+     - y = 72.204
    * - ``scan_in[15:0]``
      - west
      - M4
-     - y = 2.412 to 79.788
+     - y = 4.812 to 79.212
    * - ``scan_out[15:0]``
      - west
      - M4
-     - y = 4.428 to 79.212
+     - y = 12.204 to 77.580
    * - ``in_*`` (ingress, with ``in_ready``)
      - north
      - M5
-     - x = 105.420 to 138.444
+     - x = 107.916 to 184.620
    * - Lane 0: ``out_record[63:0]``, ``out_valid[1:0]``, ``out_ready[0]``
      - south
      - M5
-     - x = 21.900 to 30.348, 26.988 and 57.036, 64.332
+     - x = 22.572 to 33.708 (``out_record[63]`` at 71.148), 72.012 and
+       28.908, 93.996
    * - Lane 1: ``out_record[127:64]``, ``out_valid[3:2]``, ``out_ready[1]``
      - south
      - M5
-     - x = 199.212 to 207.564, 197.676 and 202.668, 200.364
+     - x = 196.812 to 206.316, 202.092 and 202.764, 200.844
    * - Lane 2: ``out_record[191:128]``, ``out_valid[5:4]``, ``out_ready[2]``
      - south
      - M5
-     - x = 285.996 to 294.540, 254.604 and 290.124, 249.804
+     - x = 286.668 to 294.540, 255.852 and 288.300, 253.260
 
 The payload buffer should sit north of the block and the rule evaluator
 south of it, with each lane's egress below that lane.
@@ -179,17 +187,17 @@ of the top's grid down to those pins adds to the block's own:
    :header-rows: 1
 
    * - Rail
-     - Block's own drop (full-2)
+     - Block's own drop (full-3)
      - Left for the top
    * - ``VDD``
-     - 0.82%
-     - 2.18%
+     - 0.70% (4.9 mV)
+     - 2.30%
    * - ``VSS``
-     - 1.84% (12.9 mV)
-     - 1.16%
+     - 1.10% (7.7 mV)
+     - 1.90%
 
-The block drew 91.7 mW on the bench workload at 888.8 ps, 78.3 mW of it
-the macros' stated power (sign-off, full-2).
+The block drew 91.6 mW on the bench workload at 888.8 ps, 78.3 mW of it
+the macros' stated power (sign-off, full-3).
 
 Clocks
 ------
@@ -213,6 +221,12 @@ Clocks
 The only paths between the clocks are the synchronized crossings inside
 the block, so the top needs no relation between them. Both are rising-edge
 clocks with their own trees, built as a trunk and arms from the west pin.
+Each fakeram macro has a clock leaf buffer of its own beside its clock pin.
+The egress registers of each lane (those that capture ``out_ready`` or
+drive ``out_valid`` and ``out_record``) get a delay stage aimed at 15 ps
+after the ``core_clk`` mean, because the ``out_ready`` paths are the
+block's shortest. The ``core_clk`` port registers therefore arrive after
+the mean.
 
 Insertion delay is counted from the clock edge at the port (driven by a
 BUFx4 as in the sign-off SDC) to each register's clock pin. A register's
@@ -221,7 +235,7 @@ are those that capture an input or launch an output of the mode's timed
 ports. Their offset is measured from the mean of all the clock's
 registers, because the port budgets count from that mean.
 
-.. list-table:: Func mode, full-2 (clocks_func_SS.txt, clocks_func_FF.txt)
+.. list-table:: Func mode, full-3 (clocks_func_SS.txt, clocks_func_FF.txt)
    :header-rows: 1
 
    * - Clock, corner
@@ -232,36 +246,38 @@ registers, because the port budgets count from that mean.
      - Port registers (ps)
      - Furthest from mean (ps)
    * - ``core_clk``, SS
-     - 8,779
-     - 629.0
-     - 563.1 to 756.8
+     - 8,797
+     - 616.4
+     - 550.9 to 696.4
      - 321
-     - 609.2 to 651.2
-     - 22.2
+     - 617.7 to 652.5
+     - 36.0
    * - ``core_clk``, FF
-     - 8,779
-     - 349.4
-     - 307.0 to 444.7
+     - 8,797
+     - 340.1
+     - 303.8 to 391.0
      - 321
-     - 331.2 to 367.1
-     - 18.2
+     - 343.8 to 358.5
+     - 18.3
    * - ``pkt_clk``, SS
      - 2,163
-     - 526.3
-     - 475.4 to 581.3
+     - 517.2
+     - 465.1 to 569.5
      - 148
-     - 524.0 to 541.8
-     - 15.5
+     - 496.9 to 535.9
+     - 20.3
    * - ``pkt_clk``, FF
      - 2,163
-     - 293.3
-     - 262.8 to 329.9
+     - 283.7
+     - 250.8 to 316.5
      - 148
-     - 289.0 to 304.6
-     - 11.3
+     - 267.7 to 295.5
+     - 16.0
 
 The sign-off limit on the port registers' offset is 5% of the period,
-44.4 ps for ``core_clk`` and 62.5 ps for ``pkt_clk``. The top's tree must
+44.4 ps for ``core_clk`` and 62.5 ps for ``pkt_clk``. Sign-off read
+36.1 ps for ``core_clk`` and 20.3 ps for ``pkt_clk`` at SS (full-3), on the
+same registers as the table. The top's tree must
 deliver each clock to the block's pin earlier than to its own registers
 that talk to the block, by the block's mean latency in the table, or the
 port budgets below do not hold.
@@ -269,7 +285,7 @@ port budgets below do not hold.
 In shift mode OpenSTA passes no edge through a clock gate whose test enable
 is held at 1, so 5,760 ``core_clk`` and 1,992 ``pkt_clk`` registers have no
 arrival in our sessions. The remaining registers read the same latencies as
-in func mode (``core_clk`` 630.5 ps mean at SS). Sign-off times the gated
+in func mode (``core_clk`` 614.9 ps mean at SS). Sign-off times the gated
 registers too.
 
 Resets
@@ -352,14 +368,13 @@ from registers, and ``out_ready`` drives only its lane's queue pop logic.
 Ports without a budget in a mode are bounded at 888.8 ps with clock latency
 ignored and have no hold check there.
 
-Hold at the ports is thin. Sign-off read +1.1 ps at FF on the registers
-that capture ``out_ready`` and on the scan inputs (full-2). With an ideal
-edge at the inputs (no driver) the block's worst hold at FF reads -1.3 ps
-(func, full-2), at ``g_lane[2].u_lane/u_queue/row_q[6]``, the register
-that sign-off reads at +1.1 ps from ``out_ready[2]``. The models' hold arcs
-assume no driver, so the top's own timing with its real drivers decides
-these paths, and a driver with a faster edge than a BUFx4 needs hold margin
-at the top.
+Hold at the ports is thin, and in full-3 two inputs miss at FF. Sign-off
+read -0.8 ps from ``in_data[53]`` into ``u_demux/write_entry_q[53]`` (func)
+and -3.8 ps from ``scan_in[15]`` into the first flop of chain 15 (shift).
+The registers that capture ``out_ready`` read +4.1 ps and more. The
+models' hold arcs assume no driver, so the top's own timing with its real
+drivers decides these paths, and a driver with a faster edge than a BUFx4
+needs hold margin at the top.
 
 Scan
 ----
@@ -369,7 +384,7 @@ Every flop is a rising-edge scan flop (``SDFH``) on one of 16 chains.
 operation. In shift mode both clocks run at 10 ns and ``scan_en`` is held
 high.
 
-.. list-table:: Chains of full-2 (our scan chain check on the final database)
+.. list-table:: Chains of full-3 (our scan chain check on the final database)
    :header-rows: 1
 
    * - Chains
@@ -379,27 +394,34 @@ high.
    * - 0 to 12
      - ``scan_in[12:0]``, ``scan_out[12:0]``
      - ``core_clk``
-     - 672 to 678 (8,766 in all)
+     - 672 to 682 (8,784 in all)
    * - 13 to 15
      - ``scan_in[15:13]``, ``scan_out[15:13]``
      - ``pkt_clk``
-     - 720 to 722 (2,163 in all)
+     - 717 to 728 (2,163 in all)
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` with no inverting hop.
-The longest chain holds 722 flops, so a full load takes 722 shift cycles.
-No chain has a lockup latch, because no chain mixes clocks. Every chain ends on a flop that the reset sets, so
-``scan_out`` is known after reset in functional mode.
+Each clock's flops are split by height into stripes, and a chain runs east
+along the upper half of its stripe and back west along the lower half, so
+it starts and ends near the west edge. Its scan pins sit on the west edge
+at the height of the cells on their nets. The longest chain holds 728
+flops, so a full load takes 728 shift cycles. No chain has a lockup latch,
+because no chain mixes clocks. Every chain ends on a flop that the reset
+sets, so ``scan_out`` is known after reset in functional mode.
 
 End of packet at the rule evaluator
 -----------------------------------
 
 The rule evaluator closes each packet's verdict on its end record (see the
-interface's section End of packet). Every data packet ends in exactly one
-match record with ``last`` set, truncated packets included, whose end
-record has the cut flag set. Packets lost to ``core_rst_n`` send no end
-record, because the core reset clears every queue and output slot.
-The rule evaluator must therefore be reset by ``core_rst_n`` as well, and
-drop its open verdicts for this slice with it.
+interface's section End of packet). Every data packet whose first beat the
+lane reads ends in exactly one match record with ``last`` set. A packet
+that the lane cuts (packet reset or protocol error) ends in an end record
+with the cut flag set. A packet that the ingress drops, or whose first
+beat a reset flushes from the lane FIFO, sends no record at all.
+
+Packets lost to ``core_rst_n`` send no end record, because the core reset
+clears every queue and output slot. The rule evaluator must drop its open
+verdicts for this slice when ``core_rst_n`` is released.
 
 Rebuilding
 ----------
@@ -409,8 +431,12 @@ Rebuilding
 
    * - Target
      - Result
+   * - ``make signoff``
+     - Both revisions with their sign-off runs, views and our checks (see
+       below)
    * - ``make gds``
-     - The base revision from the RTL to build/pnr/results/asap7/match_slice/base/6_final.gds
+     - The base revision from the RTL to build/pnr/results/asap7/match_slice/base/6_final.gds,
+       with ``make route-repair`` between route and final
    * - ``make views-base``
      - The base revision's views in build/views/match_slice/
    * - ``make views-eco``
@@ -422,21 +448,32 @@ Rebuilding
 The ECO revision's database, GDS and further SDC files are set by
 ``VIEWS_ECO_DB``, ``VIEWS_ECO_GDS`` and ``VIEWS_ECO_SDC`` (eco/targets.sdc),
 and its folder by ``VIEWS_ECO_NAME``. Each view session uses one thread, so ``make -j 4
-views`` runs four at a time. The base revision's views of full-2 took
-about 10 minutes with ``-j 3`` (6.5 for the views, 4 for reading them back),
-and a second ``make views-base`` with nothing changed took 6 s.
+views`` runs four at a time. The base revision's views of full-3 took
+about 11 minutes with ``-j 3`` (7 for the views, 3.5 for reading them back)
+while the base sign-off ran beside them. A second ``make views-base`` with
+nothing changed took 6 s (full-2).
+
+``make signoff`` rebuilds both revisions in this order: the base to GDS,
+the base sign-off, ``make eco``, the ECO sign-off, ``make views``, and our
+checks. Every part runs even when an earlier one fails, and any failure
+fails the target.
 
 Open items
 ----------
 
-* The block is not signed off. The whole sign-off run on full-2 ended
-  SIGNOFF OPEN with two slew misses. Ten register clock pins reach 62.5 ps
-  at TT against the 60 ps clock slew limit, and 67 pins exceed the 150 ps
-  data slew limit at SS (worst ``scan_out[6]``, 209.5 ps). The ECO revision
-  is to mend both and to widen the hold margin.
-* The ECO revision's views have not been written, because its database does
-  not exist yet. Its rules ran on full-2's database under another name,
-  with eco/targets.sdc, and every view read back.
+* The block is not signed off. The first sign-off run on full-3, on the
+  database before the route repair stage, ended SIGNOFF FAIL with 27 checks
+  passed. Setup missed by 1.4 ps at SS (``out_ready[0]`` into a level
+  register of the lane 0 queue) and hold by 4.1 ps at FF (18 endpoints,
+  the worst a scan hop from the demux into the lane 0 FIFO), and the record
+  check failed on the wire length. Both slew misses of full-2 are gone (clock pins 49.7 ps at
+  TT against 60 ps, data 142.6 ps at SS against 150 ps).
+* The base's final sign-off after the route repair stage is running, and
+  its result is open. The repaired database will change the figures of
+  these notes, and ``make views-base`` will rewrite the views from it.
+* The ECO revision has not been built on full-3, so its database and views
+  do not exist yet. Its view rules ran on full-2's database under another
+  name, with eco/targets.sdc, and every view read back.
 * The views have not been read by a top-level flow. No top has placed the
   abstract, timed the models against flat timing, or run DRC and LVS with
   the GDS.

@@ -170,3 +170,51 @@ The hold misses are scan hops between neighbouring FIFO registers of the
 demux and lane 0, on the new stripes, where the flow's repair had seen
 +5 ps on its own estimates. The setup miss is the ``out_ready`` class again,
 on a level register of the lane 0 queue.
+
+Our own clock transition check on the same database (``check-clock-slew``,
+the specification's 100 ps on every register, clock gate and macro clock
+pin)::
+
+    PASS  clock transition at SS: 11176 clock pins, worst 59.5 ps, at most 100 ps
+    PASS  clock transition at FF: 11176 clock pins, worst 48.7 ps, at most 100 ps
+
+against 167.0 ps and 147.0 ps on full-2's final database.
+
+Route repair
+------------
+
+For the slack misses the flow got a stage after the detailed route
+(``make route-repair``). It reads the filled database of the route stage
+with an extraction made in a session of its own, repairs setup and hold on
+it, legalizes with the unchanged cells locked, destroys the wires of the
+touched nets, routes them and places the fill again. On full-3::
+
+    [INFO FLW-0980] Routed database, extracted: setup WNS -5.7 ps, TNS -13.0 ps, 7 endpoints; hold WNS -5.6 ps, 20 endpoints; 0 slew violations
+    [INFO RSZ-0051] Resized 8 instances: 5 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0032] Inserted 80 hold buffers.
+    [INFO FLW-0980] After repair, touched nets estimated: setup WNS 3.3 ps, TNS 0.0 ps, 0 endpoints; hold WNS 5.0 ps, 0 endpoints; 0 slew violations
+    [INFO FLW-0981] 80 instances added, 176 nets to route again
+
+Its own extraction reads a little worse than sign-off's (-5.7 against
+-1.4 ps setup, -5.6 against -4.1 ps hold), so its margins hold with some to
+spare. The first attempt extracted in the repair session itself, and the
+detailed router then read 694,344 violations at 30% of its first pass, as
+the first ECO attempt of full-2 had (725,682); we stopped it. With the
+extraction in a session of its own the first pass ended at 2,087. The
+router still works through the whole die (38 min for the first pass on 14
+threads), and the second pass was at half way when this record was
+written, so the stage's result, its final stage and sign-off are not in
+this record.
+
+Other events
+------------
+
+* When the build folder of this run was moved into the place of full-2's,
+  the next ``make`` found the clock tree's inputs changed, because the
+  stage hashes contain the absolute paths of earlier stamps, and it started
+  the clock tree again. We stopped it within a minute; it had removed
+  4_1_cts.odb and 4_cts.odb. We wrote the stamps of the clock tree, global
+  route and route stages again from their hashes, as the databases were
+  those of the same inputs. The defect is open.
+* The views of the base were rebuilt from this run's final database
+  (``make views-base``, 11 min on 3 sessions) and read back.

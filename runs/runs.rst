@@ -142,3 +142,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 3,357 added, 615 resized, 266 moved (0.45%)
      - 9,020.9 (logic cells)
      - eco_trial_3.rst
+   * - full-3
+     - GDS, whole ``signoff run``: FAIL on slack (setup -1.4 ps, hold -4.1 ps) and record (wire length); route repair stage running
+     - 810858b
+     - -1.4 at SS, sign-off (func, 1 endpoint); flow's final +2.38
+     - -1.4
+     - -4.1 at FF, sign-off (18 scan hops)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 55,259 (sign-off count)
+     - 8,617.9
+     - full_pass_3.rst

@@ -11,7 +11,7 @@ states of 256 flows, so literals that span packets still match.
 Configuration arrives in-band on ingress. The block is built on ASAP7 with
 OpenROAD-flow-scripts and signed off flat as level `match_slice`.
 
-![layout of the final database, run full-2](runs/images/full_pass_2_final.png)
+![layout of the final database, run full-3](runs/images/full_pass_3_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 [doc/interface.rst](doc/interface.rst) and the review table
@@ -20,61 +20,63 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 
 ## Status
 
-**Not signed off.** The third full pass (run full-3) is in detailed
-routing; its record so far is runs/full_pass_3.rst. Its figures will replace
-those of full-2 below once its whole `signoff run` has run. Until then every
-figure below comes from run full-2 (RTL 1455284, flow of 1c59168), whose
-whole `signoff run` ended SIGNOFF FAIL with 26 checks passed and two failed,
-both on slew (both rows of signoff/pending with their figures):
+**Not signed off.** The third full pass (run full-3: RTL of 810858b, flow of
+0757097 to the detailed route) went from synthesis to GDS, and the whole
+`signoff run` on it ended SIGNOFF FAIL with 27 checks passed. Full-2's two
+misses (clock and data slew) are gone; what failed is listed in
+signoff/pending with its figures:
 
-- clocks: 10 of 10,929 register clock pins reach 62.5 ps at TT against the
-  60 ps clock slew limit;
-- electrical: 67 pins over the 150 ps data slew limit at SS (3 at TT, 1 at
-  FF), the worst `scan_out[6]` at 209.5 ps.
+- slack: setup -1.4 ps at SS on one `out_ready` path, and hold -4.1 ps at FF
+  on 18 scan hops between the demux and the lane 0 FIFO (func and shift);
+- record: the wire is 5.5% shorter than run full-2's figure in
+  runs/signoff.csv, which the run of record will write again.
 
-Full-3 carries the fixes at their causes (see the run record): a leaf
-buffer of its own for each macro clock pin, leaf buffers moved to their
-registers, scan chains that start and end at the west edge with their pins
-beside their cells, a delay stage for the egress registers, and slew repair
-with a 20% margin after global routing and again on the final routes. At
-global route it read no overflow, no slew violation, setup +0.8 ps and hold
-+5.0 ps.
+To mend the slack misses the flow now has a route repair stage
+(`make route-repair`, flow/scripts/route_repair.tcl, commit ab9208e) that
+repairs the routed database on its own extraction and routes only what it
+touched. On full-3 it found setup -5.7 ps and hold -5.6 ps on that
+extraction, resized 8 cells and added 80 hold buffers (+3.3 ps and +5.0 ps
+in its own view). Its detailed route was still running when this was
+written, so no figure below comes from it. Figures below come from full-3
+(record in runs/full_pass_3.rst) unless the row says otherwise.
 
 The RTL changed once after its freeze, for the end-of-packet record
 (second review, R4; see RTL freeze in doc/plan.rst): every data packet now
 ends in one record marked last, an end record where its last byte has no
 hit, and a cut record for a truncated packet. The outline is fixed in the
-flow: die 316.224 x 82.08 um, core 311.904 x 77.76 um; the R4 netlist starts
-at 52.15% utilization.
+flow: die 316.224 x 82.08 um, core 311.904 x 77.76 um.
 
 Closed:
 - Specification, interface, review table (first review, the four cases of
   the second review and the six findings of the R4 change's own review),
   reference model (178 tests) and the generated bench cases.
 - RTL of every unit at full size (three lanes, 13 macros) and the
-  self-checking testbench: 10 runs pass at 26.972 Gb/s; coverage passes its
-  bar; mutants 29 of 30 and 19 of 20 caught (CI at b3edb90).
-- Constraints for the `func` and `shift` modes. The flow from RTL to GDS is
-  in `make`, each stage rerun only when its inputs' content changes.
+  self-checking testbench: 10 runs pass at 26.972 Gb/s, coverage 99.7% of
+  lines and 99.2% of branches, mutants 29 of 30 and 19 of 20 caught.
+- Constraints for the `func` and `shift` modes and the flow from RTL to GDS
+  in `make`, with the clock tree, scan and slew repair mended at their
+  causes in full-3: clock transition 49.7 ps at TT (full-2: 62.5), data
+  transition 142.6 ps at SS (full-2: 209.5), every clock pin within 100 ps
+  at SS and FF (worst 59.5 ps at SS, 48.7 ps at FF; full-2: 167 ps).
 - The ECO revision `match_slice_eco` (eco/, signoff/match_slice_eco.toml):
   its script, sign-off configuration, own checks (hold-buffer area, moved
-  instances, macros, clock transition) and change list. Its trial on
-  full-2 legalized 3,357 added cells with 0.45% of the instances moved, but
-  its detailed route was stopped (runs/eco_trial_3.rst).
+  instances, macros, clock transition) and change list, tried on full-2
+  (runs/eco_trial_3.rst).
 - Hand-off views (`make views`) for both revisions, each read back in a
-  fresh session; built so far for full-2 (doc/integration.rst).
-- Our own checks (four-state simulation, latency with end records, SLVT
-  share, hold-buffer area, utilization, scan chains with a shift simulation,
-  clock arrival by group, 100 ps clock transition at SS and FF) and each one
-  fails on its bad input (`make checks-bad`).
+  fresh session; built for full-3's base (doc/integration.rst).
+- Our own checks, and each one fails on its bad input (`make checks-bad`).
 
 Open:
-- Full-3's detailed route, final stage, whole `signoff run`, views and our
-  checks on it.
-- The ECO on full-3's routed database and the whole `signoff run` of
-  `match_slice_eco`. Its detailed route took over two hours on full-2 and
-  did not finish.
+- The route repair stage's run on full-3, then the final stage, the whole
+  `signoff run` and our checks on its result.
+- The ECO on the closed base's routed database and the whole `signoff run`
+  of `match_slice_eco`. Its trial on full-2 legalized 3,357 added cells with
+  0.45% of the instances moved, but its detailed route took over two hours
+  and did not finish.
 - `make signoff` has not yet run as one command from a clean checkout.
+- The stage stamps hash the paths of earlier stamps, which are absolute:
+  a build folder moved to another place reruns every stage from the clock
+  tree on.
 - Two mutants survive: the context store's load round-robin (changes only
   which lane waits a cycle) and the encoder's busy term for a cut slot
   (changes only the cycle of a readback behind a cut packet; the
@@ -85,23 +87,25 @@ Open:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, three lanes | at least 26.5 Gb/s | 26.972 Gb/s | whole `signoff run`, full-2 |
-| Latency, lane-buffer exit to egress | fixed, at most 8 cycles | 5 cycles on every record of basic, span and workload | `make checks`, full-2 |
-| Setup at SS, 888.8 ps, 30 ps uncertainty | WNS 0 | +2.7 ps, TNS 0 (sign-off, func); shift +265.0 ps | full-2 |
-| Hold, 5 ps uncertainty | 0 | +1.1 ps at FF (func and shift), +4.0 ps at TT, +8.4 ps at SS | full-2 |
-| Utilization at the start | 52% (cells and taps over core less macros) | 51.74% at the floorplan, 56.72% at the final database | full-2 |
-| Outline | about 4:1, fixed at RTL freeze | die 316.22 x 82.08 um, core 311.90 x 77.76 um (4.01:1) | full-2, 1455284 |
-| SLVT cells | at most 25% | 0% | full-2, final database |
-| Hold buffers | at most 7% of cell area | 1.11% | full-2, final database |
-| Scan | 16 chains of at most 800 flops | 16 chains, every flop, each ending on a reset flop; shift simulation passes on the final netlist | full-2 |
-| Cells as placed | about 50,000 (estimate) | 55,949 standard cells without taps and fill (59,261 with taps), 8,667.4 um2; 10,929 flops | full-2 |
-| Global route overflow | none | 0 on every layer | full-2 |
-| Transition | 150 ps data, 100 ps clock nets | 67 data pins over at SS (worst 209.5 ps); clock pins up to 62.5 ps at TT against sign-off's 60 | full-2 (open) |
-| DRC, LVS | clean | 0 router violations, DRC deck 0, LVS clean | full-2 |
-| IR drop | at most 3% per rail | VSS 1.84%, VDD 0.82% | full-2 |
-| Power on the workload | (reported) | 91.7 mW, 78.3 mW of it the macros' stated power | full-2 |
+| Sustained throughput, three lanes | at least 26.5 Gb/s | 26.972 Gb/s | whole `signoff run`, full-3 |
+| Latency, lane-buffer exit to egress | fixed, at most 8 cycles | 5 cycles on every record, end records included (basic, span, workload) | latency check on 810858b |
+| Setup at SS, 888.8 ps, 30 ps uncertainty | WNS 0 | -1.4 ps func (1 endpoint), TNS -1.4 ps; shift +270.8 ps (open) | full-3 sign-off |
+| Hold, 5 ps uncertainty | 0 | -4.1 ps at FF (18 scan hops), +0.3 ps at TT, +3.2 ps at SS (open) | full-3 sign-off |
+| Utilization at the start | 52% (cells and taps over core less macros) | 52.15% at the floorplan | full-3 |
+| Outline | about 4:1, fixed at RTL freeze | die 316.224 x 82.08 um, core 311.904 x 77.76 um (4.01:1) | full-3 |
+| SLVT cells | at most 25% | 0% | full-3, global route |
+| Hold buffers | at most 7% of cell area | 0.50% | full-3, global route |
+| Scan | 16 chains of at most 800 flops | 16 chains, 672 to 728 flops, shift simulation passes on the final netlist | full-3 |
+| Cells as placed | about 50,000 (estimate) | 55,259 standard cells (sign-off count), 8,617.9 um2 | full-3 sign-off |
+| Global route overflow | none | 0 on every layer | full-3 |
+| Transition | 150 ps data, 100 ps clock nets | data 142.6 ps worst at SS; clock 49.7 ps at TT (sign-off bar 60), 59.5 ps at SS and 48.7 ps at FF (our check) | full-3 sign-off and `check-clock-slew` |
+| DRC, LVS | clean | 0 router violations, DRC deck 0, LVS clean | full-3 sign-off |
+| IR drop | at most 3% per rail | VSS 1.10%, VDD 0.70% | full-3 sign-off |
+| Power on the workload | (reported) | 91.6 mW, 78.3 mW of it the macros' stated power | full-3 sign-off |
+| Port skew | within the sign-off window | core_clk 36.1 ps (at most 44.4), pkt_clk 20.3 ps (at most 62.5) at SS | full-3 sign-off |
 
-Figures of full-2 come from the flow of 1c59168 on the RTL of 1455284.
+The ECO revision's targets (10 ps hold uncertainty, 100 ps data transition,
+hold buffers at most 10%, at most 3% moved) have no measured result yet.
 
 ## Tools
 
@@ -120,8 +124,9 @@ lock,design,bench,coverage,mutants`, the flow through global placement
 without timing-driven mode together with its constraint, layout and
 floorplan checks (and the floorplan check on its planted bad settings), and
 `signoff run --early` on the placed database. `.ci/run` installs what it
-uses and calls it. On a clean clone with an empty HOME it took 1,167 s
-(commit c692f30, while a sign-off run shared the machine).
+uses and calls it. On a clean clone with an empty HOME it took 948 s at
+b3edb90 and 1,187 s at ab9208e (with a detailed route sharing the machine);
+the later commits change documents and run records only.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base to
 GDS and its whole `signoff run`, then the ECO on the base's routed database
