@@ -202,9 +202,11 @@ detailed router then read 694,344 violations at 30% of its first pass, as
 the first ECO attempt of full-2 had (725,682); we stopped it. With the
 extraction in a session of its own the first pass ended at 2,087. The
 router still works through the whole die (38 min for the first pass on 14
-threads), and the second pass was at half way when this record was
-written, so the stage's result, its final stage and sign-off are not in
-this record.
+threads), and the second pass ended at 1,934, which is slow convergence
+for 176 rerouted nets (the full route went from 19,924 to 2,700 in its
+second pass). Where those violations lie has not been read yet. The third
+pass was running when this record was written, so the stage's result, its
+final stage and sign-off are not in this record.
 
 Other events
 ------------

@@ -36,8 +36,9 @@ To mend the slack misses the flow now has a route repair stage
 repairs the routed database on its own extraction and routes only what it
 touched. On full-3 it found setup -5.7 ps and hold -5.6 ps on that
 extraction, resized 8 cells and added 80 hold buffers (+3.3 ps and +5.0 ps
-in its own view). Its detailed route was still running when this was
-written, so no figure below comes from it. Figures below come from full-3
+in its own view). Its detailed route converged slowly (2,087 violations
+after the first pass, 1,934 after the second) and was still running when
+this was written, so no figure below comes from it. Figures below come from full-3
 (record in runs/full_pass_3.rst) unless the row says otherwise.
 
 The RTL changed once after its freeze, for the end-of-packet record
