@@ -21,8 +21,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 # STAGE INPUTS
 # A stage runs again when the content of its inputs changes: its hash file is rewritten only then, and make
-# compares the dates of the hash files alone. Synthesis reads config.mk up to its floorplan section, the floorplan
-# up to its placement section, and placement all of it.
+# compares the dates of the hash files alone. Inputs go in by file name and content, without their folder, so that
+# a build folder can move without running its stages again. Synthesis reads config.mk up to its floorplan section,
+# the floorplan up to its placement section, and placement all of it.
 FLOW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_YOSYS_INPUTS = design.json $(FLOW_RTL) $(FLOW_STAMPS)/config_synth.mk flow/scripts/synth_names.tcl
 FLOW_SYNTH_INPUTS = $(FLOW_STAMPS)/yosys.hash $(wildcard flow/constraints/*.sdc) flow/scripts/scan_flops.tcl
@@ -35,7 +36,7 @@ FLOW_SETTINGS = $(FLOW_DONT_USE) $(shell yosys -V) $(shell openroad -version)
 
 define flow_hash
 	@mkdir -p $(FLOW_STAMPS)
-	@{ for file in $(2); do echo "$$file"; cat "$$file"; done; echo '$(3)'; } | sha256sum > $@.new
+	@{ for file in $(2); do basename "$$file"; cat "$$file"; done; echo '$(3)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 

@@ -217,6 +217,7 @@ Other events
   the clock tree again. We stopped it within a minute; it had removed
   4_1_cts.odb and 4_cts.odb. We wrote the stamps of the clock tree, global
   route and route stages again from their hashes, as the databases were
-  those of the same inputs. The defect is open.
+  those of the same inputs. The hashes now take file names without their
+  folders (flow/flow.mk).
 * The views of the base were rebuilt from this run's final database
   (``make views-base``, 11 min on 3 sessions) and read back.
