@@ -77,8 +77,8 @@ Open:
 - `make signoff` has not yet run as one command from a clean checkout.
 - The stage stamps hashed the paths of earlier stamps, so a build folder
   moved to another place reran every stage from the clock tree on (seen in
-  full-3). They now hash file names and contents only (commit after
-  882300b); that change has run through CI's flow only.
+  full-3). They now hash file names and contents only (flow/flow.mk,
+  64f4f18); that change has run through CI's flow only.
 - Two mutants survive: the context store's load round-robin (changes only
   which lane waits a cycle) and the encoder's busy term for a cut slot
   (changes only the cycle of a readback behind a cut packet; the
