@@ -126,9 +126,9 @@ lock,design,bench,coverage,mutants`, the flow through global placement
 without timing-driven mode together with its constraint, layout and
 floorplan checks (and the floorplan check on its planted bad settings), and
 `signoff run --early` on the placed database. `.ci/run` installs what it
-uses and calls it. On a clean clone with an empty HOME it took 948 s at
-b3edb90 and 1,187 s at ab9208e (with a detailed route sharing the machine);
-the later commits change documents and run records only.
+uses and calls it. On a clean clone with an empty HOME it took 1,016 s at
+64f4f18 (948 s at b3edb90, 1,187 s at ab9208e with a detailed route sharing
+the machine); the later commits change documents only.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base to
 GDS and its whole `signoff run`, then the ECO on the base's routed database
