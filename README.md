@@ -79,10 +79,10 @@ Open:
   moved to another place reran every stage from the clock tree on (seen in
   full-3). They now hash file names and contents only (flow/flow.mk,
   64f4f18); that change has run through CI's flow only.
-- Two mutants survive: the context store's load round-robin (changes only
+- Two mutants survive, each on an order or a cycle that the specification
+  leaves free: the context store's grant order among lanes (changes only
   which lane waits a cycle) and the encoder's busy term for a cut slot
-  (changes only the cycle of a readback behind a cut packet; the
-  specification fixes neither). Coverage misses the saturation of the
+  (changes only the cycle of a readback behind a cut packet). Coverage misses the saturation of the
   ingress drop counter, which needs 65,535 drops.
 
 ## Targets against measured results
