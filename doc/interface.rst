@@ -474,11 +474,12 @@ Shared resources and ordering
      - Outcome
    * - Accesses to the context store in one cycle
      - One access per cycle. Order: the sweep, then saves, then
-       configuration accesses, then loads. Among the lanes of one class the
-       order is free (the RTL takes them round-robin), so a lane's access
-       may wait a cycle behind another lane's, and no value at the ports
-       depends on it. Accesses to one context take effect in grant order,
-       so a later write wins and a load sees every earlier grant.
+       configuration accesses, then loads, round-robin among lanes within a
+       class. The order among the loads of different lanes is free: a load
+       only reads, so it decides only which lane waits a cycle, and no
+       value at the ports depends on it. Accesses to one context take
+       effect in grant order, so a later write wins and a load sees every
+       earlier grant.
    * - A lane's save and its own later load
      - The save is always granted first.
    * - A context write or read in a configuration packet and a load of the

@@ -80,8 +80,8 @@ Open:
   full-3). They now hash file names and contents only (flow/flow.mk,
   64f4f18); that change has run through CI's flow only.
 - Two mutants survive, each on an order or a cycle that the specification
-  leaves free: the context store's grant order among lanes (changes only
-  which lane waits a cycle) and the encoder's busy term for a cut slot
+  leaves free: the context store's grant order among the loads of
+  different lanes (changes only which lane waits a cycle) and the encoder's busy term for a cut slot
   (changes only the cycle of a readback behind a cut packet). Coverage misses the saturation of the
   ingress drop counter, which needs 65,535 drops.
 
