@@ -19,11 +19,15 @@ PNR_IMPORTS = 3_place.odb 3_place.sdc 1_2_yosys.v
 PNR_CORNERS = CORNERS='slow fast' SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
+# Margins in ps of the flow's timing repair after the tree and after global route.
+PNR_SETUP_MARGIN ?= 0
+PNR_HOLD_MARGIN ?= 5
+
 # Timing repair after the tree is done by cts_repair.tcl, once the SDC has been read again.
 PNR_CTS = PRE_CTS_TCL=$(abspath flow/scripts/cts_trunk.tcl) POST_CTS_TCL=$(abspath flow/scripts/cts_repair.tcl) \
 	SKIP_CTS_REPAIR_TIMING=1 CTS_TRUNK_BUFFER=BUFx12_ASAP7_75t_R CTS_TRUNK_STEP=50 CTS_DELAY_BUFFER=BUFx2_ASAP7_75t_R CTS_DELAY_STEP=25 CTS_EGRESS_LATE=15 CTS_BALANCE_TOLERANCE=10 \
 	CTS_BUF_LIST='BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R' CTS_MACRO_BUFFER=BUFx12_ASAP7_75t_R \
-	SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=5
+	SETUP_SLACK_MARGIN=$(PNR_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(PNR_HOLD_MARGIN)
 
 # Slew is repaired after global routing with a 20% margin, because extraction read up to 6% more than the global
 # routes on long wires (run full-2).

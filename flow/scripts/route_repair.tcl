@@ -26,6 +26,16 @@ read_spef -corner fast $::env(RESULTS_DIR)/5_4_repair.spef
 est::set_parasitics_src placement
 timing_summary "Routed database, extracted"
 
+# NOTHING TO REPAIR
+# Where setup is met and hold has its margin on the extraction, the routed database goes on as it is, without
+# another detailed route (about two hours on 14 threads at this size).
+if {[sta::worst_slack_cmd max] >= 0
+    && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(ROUTE_REPAIR_HOLD_MARGIN)} {
+    utl::info FLW 982 "Setup met and hold within its margin on the extraction: nothing to repair"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
 # STATE BEFORE
 proc net_pins {net} {
     set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
