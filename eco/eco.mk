@@ -2,7 +2,7 @@ ECO_VARIANT ?= eco
 ECO_WORK ?= $(PNR_WORK)
 ECO_STAMPS := $(ECO_WORK)/stamps/$(ECO_VARIANT)
 ECO_RESULTS := $(ECO_WORK)/results/asap7/match_slice/$(ECO_VARIANT)
-ECO_ROUTE_THREADS ?= 12
+ECO_ROUTE_THREADS ?= 14
 
 # The ECO starts from the base's final database and sign-off's extraction of it, so that the repairs see the
 # parasitics that sign-off judged. A sign-off run of the base must therefore come first.

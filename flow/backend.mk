@@ -6,7 +6,7 @@ PNR_LOGS := $(PNR_WORK)/logs/asap7/match_slice/$(PNR_VARIANT)
 PNR_REPORTS := $(PNR_WORK)/reports/asap7/match_slice/$(PNR_VARIANT)
 PNR_THREADS ?= 8
 # Detailed routing is most of the run and gets the machine's free cores; its result does not depend on the count.
-PNR_ROUTE_THREADS ?= 12
+PNR_ROUTE_THREADS ?= 14
 
 # The placed database, its SDC and the synthesized netlist come from this folder, made by the flow up to placement
 # unless another is given.

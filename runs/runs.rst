@@ -153,3 +153,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 55,259 (sign-off count)
      - 8,617.9
      - full_pass_3.rst
+   * - margins-1 (experiment)
+     - global route, from full-3's placement with 5 ps setup and 12 ps hold margins
+     - 810858b
+     - +5.2 at global route (flow's view)
+     - 0
+     - +12.0 (flow's view); 2,754 hold buffers, 2.29%
+     - 0
+     - n/a
+     - 57,523
+     - 8,783.2
+     - grt_margins.rst
