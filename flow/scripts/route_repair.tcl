@@ -110,17 +110,49 @@ foreach net [$block getNets] {
 }
 utl::info FLW 981 "[expr {[llength [$block getInsts]] - [dict size $before_insts]}] instances added,\
     [dict size $touched] nets to route again"
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+proc destroy_wires {names} {
+    global block
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
+destroy_wires [dict keys $touched]
 global_route -end_incremental
 
 # DETAILED ROUTE, THEN FILL
+# A pin that loses its access point to a new neighbour stops the router with DRT-1231, on a net that was not
+# touched (seen on full-3, 2 h 40 min into the first run of this stage): that net's wires go too and the router
+# runs again, at most three times.
 set_thread_count $::env(ROUTE_REPAIR_THREADS)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_log $::env(REPORTS_DIR)/5_4_repair_route.log
+for {set attempt 1} {[catch {tee -file $route_log [list detailed_route {*}$route_args]} error]} {incr attempt} {
+    set names {}
+    set log [open $route_log]
+    foreach line [split [read $log] \n] {
+        if {![string match *DRT-1231* $line]} {
+            continue
+        }
+        foreach word [regexp -all -inline {[^\s(),]+} $line] {
+            if {[set net [$block findNet $word]] ne "NULL"} {
+                lappend names $word
+            } elseif {[set iterm [$block findITerm $word]] ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend names [[$iterm getNet] getName]
+            }
+        }
+    }
+    close $log
+    set names [lsort -unique $names]
+    if {![llength $names] || $attempt >= 3} {
+        error $error
+    }
+    utl::warn FLW 983 "Detailed route stopped on [llength $names] nets without pin access: [join $names {, }];\
+        their wires go too"
+    destroy_wires $names
+}
 check_antennas
 filler_placement $::env(ROUTE_REPAIR_FILL_CELLS)
 check_placement
