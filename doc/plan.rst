@@ -410,6 +410,22 @@ nets at SS and FF is held by our own check (``make checks``), since the
 sign-off command judges clock pins at TT against its own 60 ps bar and the
 macros' clock pins against the data limit.
 
+Repair margins
+--------------
+
+The flow's timing repair after the clock tree and after global routing
+works on estimated parasitics. On run full-3, sign-off's extraction of the
+routed design read about 2 ps less setup slack and about 9 ps less hold
+slack than that estimate, on the ``out_ready`` paths and on short scan
+hops. The repair therefore aims at 5 ps of setup slack and 12 ps of hold
+slack (``PNR_SETUP_MARGIN``, ``PNR_HOLD_MARGIN``). That cost 2,212 hold
+buffers more than a 5 ps hold margin, 2.29% of cell area in hold buffers
+against the 7% limit (experiment margins-1), and run full-4 signed off
+with setup +13.3 ps and hold +2.1 ps. After routing, the route repair stage
+extracts the design and repairs only where setup or hold is missed there;
+a design that meets both keeps its routes, since a second detailed route
+costs about as much as the first.
+
 Scan
 ----
 

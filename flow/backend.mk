@@ -4,7 +4,8 @@ PNR_STAMPS := $(PNR_WORK)/stamps/$(PNR_VARIANT)
 PNR_RESULTS := $(PNR_WORK)/results/asap7/match_slice/$(PNR_VARIANT)
 PNR_LOGS := $(PNR_WORK)/logs/asap7/match_slice/$(PNR_VARIANT)
 PNR_REPORTS := $(PNR_WORK)/reports/asap7/match_slice/$(PNR_VARIANT)
-PNR_THREADS ?= 8
+# Run full-4, the signed-off base, ran its clock tree, global route and final stages on 4 threads.
+PNR_THREADS ?= 4
 # Detailed routing is most of the run and gets the machine's free cores; its result does not depend on the count.
 PNR_ROUTE_THREADS ?= 14
 
@@ -19,9 +20,11 @@ PNR_IMPORTS = 3_place.odb 3_place.sdc 1_2_yosys.v
 PNR_CORNERS = CORNERS='slow fast' SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
-# Margins in ps of the flow's timing repair after the tree and after global route.
-PNR_SETUP_MARGIN ?= 0
-PNR_HOLD_MARGIN ?= 5
+# Margins in ps of the flow's timing repair after the tree and after global route. Sign-off's extraction of the
+# routed design read about 2 ps less setup slack and 9 ps less hold slack than the flow's estimates at global route
+# (run full-3); with these margins run full-4 signed off without the route repair's second detailed route.
+PNR_SETUP_MARGIN ?= 5
+PNR_HOLD_MARGIN ?= 12
 
 # Timing repair after the tree is done by cts_repair.tcl, once the SDC has been read again.
 PNR_CTS = PRE_CTS_TCL=$(abspath flow/scripts/cts_trunk.tcl) POST_CTS_TCL=$(abspath flow/scripts/cts_repair.tcl) \

@@ -202,11 +202,28 @@ detailed router then read 694,344 violations at 30% of its first pass, as
 the first ECO attempt of full-2 had (725,682); we stopped it. With the
 extraction in a session of its own the first pass ended at 2,087. The
 router still works through the whole die (38 min for the first pass on 14
-threads), and the second pass ended at 1,934, which is slow convergence
-for 176 rerouted nets (the full route went from 19,924 to 2,700 in its
-second pass). Where those violations lie has not been read yet. The third
-pass was running when this record was written, so the stage's result, its
-final stage and sign-off are not in this record.
+threads), and the second pass ended at 1,934.
+
+That run ended at the session's stop. It was run again from the same
+filled database on 14 threads (a83e7cd's script; the check that it added
+for a database with nothing to repair does not apply here) and repeated
+the same figures: the same 8 resized cells, 80 hold buffers and 176 nets,
+2,087 violations after the first pass and 1,934 after the second. The
+pass counts follow the full route's (19,924, 2,700, 1,843, then 40 in the
+fourth pass), so the second pass was not a sign of slow convergence: the
+router works through the whole die in each pass, whatever the change.
+Then, 2 min 40 s into the third pass, the router stopped::
+
+    [ERROR DRT-1231] Pin g_lane\[1\].u_lane/u_queue/g_bank\[0\].g_entry\[11\].entry_q\[4\]$_DFF_P_/SE does not have access point
+    Error: route_repair.tcl, 123 DRT-1231
+
+The pin is the scan enable input of a queue register, on net
+``net13537``; whether that net was among the 176 was not recorded. The
+stage now catches DRT-1231, removes the wires of each
+net named in it and routes again, at most three times, as the ECO script
+does. That version has not run yet. No route repair result, final stage or
+sign-off exists for full-3 beyond the first sign-off above, and the four
+rows of signoff/pending stay.
 
 Other events
 ------------

@@ -143,7 +143,7 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 9,020.9 (logic cells)
      - eco_trial_3.rst
    * - full-3
-     - GDS, whole ``signoff run``: FAIL on slack (setup -1.4 ps, hold -4.1 ps) and record (wire length); route repair stage running
+     - GDS, whole ``signoff run``: FAIL on slack (setup -1.4 ps, hold -4.1 ps) and record (wire length); route repair stage stopped by DRT-1231 in its third pass
      - 810858b
      - -1.4 at SS, sign-off (func, 1 endpoint); flow's final +2.38
      - -1.4
@@ -164,3 +164,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 57,523
      - 8,783.2
      - grt_margins.rst
+   * - full-4
+     - GDS, whole ``signoff run``: SIGNOFF PASS (second run, pending list empty)
+     - 810858b
+     - +13.3 at SS, sign-off (func); flow's final +14.13
+     - 0
+     - +2.1 at FF, sign-off
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 57,523 (sign-off count)
+     - 8,783.2
+     - full_pass_4.rst

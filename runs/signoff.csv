@@ -3,17 +3,17 @@ match_slice,bench_cycles,52750
 match_slice,bench_gbps,26.972
 match_slice,bench_scan_end_ns,46356.5
 match_slice,bench_scan_start_ns,2638.11
-match_slice,cell_area_um2,8667.45
+match_slice,cell_area_um2,8783.15
 match_slice,core_area_um2,24253.7
 match_slice,die_area_um2,25955.7
 match_slice,excepted_endpoints,4888
 match_slice,exceptions,13
-match_slice,hold_slack_ns,0.001086
+match_slice,hold_slack_ns,0.002119
 match_slice,max_delays_ns,0.8888
 match_slice,multicycles,1
 match_slice,period_ns,0.8888
-match_slice,power_mw,91.7029
-match_slice,setup_slack_ns,0.002689
-match_slice,synth_cells,51121
-match_slice,timed_endpoints,46446
-match_slice,wire_length_um,428032
+match_slice,power_mw,91.5736
+match_slice,setup_slack_ns,0.013319
+match_slice,synth_cells,51386
+match_slice,timed_endpoints,46518
+match_slice,wire_length_um,406364

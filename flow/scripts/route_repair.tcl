@@ -27,11 +27,11 @@ est::set_parasitics_src placement
 timing_summary "Routed database, extracted"
 
 # NOTHING TO REPAIR
-# Where setup is met and hold has its margin on the extraction, the routed database goes on as it is, without
-# another detailed route (about two hours on 14 threads at this size).
-if {[sta::worst_slack_cmd max] >= 0
-    && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(ROUTE_REPAIR_HOLD_MARGIN)} {
-    utl::info FLW 982 "Setup met and hold within its margin on the extraction: nothing to repair"
+# Where setup and hold are met on the extraction, the routed database goes on as it is: another detailed route
+# costs about two and a half hours on 14 threads at this size. The margins apply only once a repair is needed.
+# This extraction read worse than sign-off's on full-3 (setup -5.7 against -1.4 ps, hold -5.6 against -4.1 ps).
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    utl::info FLW 982 "Setup and hold met on the extraction: nothing to repair"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     exit
 }

@@ -11,7 +11,7 @@ states of 256 flows, so literals that span packets still match.
 Configuration arrives in-band on ingress. The block is built on ASAP7 with
 OpenROAD-flow-scripts and signed off flat as level `match_slice`.
 
-![layout of the final database, run full-3](runs/images/full_pass_3_final.png)
+![layout of the final database, run full-4](runs/images/full_pass_4_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 [doc/interface.rst](doc/interface.rst) and the review table
@@ -20,26 +20,34 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 
 ## Status
 
-**Not signed off.** The third full pass (run full-3: RTL of 810858b, flow of
-0757097 to the detailed route) went from synthesis to GDS, and the whole
-`signoff run` on it ended SIGNOFF FAIL with 27 checks passed. Full-2's two
-misses (clock and data slew) are gone; what failed is listed in
-signoff/pending with its figures:
+**Base `match_slice`: SIGNOFF PASS on run full-4** (RTL of
+810858b; clock tree and global route of a83e7cd with 5 ps setup and 12 ps
+hold repair margins, route stage of e0963b8, 14 threads for the detailed
+route). Its whole `signoff run` passed every item of every check; it ended
+SIGNOFF FAIL only because full-3's four pending rows no longer had
+anything under them, which the command reports as a failure. The rows were
+removed (signoff/pending is now empty) and runs/signoff.csv was written by
+that run. The whole `signoff run` again, with the pending list empty, ended
+`SIGNOFF PASS match_slice: 29 passed`, and our own checks (`make checks`)
+pass on full-4's final database. Record: runs/full_pass_4.rst.
 
-- slack: setup -1.4 ps at SS on one `out_ready` path, and hold -4.1 ps at FF
-  on 18 scan hops between the demux and the lane 0 FIFO (func and shift);
-- record: the wire is 5.5% shorter than run full-2's figure in
-  runs/signoff.csv, which the run of record will write again.
+Full-4 is not yet the clean-checkout run of record: its clock tree and
+global route ran with the margins given on make's command line (now the
+defaults in flow/backend.mk, commit of this record), from full-3's placed
+database, which a rerun of the flow reproduced byte for byte. `make signoff`
+has not run as one command.
 
-To mend the slack misses the flow now has a route repair stage
-(`make route-repair`, flow/scripts/route_repair.tcl, commit ab9208e) that
-repairs the routed database on its own extraction and routes only what it
-touched. On full-3 it found setup -5.7 ps and hold -5.6 ps on that
-extraction, resized 8 cells and added 80 hold buffers (+3.3 ps and +5.0 ps
-in its own view). Its detailed route converged slowly (2,087 violations
-after the first pass, 1,934 after the second) and was still running when
-this was written, so no figure below comes from it. Figures below come from full-3
-(record in runs/full_pass_3.rst) unless the row says otherwise.
+The third full pass (full-3) had missed setup by 1.4 ps and hold by
+4.1 ps, where the flow's own view at global route read +0.8 and +5.0 ps.
+The route repair stage (flow/scripts/route_repair.tcl) repaired full-3 on
+its own extraction, but its detailed route stopped 2 h 40 min in with
+DRT-1231 (a pin without access point) on a net it had not touched; the
+stage now routes such nets again, untried. Experiment margins-1 then put
+the margin before routing instead (runs/grt_margins.rst): 2,212 more hold
+buffers (2.29% of cell area in all) and +5.2/+12.0 ps at global route.
+Routed as full-4, sign-off reads setup +13.3 ps and hold +2.1 ps, and the
+route repair stage's extraction reads both met, so it now keeps such a
+database without a second detailed route.
 
 The RTL changed once after its freeze, for the end-of-packet record
 (second review, R4; see RTL freeze in doc/plan.rst): every data packet now
@@ -56,9 +64,11 @@ Closed:
   lines and 99.2% of branches, mutants 29 of 30 and 19 of 20 caught.
 - Constraints for the `func` and `shift` modes and the flow from RTL to GDS
   in `make`, with the clock tree, scan and slew repair mended at their
-  causes in full-3: clock transition 49.7 ps at TT (full-2: 62.5), data
-  transition 142.6 ps at SS (full-2: 209.5), every clock pin within 100 ps
-  at SS and FF (worst 59.5 ps at SS, 48.7 ps at FF; full-2: 167 ps).
+  causes in full-3 and the repair margins before routing set in full-4:
+  clock transition 49.1 ps at TT (full-2: 62.5), data transition 141.6 ps
+  at SS (full-2: 209.5), setup +13.3 ps and hold +2.1 ps at sign-off, and
+  every clock pin within 100 ps at SS and FF (our check: 58.4 ps and
+  47.9 ps).
 - The ECO revision `match_slice_eco` (eco/, signoff/match_slice_eco.toml):
   its script, sign-off configuration, own checks (hold-buffer area, moved
   instances, macros, clock transition) and change list, tried on full-2
@@ -68,17 +78,21 @@ Closed:
 - Our own checks, and each one fails on its bad input (`make checks-bad`).
 
 Open:
-- The route repair stage's run on full-3, then the final stage, the whole
-  `signoff run` and our checks on its result.
+- The base's verdict as one command: `make signoff` from a clean checkout
+  has not run. The hand-off views have not been rebuilt from full-4 (the
+  views and doc/integration.rst give full-3's figures), and `make
+  checks-bad` has not run since full-3.
 - The ECO on the closed base's routed database and the whole `signoff run`
   of `match_slice_eco`. Its trial on full-2 legalized 3,357 added cells with
   0.45% of the instances moved, but its detailed route took over two hours
-  and did not finish.
-- `make signoff` has not yet run as one command from a clean checkout.
-- The stage stamps hashed the paths of earlier stamps, so a build folder
-  moved to another place reran every stage from the clock tree on (seen in
-  full-3). They now hash file names and contents only (flow/flow.mk,
-  64f4f18); that change has run through CI's flow only.
+  and did not finish. Full-4's 12 ps hold margin should leave the ECO far
+  less hold work (its uncertainty is 10 ps against the base's 5); not yet
+  run.
+- Time: the base's detailed route alone took 2 h 30 min on 14 threads in
+  full-4, and the ECO needs a second one, so `make signoff` (both revisions)
+  is expected to take longer than one working session on this machine; a
+  stopped run resumes from its last finished stage.
+- The route repair stage's DRT-1231 handling has not run.
 - Two mutants survive, each on an order or a cycle that the specification
   leaves free: the context store's grant order among the loads of
   different lanes (changes only which lane waits a cycle) and the encoder's busy term for a cut slot
@@ -89,22 +103,22 @@ Open:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, three lanes | at least 26.5 Gb/s | 26.972 Gb/s | whole `signoff run`, full-3 |
+| Sustained throughput, three lanes | at least 26.5 Gb/s | 26.972 Gb/s | whole `signoff run`, full-4 |
 | Latency, lane-buffer exit to egress | fixed, at most 8 cycles | 5 cycles on every record, end records included (basic, span, workload) | latency check on 810858b |
-| Setup at SS, 888.8 ps, 30 ps uncertainty | WNS 0 | -1.4 ps func (1 endpoint), TNS -1.4 ps; shift +270.8 ps (open) | full-3 sign-off |
-| Hold, 5 ps uncertainty | 0 | -4.1 ps at FF (18 scan hops), +0.3 ps at TT, +3.2 ps at SS (open) | full-3 sign-off |
-| Utilization at the start | 52% (cells and taps over core less macros) | 52.15% at the floorplan | full-3 |
+| Setup at SS, 888.8 ps, 30 ps uncertainty | WNS 0 | func +13.3 ps, shift +282.9 ps; TNS 0; TT +114.8 ps, FF +168.8 ps (func) | full-4 sign-off |
+| Hold, 5 ps uncertainty | 0 | +2.1 ps at FF, +9.4 ps at TT, +17.9 ps at SS (func; shift the same at FF and TT, +20.1 ps at SS) | full-4 sign-off |
+| Utilization at the start | 52% (cells and taps over core less macros) | 52.15% at the floorplan | full-3 (full-4 starts from its placement) |
 | Outline | about 4:1, fixed at RTL freeze | die 316.224 x 82.08 um, core 311.904 x 77.76 um (4.01:1) | full-3 |
-| SLVT cells | at most 25% | 0% | full-3, global route |
-| Hold buffers | at most 7% of cell area | 0.50% | full-3, global route |
-| Scan | 16 chains of at most 800 flops | 16 chains, 672 to 728 flops, shift simulation passes on the final netlist | full-3 |
-| Cells as placed | about 50,000 (estimate) | 55,259 standard cells (sign-off count), 8,617.9 um2 | full-3 sign-off |
-| Global route overflow | none | 0 on every layer | full-3 |
-| Transition | 150 ps data, 100 ps clock nets | data 142.6 ps worst at SS; clock 49.7 ps at TT (sign-off bar 60), 59.5 ps at SS and 48.7 ps at FF (our check) | full-3 sign-off and `check-clock-slew` |
-| DRC, LVS | clean | 0 router violations, DRC deck 0, LVS clean | full-3 sign-off |
-| IR drop | at most 3% per rail | VSS 1.10%, VDD 0.70% | full-3 sign-off |
-| Power on the workload | (reported) | 91.6 mW, 78.3 mW of it the macros' stated power | full-3 sign-off |
-| Port skew | within the sign-off window | core_clk 36.1 ps (at most 44.4), pkt_clk 20.3 ps (at most 62.5) at SS | full-3 sign-off |
+| SLVT cells | at most 25% | 0% | full-4, final database |
+| Hold buffers | at most 7% of cell area | 2.37% (our check on the final database) | full-4 |
+| Scan | 16 chains of at most 800 flops | 16 chains, 672 to 728 flops, shift simulation passes on the final netlist | full-4 |
+| Cells as placed | about 50,000 (estimate) | 57,523 standard cells (sign-off count), 8,783.2 um2 | full-4 sign-off |
+| Global route overflow | none | 0 on every layer | full-3, full-4 |
+| Transition | 150 ps data, 100 ps clock nets | data 141.6 ps worst at SS; clock 49.1 ps at TT (sign-off bar 60); 58.4 ps at SS and 47.9 ps at FF (our 100 ps check) | full-4 sign-off and `check-clock-slew` |
+| DRC, LVS | clean | 0 router violations, DRC deck 0, LVS clean | full-4 sign-off |
+| IR drop | at most 3% per rail | VSS 1.10%, VDD 0.72% | full-4 sign-off |
+| Power on the workload | (reported) | 91.6 mW, 78.3 mW of it the macros' stated power | full-4 sign-off |
+| Port skew | within the sign-off window | core_clk 40.4 ps (at most 44.4), pkt_clk 18.3 ps (at most 62.5) at SS | full-4 sign-off |
 
 The ECO revision's targets (10 ps hold uncertainty, 100 ps data transition,
 hold buffers at most 10%, at most 3% moved) have no measured result yet.
@@ -126,9 +140,11 @@ lock,design,bench,coverage,mutants`, the flow through global placement
 without timing-driven mode together with its constraint, layout and
 floorplan checks (and the floorplan check on its planted bad settings), and
 `signoff run --early` on the placed database. `.ci/run` installs what it
-uses and calls it. On a clean clone with an empty HOME it took 1,016 s at
-64f4f18 (948 s at b3edb90, 1,187 s at ab9208e with a detailed route sharing
-the machine); the later commits change documents only.
+uses and calls it. On a clean clone with an empty HOME it took 1,715 s at
+a83e7cd, run at low priority beside a detailed route on 14 threads
+(1,016 s at 64f4f18 on an idle machine); the later commits change the
+flow after placement, the ECO's thread count and documents, which CI
+does not run.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base to
 GDS and its whole `signoff run`, then the ECO on the base's routed database
@@ -136,9 +152,11 @@ GDS and its whole `signoff run`, then the ECO on the base's routed database
 `match_slice_eco`, the hand-off views of both, and our own checks
 (`make checks checks-bad checks-eco checks-eco-bad`). It runs outside CI and
 has not yet run as one command. In full-2 the base's stages took about 20
-minutes to placement, 7 to the clock trees, 19 to global routing, 2 h 23 min
-for detailed routing on 12 threads, 7 for the final step and GDS, and 16 for
-the whole `signoff run` on 12 threads.
+minutes to placement, 7 to the clock trees and 19 to global routing on 8
+threads; in full-4 the clock tree and global route took about 45 minutes
+on 4 threads, the detailed route 2 h 30 min on 14 threads, the final
+stage and GDS 9 minutes, and the whole `signoff run` 16 minutes on 12
+threads.
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make cts`, `make grt`, `make route`, `make final`,
