@@ -175,3 +175,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 57,523 (sign-off count)
      - 8,783.2
      - full_pass_4.rst
+   * - eco-probe-4 (stopped at detailed route)
+     - ECO repairs and legalization on full-4; stopped when its detailed route began
+     - 810858b
+     - +0.8 at the ECO's targets (script's view)
+     - 0
+     - +5.0 at 10 ps uncertainty (script's view); 42 hold buffers
+     - n/a
+     - not routed
+     - 2,254 added
+     - not counted
+     - eco_probe_4.rst

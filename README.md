@@ -85,9 +85,10 @@ Open:
 - The ECO on the closed base's routed database and the whole `signoff run`
   of `match_slice_eco`. Its trial on full-2 legalized 3,357 added cells with
   0.45% of the instances moved, but its detailed route took over two hours
-  and did not finish. Full-4's 12 ps hold margin should leave the ECO far
-  less hold work (its uncertainty is 10 ps against the base's 5); not yet
-  run.
+  and did not finish. On full-4 its repairs (probe eco-probe-4, stopped at
+  its detailed route, runs/eco_probe_4.rst) added 2,254 cells, only 42 of
+  them hold buffers, and left 3 of 2,515 transition misses; its route and
+  sign-off are still to run.
 - Time: the base's detailed route alone took 2 h 30 min on 14 threads in
   full-4, and the ECO needs a second one, so `make signoff` (both revisions)
   is expected to take longer than one working session on this machine; a
