@@ -37,7 +37,7 @@ and resized ones), at most 20.4 um.
      - 3,841
      - 2,515
    * - Hold buffers added
-     - most of 3,357 added cells
+     - 889
      - 42
    * - Cells added
      - 3,357
@@ -46,8 +46,8 @@ and resized ones), at most 20.4 um.
      - 28
      - 3
 
-With 12 ps of hold margin in the base, the hold part of the ECO falls to
-42 buffers; the 100 ps data transition is now nearly all of it. The 3
+With 12 ps of hold margin in the base, the hold part of the ECO falls from
+889 buffers to 42; the 100 ps data transition is now nearly all of it. The 3
 slew violations left are not yet identified (in eco-trial-3 the 28 left
 were frozen clock pins and ``scan_out`` ports). The detailed route, the
 ECO's own checks (moved instances against 3%, hold-buffer area against
