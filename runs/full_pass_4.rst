@@ -49,6 +49,13 @@ Both are met, but the stage as committed then wanted a 5 ps hold margin,
 added one hold buffer and started a detailed route for 2 nets, which we
 stopped. The stage now keeps the routed database wherever setup and hold
 are met on its extraction, and applies its margins only once it repairs.
+Run again with that version on the same copy after sign-off::
+
+    [INFO FLW-0980] Routed database, extracted: setup WNS 4.3 ps, TNS 0.0 ps, 0 endpoints; hold WNS 2.1 ps, 0 endpoints; 0 slew violations
+    [INFO FLW-0982] Setup and hold met on the extraction: nothing to repair
+
+so ``make`` on full-4's routed database goes from the route stage to the
+final stage without a second detailed route.
 
 Sign-off
 --------
