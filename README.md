@@ -75,13 +75,14 @@ Closed:
   (runs/eco_trial_3.rst).
 - Hand-off views (`make views`) for both revisions, each read back in a
   fresh session; built for full-3's base (doc/integration.rst).
-- Our own checks, and each one fails on its bad input (`make checks-bad`).
+- Our own checks, and each one fails on its bad input (`make checks-bad`,
+  run on full-4; its weak macro clock driver is now a HB1xp67, since a BUFx2
+  reached only 63.9 ps at FF on full-4 and no longer failed the check).
 
 Open:
 - The base's verdict as one command: `make signoff` from a clean checkout
   has not run. The hand-off views have not been rebuilt from full-4 (the
-  views and doc/integration.rst give full-3's figures), and `make
-  checks-bad` has not run since full-3.
+  views and doc/integration.rst give full-3's figures).
 - The ECO on the closed base's routed database and the whole `signoff run`
   of `match_slice_eco`. Its trial on full-2 legalized 3,357 added cells with
   0.45% of the instances moved, but its detailed route took over two hours
