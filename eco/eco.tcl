@@ -67,6 +67,76 @@ proc record_step {step} {
 
 # The slew margin leaves room for the difference between the placement estimate and the extracted wires.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+# repair_design left three transition misses in probe eco-probe-4: the scan_out ports of chains 13 to 15 (up to
+# 103.6 ps at SS), whose port buffers stand 60 um from their pins and were not resized. Every pin still over the
+# target less the margin gets a stronger driver, one size at a time, where the driver is a buffer or an inverter.
+set targets [open $::env(ECO_TARGETS_SDC)]
+if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $targets] -> max_transition]} {
+    error "no set_max_transition on the design in $::env(ECO_TARGETS_SDC)"
+}
+close $targets
+set drive_ladders {
+    {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc stronger_master {master} {
+    global drive_ladders
+    if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> base suffix]} {
+        return ""
+    }
+    foreach ladder $drive_ladders {
+        set index [lsearch -exact $ladder $base]
+        if {$index >= 0 && $index + 1 < [llength $ladder]} {
+            return [lindex $ladder [expr {$index + 1}]]$suffix
+        }
+    }
+    return ""
+}
+proc slew_violator_drivers {} {
+    global block
+    tee -variable report -quiet {report_check_types -max_slew -violators -verbose}
+    set drivers {}
+    foreach line [split $report \n] {
+        if {![regexp {^Pin (\S+) } $line -> name]} {
+            continue
+        }
+        if {[set bterm [$block findBTerm $name]] ne "NULL"} {
+            set net [$bterm getNet]
+        } elseif {[set iterm [$block findITerm $name]] ne "NULL"} {
+            set net [$iterm getNet]
+        } else {
+            error "transition report names $name, which is neither a port nor a pin"
+        }
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]
+            }
+        }
+    }
+    return $drivers
+}
+set_max_transition [expr {$max_transition * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+for {set round 1} {$round <= 6} {incr round} {
+    set resized 0
+    dict for {name master} [slew_violator_drivers] {
+        set stronger [stronger_master $master]
+        if {$stronger ne "" && [[ord::get_db] findMaster $stronger] ne "NULL"} {
+            replace_cell $name $stronger
+            utl::info FLW 993 "Transition: $name from $master to $stronger"
+            incr resized
+        } else {
+            utl::warn FLW 994 "Transition: no stronger driver than $master for $name"
+        }
+    }
+    if {!$resized} {
+        break
+    }
+}
+set_max_transition $max_transition [current_design]
 record_step transition
 timing_summary "After transition repair"
 
