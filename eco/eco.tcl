@@ -101,9 +101,17 @@ proc slew_violator_drivers {} {
         if {![regexp {^Pin (\S+) } $line -> name]} {
             continue
         }
+        # The report gives an instance's name without the database's escapes of its brackets.
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
         if {[set bterm [$block findBTerm $name]] ne "NULL"} {
             set net [$bterm getNet]
-        } elseif {[set iterm [$block findITerm $name]] ne "NULL"} {
+        } elseif {$slash > 0 && $inst ne "NULL"
+                  && [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] ne "NULL"} {
             set net [$iterm getNet]
         } else {
             error "transition report names $name, which is neither a port nor a pin"
@@ -122,7 +130,9 @@ proc slew_violator_drivers {} {
 set_max_transition [expr {$max_transition * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
 for {set round 1} {$round <= 6} {incr round} {
     set resized 0
-    dict for {name master} [slew_violator_drivers] {
+    set drivers [slew_violator_drivers]
+    utl::info FLW 995 "Transition round $round: [dict size $drivers] drivers of pins over the target less the margin"
+    dict for {name master} $drivers {
         set stronger [stronger_master $master]
         if {$stronger ne "" && [[ord::get_db] findMaster $stronger] ne "NULL"} {
             replace_cell $name $stronger
