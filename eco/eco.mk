@@ -24,6 +24,13 @@ ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MAR
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
 	ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
 
+# The second round, on the routed database, swaps threshold voltages only: margins in ps and percent.
+ECO_VT_SETUP_MARGIN ?= 5
+ECO_VT_SLEW_MARGIN ?= 2
+ECO_VT_SETTINGS = ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_SLEW_MARGIN=$(ECO_VT_SLEW_MARGIN)
+# The second round may give a driver that is LVT already its SLVT twin, so it and the final steps load SLVT too.
+ECO_VT_LIBS = ASAP7_USE_VT='RVT LVT SLVT'
+
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	SKIP_REPORT_METRICS=$(SKIP_REPORT_METRICS) $(PNR_SETTINGS)
@@ -31,20 +38,26 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
 # STAGE INPUTS
 ECO_INPUTS = $(ECO_START) $(ECO_SPEF) eco/eco.tcl eco/targets.sdc $(wildcard flow/constraints/*.sdc) \
 	flow/scripts/route_layers.tcl /opt/signoff/sdc.tcl
-ECO_FINAL_INPUTS = $(ECO_STAMPS)/eco.hash
+ECO_VT_INPUTS = $(ECO_STAMPS)/eco.hash eco/eco_vt.tcl
+ECO_FINAL_INPUTS = $(ECO_STAMPS)/vt.hash
 
-.PHONY: eco eco-route eco-changes
+.PHONY: eco eco-route eco-vt eco-changes
 
 $(ECO_STAMPS)/eco.hash: $(ECO_START_DONE) FORCE
 	@for spef in $(ECO_SPEF); do test -f $$spef || { echo "$$spef: no sign-off extraction of the base"; exit 1; }; done
 	@mkdir -p $(ECO_STAMPS)
 	$(call flow_hash,eco,$(ECO_INPUTS),$(PNR_TOOLS) $(ECO_SETTINGS))
 
-$(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/eco.done FORCE
+$(ECO_STAMPS)/vt.hash: $(ECO_STAMPS)/eco.done FORCE
+	$(call flow_hash,eco vt,$(ECO_VT_INPUTS),$(PNR_TOOLS) $(ECO_VT_SETTINGS) $(subst ',,$(ECO_VT_LIBS)))
+
+$(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/vt.done FORCE
 	$(call flow_hash,eco final,$(ECO_FINAL_INPUTS),$(PNR_TOOLS))
 
 # STAGES
-# eco.tcl writes 6_1_fill.odb and its SDC, which the flow's final report and GDS steps then read as for the base.
+# eco.tcl writes the routed and filled database as 6_1_fill.odb, with its SDC and extraction; it is kept as
+# 6_1_eco.odb. eco_vt.tcl then swaps threshold voltages on it and writes 6_1_fill.odb, which the flow's final
+# report and GDS steps read as for the base.
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash
 	rm -f $@
 	rm -rf $(ECO_RESULTS)
@@ -52,20 +65,29 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
 		ECO_START_DB=$(abspath $(ECO_START)) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 		ECO_TARGETS_SDC=$(abspath eco/targets.sdc) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(ECO_SETTINGS)
+	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_eco.odb
+	cp $< $@
+
+$(ECO_STAMPS)/vt.done: $(ECO_STAMPS)/vt.hash
+	rm -f $@ $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) $(ECO_VT_LIBS) run RUN_SCRIPT=$(abspath eco/eco_vt.tcl) RUN_LOG_NAME_STEM=6_1_eco_vt \
+		ECO_VT_START_DB=$(ECO_RESULTS)/6_1_eco.odb ECO_VT_SPEF=$(ECO_RESULTS)/6_1_eco.spef \
+		ECO_TARGETS_SDC=$(abspath eco/targets.sdc) $(ECO_VT_SETTINGS)
 	cp $< $@
 
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash
 	rm -f $@ $(ECO_RESULTS)/6_final.*
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report
-	$(ECO_ORFS) do-gds
+	$(ECO_ORFS) $(ECO_VT_LIBS) do-6_report
+	$(ECO_ORFS) $(ECO_VT_LIBS) do-gds
 	cp $< $@
 
 eco-route: $(ECO_STAMPS)/eco.done
+eco-vt: $(ECO_STAMPS)/vt.done
 eco: $(ECO_STAMPS)/final.done
 
 # CHANGE LIST
 ECO_RUN ?= make eco
 eco-changes: $(ECO_STAMPS)/final.done
 	openroad -python -no_splash -exit eco/list_changes.py --start $(ECO_START) --eco $(ECO_RESULTS)/6_final.odb \
-		--steps $(ECO_RESULTS)/6_1_eco_steps.tsv --run '$(ECO_RUN)' --out eco/changes.csv
+		--steps $(ECO_RESULTS)/6_1_eco_steps.tsv --swaps $(ECO_RESULTS)/6_1_eco_vt_swaps.tsv --run '$(ECO_RUN)' --out eco/changes.csv

@@ -7,6 +7,7 @@ from pathlib import Path
 import odb
 
 FILL = re.compile(r"^(FILLER|DECAP)")
+VT = re.compile(r"_(R|L|SL)$")
 
 
 def fail(message):
@@ -35,6 +36,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="the database that the ECO started from")
 parser.add_argument("--eco", required=True, help="the ECO's final database")
 parser.add_argument("--steps", required=True, help="the repair step of each new cell, as the ECO script wrote it")
+parser.add_argument("--swaps", required=True,
+                    help="the cells that the second round swapped to LVT, with the reason, as eco_vt.tcl wrote them")
 parser.add_argument("--run", required=True, help="the run that made the ECO's database")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -43,12 +46,17 @@ steps = {}
 for line in Path(args.steps).read_text().splitlines():
     name, step = line.split("\t")
     steps[name] = step
+swaps = {}
+for line in Path(args.swaps).read_text().splitlines():
+    name, reason = line.split("\t")
+    swaps[name] = reason
 before = cells(load(args.start))
 after = cells(load(args.eco))
 
 # CHANGES
 # New cells take the step that made them (transition, hold or setup). A cell of the start database with another
-# master is resized, and moves only if the legalizer made room for its new size.
+# master is resized, and moves only if the legalizer made room for its new size. A cell that the second round
+# swapped to LVT for transition or setup says so; if its function or size changed too, the first round resized it.
 rows = []
 for name, (master, x, y, orient) in sorted(after.items()):
     old = before.get(name)
@@ -60,7 +68,14 @@ for name, (master, x, y, orient) in sorted(after.items()):
         change = "resized" if old[0] != master else "moved"
         if old[0] != master and old[1:] != (x, y, orient):
             change = "resized and moved"
-        rows.append([name, master, f"{x:.3f}", f"{y:.3f}", orient, change, "resize" if old[0] != master else "legalization",
+        reason = "resize" if old[0] != master else "legalization"
+        if name in swaps:
+            vt = "SLVT" if master.endswith("_SL") else "LVT"
+            if VT.sub("", old[0]) == VT.sub("", master):
+                reason = f"{vt} swap for {swaps[name]}"
+            else:
+                reason = f"resize then {vt} swap for {swaps[name]}"
+        rows.append([name, master, f"{x:.3f}", f"{y:.3f}", orient, change, reason,
                      old[0], f"{old[1]:.3f} {old[2]:.3f} {old[3]}"])
 removed = sorted(set(before) - set(after))
 for name in removed:
