@@ -32,18 +32,20 @@ ci: test-model
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_GLOBAL_PLACED) -j 8 --out build/signoff/ci_early
 
 # SIGN-OFF
-# Both revisions from a clean checkout: the base to GDS and its whole sign-off run, then the ECO on the base's
-# routed database (it reads the base sign-off's extraction) and its whole sign-off run, the hand-off views of both,
-# and the project's own checks. Every part runs even when an earlier one fails, and any failure fails the target.
+# Both revisions from a clean checkout: the base to GDS, its whole sign-off run and the project's own checks of it;
+# then the ECO on the base's routed database (it reads the base sign-off's extraction), its whole sign-off run, the
+# hand-off views of both and the ECO's own checks. Every part runs even when an earlier one fails, and any failure
+# fails the target. The sign-off runs have the machine to themselves, so they take more threads than a flow stage.
 SIGNOFF_ECO_CONFIG := signoff/match_slice_eco.toml
+SIGNOFF_THREADS ?= 12
 
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(PNR_THREADS) --out build/signoff/match_slice || status=1; \
-	$(MAKE) --no-print-directory eco && \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(PNR_THREADS) --out build/signoff/match_slice_eco || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/match_slice || status=1; \
 	$(MAKE) --no-print-directory checks checks-bad || status=1; \
+	$(MAKE) --no-print-directory eco && \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/match_slice_eco || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory checks-eco checks-eco-bad || status=1; \
 	exit $$status
 
