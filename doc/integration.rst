@@ -2,13 +2,13 @@ Literal match slice: integration notes
 ======================================
 
 ``match_slice`` is a flat hard block on ASAP7, 316.224 x 82.08 um, with
-about 55,000 placed cells and 13 fakeram macros inside. It has two
+57,523 placed standard cells and 13 fakeram macros inside. It has two
 asynchronous clocks, two asynchronous resets, 16 scan chains and one
 supply pair. These notes give what the top needs to place, connect and
-time it. The figures come from run full-3, the base revision (RTL 810858b,
-flow of ab9208e), taken from its final database before the route repair
-stage, and those of the views were read from that database by
-``make views-base``. The block is not signed off yet (see Open items).
+time it. The figures come from run full-4, the base revision (RTL 810858b),
+whose whole sign-off run gave SIGNOFF PASS, and those of the views were
+read from its final database by ``make views-base`` at commit ec8c787.
+The ECO revision's figures are in its own section below.
 
 Revisions and views
 -------------------
@@ -94,23 +94,21 @@ Notes on the views:
 * The models are per mode, so the top times func and shift separately, as
   the block's sign-off does.
 * ASAP7 has one extraction rule set, so the SS and FF SPEF hold the same
-  extraction. setRC.tcl gives the vias their resistance. For full-3 the
-  values equal those of the sign-off SPEF (only the hierarchy divider
-  differs).
+  extraction. setRC.tcl gives the vias their resistance. For full-4 every
+  line of the SS view equals the sign-off SPEF's except the date, the
+  hierarchy divider and the escaping of ``/`` in names (compared line by
+  line).
 * The written SDC has every object resolved on the final netlist. The port
   delays refer to the register whose clock arrival is nearest the mean at
-  SS, which in the func SDC is
-  ``g_lane[1].u_lane/u_queue/g_bank[1].g_entry[13].entry_q[17]$_DFF_P_/CLK``
-  for ``core_clk`` and ``g_lane[1].u_fifo/g_entry[7].word_q[9]$_DFF_P_/CLK``
-  for ``pkt_clk`` (full-3). Read back on the netlist and SPEF, the func SDC
-  gives setup -1.4 ps and hold +3.2 ps at SS, the sign-off figures. The
-  shift SDC gives setup +584.0 ps at FF as sign-off does, but hold -11.9 ps
-  against sign-off's -4.1 ps. Its worst path is ``scan_in[15]`` into the
-  first flop of chain 15, which sign-off reads at -3.8 ps. The shift SDC's
-  ``pkt_clk`` port delays refer to ``u_demux/write_entry_q[51]$_DFF_P_/CLK``,
-  picked in our session, where the registers behind clock gates have no
-  arrival in shift mode (see Clocks). That register's clock arrives about
-  8 ps earlier at FF than that of the register sign-off refers to.
+  SS. Read back on the netlist and SPEF of full-4, the func SDC gives
+  setup +13.3 ps and hold +17.9 ps at SS, sign-off's figures (+13.32 and
+  +17.86 ps). The shift SDC gives setup +590.2 ps and hold +3.1 ps at FF;
+  sign-off reads +590.24 ps and +2.12 ps. Sign-off's worst shift hold path
+  (a scan hop into a filter window register) ends behind a clock gate, and
+  in our session such registers have no arrival in shift mode (see
+  Clocks); our worst is ``scan_in[13]`` into the first flop of its chain.
+  The shift SDC's port delays refer to a register picked in our session,
+  for the same reason.
 * The two fakeram cells of the GDS (13 instances) are empty, because the
   kit ships these macros without layout. The top's DRC and LVS must treat
   them as black boxes.
@@ -126,7 +124,7 @@ each pin next to its logic, so the bits of a bus are not in index order
 along the edge. The scan pins follow their cells (see Scan). Exact centres
 are in pins.txt.
 
-.. list-table:: Pins of full-3, position along the edge from the south-west corner
+.. list-table:: Pins of full-4 (the same as full-3's), position along the edge from the south-west corner
    :header-rows: 1
 
    * - Ports
@@ -187,17 +185,17 @@ of the top's grid down to those pins adds to the block's own:
    :header-rows: 1
 
    * - Rail
-     - Block's own drop (full-3)
+     - Block's own drop (full-4)
      - Left for the top
    * - ``VDD``
-     - 0.70% (4.9 mV)
-     - 2.30%
+     - 0.72% (5.0 mV)
+     - 2.28%
    * - ``VSS``
      - 1.10% (7.7 mV)
      - 1.90%
 
 The block drew 91.6 mW on the bench workload at 888.8 ps, 78.3 mW of it
-the macros' stated power (sign-off, full-3).
+the macros' stated power (sign-off, full-4).
 
 Clocks
 ------
@@ -235,7 +233,7 @@ are those that capture an input or launch an output of the mode's timed
 ports. Their offset is measured from the mean of all the clock's
 registers, because the port budgets count from that mean.
 
-.. list-table:: Func mode, full-3 (clocks_func_SS.txt, clocks_func_FF.txt)
+.. list-table:: Func mode, full-4 (clocks_func_SS.txt, clocks_func_FF.txt)
    :header-rows: 1
 
    * - Clock, corner
@@ -247,37 +245,39 @@ registers, because the port budgets count from that mean.
      - Furthest from mean (ps)
    * - ``core_clk``, SS
      - 8,797
-     - 616.4
-     - 550.9 to 696.4
+     - 609.1
+     - 539.5 to 692.4
      - 321
-     - 617.7 to 652.5
-     - 36.0
+     - 606.5 to 649.5
+     - 40.3
    * - ``core_clk``, FF
      - 8,797
-     - 340.1
-     - 303.8 to 391.0
+     - 335.3
+     - 298.6 to 385.7
      - 321
-     - 343.8 to 358.5
-     - 18.3
+     - 336.4 to 355.1
+     - 19.8
    * - ``pkt_clk``, SS
      - 2,163
-     - 517.2
-     - 465.1 to 569.5
+     - 512.5
+     - 462.5 to 562.0
      - 148
-     - 496.9 to 535.9
-     - 20.3
+     - 494.2 to 528.8
+     - 18.3
    * - ``pkt_clk``, FF
      - 2,163
-     - 283.7
-     - 250.8 to 316.5
+     - 281.5
+     - 250.5 to 310.8
      - 148
-     - 267.7 to 295.5
-     - 16.0
+     - 267.3 to 291.2
+     - 14.2
 
 The sign-off limit on the port registers' offset is 5% of the period,
 44.4 ps for ``core_clk`` and 62.5 ps for ``pkt_clk``. Sign-off read
-36.1 ps for ``core_clk`` and 20.3 ps for ``pkt_clk`` at SS (full-3), on the
-same registers as the table. The top's tree must
+40.4 ps for ``core_clk`` and 18.3 ps for ``pkt_clk`` at SS (full-4), on the
+same registers as the table. ``core_clk`` has the least room of the
+block's sign-off figures; it grew from 36.1 ps in full-3, and the cause
+was not traced. The top's tree must
 deliver each clock to the block's pin earlier than to its own registers
 that talk to the block, by the block's mean latency in the table, or the
 port budgets below do not hold.
@@ -285,7 +285,7 @@ port budgets below do not hold.
 In shift mode OpenSTA passes no edge through a clock gate whose test enable
 is held at 1, so 5,760 ``core_clk`` and 1,992 ``pkt_clk`` registers have no
 arrival in our sessions. The remaining registers read the same latencies as
-in func mode (``core_clk`` 614.9 ps mean at SS). Sign-off times the gated
+in func mode (``core_clk`` 608.1 ps mean at SS, full-4). Sign-off times the gated
 registers too.
 
 Resets
@@ -368,13 +368,16 @@ from registers, and ``out_ready`` drives only its lane's queue pop logic.
 Ports without a budget in a mode are bounded at 888.8 ps with clock latency
 ignored and have no hold check there.
 
-Hold at the ports is thin, and in full-3 two inputs miss at FF. Sign-off
-read -0.8 ps from ``in_data[53]`` into ``u_demux/write_entry_q[53]`` (func)
-and -3.8 ps from ``scan_in[15]`` into the first flop of chain 15 (shift).
-The registers that capture ``out_ready`` read +4.1 ps and more. The
-models' hold arcs assume no driver, so the top's own timing with its real
-drivers decides these paths, and a driver with a faster edge than a BUFx4
-needs hold margin at the top.
+Hold at the ports is thin at FF. Read on the views of full-4 (netlist,
+FF SPEF and the mode's SDC, with the FF libraries), the worst input paths
+are +8.2 ps from ``in_*`` into ``u_demux/write_entry_q[57]``, +5.9 ps
+from ``out_ready[1]`` into the lane 1 queue's level register (func), and
++3.1 ps from ``scan_in[13]`` into the first flop of its chain (shift).
+Sign-off's hold reports list no port path among the 110 worst at FF;
+at SS it reads +17.9 ps on ``out_ready[2]``. The outputs hold by 70 ps
+and more. The models' hold arcs assume no driver, so the top's own timing
+with its real drivers decides these paths, and a driver with a faster edge
+than a BUFx4 needs hold margin at the top.
 
 Scan
 ----
@@ -384,7 +387,7 @@ Every flop is a rising-edge scan flop (``SDFH``) on one of 16 chains.
 operation. In shift mode both clocks run at 10 ns and ``scan_en`` is held
 high.
 
-.. list-table:: Chains of full-3 (our scan chain check on the final database)
+.. list-table:: Chains of full-4 (our scan chain check on the final database)
    :header-rows: 1
 
    * - Chains
@@ -448,10 +451,9 @@ Rebuilding
 The ECO revision's database, GDS and further SDC files are set by
 ``VIEWS_ECO_DB``, ``VIEWS_ECO_GDS`` and ``VIEWS_ECO_SDC`` (eco/targets.sdc),
 and its folder by ``VIEWS_ECO_NAME``. Each view session uses one thread, so ``make -j 4
-views`` runs four at a time. The base revision's views of full-3 took
-about 11 minutes with ``-j 3`` (7 for the views, 3.5 for reading them back)
-while the base sign-off ran beside them. A second ``make views-base`` with
-nothing changed took 6 s (full-2).
+views`` runs four at a time. The base revision's views of full-4 took
+8 min 35 s with ``-j 3``, beside the ECO's repairs on 4 threads. A second
+``make views-base`` with nothing changed took 6 s (full-2).
 
 ``make signoff`` rebuilds both revisions in this order: the base to GDS,
 the base sign-off, ``make eco``, the ECO sign-off, ``make views``, and our
