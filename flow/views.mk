@@ -14,6 +14,9 @@ VIEWS_ECO_GDS ?= $(dir $(VIEWS_ECO_DB))6_final.gds
 # SDC files that a revision's sign-off reads after the mode's own and common.sdc
 VIEWS_BASE_SDC ?=
 VIEWS_ECO_SDC ?= eco/targets.sdc
+# Libraries that a revision's sessions load beyond the flow's RVT and LVT: the ECO's second round may use SLVT cells
+VIEWS_BASE_LIBS ?=
+VIEWS_ECO_LIBS ?= $(ECO_VT_LIBS)
 
 VIEWS_MODES := func shift
 VIEWS_CORNERS := SS FF
@@ -36,7 +39,7 @@ define views_hash
 endef
 
 # RULES OF ONE REVISION
-# $(1) revision, $(2) final database, $(3) GDS, $(4) further SDC files
+# $(1) revision, $(2) final database, $(3) GDS, $(4) further SDC files, $(5) further library settings
 define views_revision
 $(VIEWS_WORK)/$(1)/stamps/gds.hash: $(3) FORCE
 	$$(call views_hash,$(1) gds,$(3),)
@@ -49,15 +52,15 @@ $(VIEWS_WORK)/$(1)/stamps/gds.done: $(VIEWS_WORK)/$(1)/stamps/gds.hash
 # abstract, netlists, pins and parasitics
 $(VIEWS_WORK)/$(1)/stamps/layout.hash: $(2) FORCE
 	$$(call views_hash,$(1) layout,$(2) flow/scripts/views_layout.tcl $$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-		$$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,$$(VIEWS_TOOLS))
+		$$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,$$(VIEWS_TOOLS) $(subst ',,$(5)))
 
 $(VIEWS_WORK)/$(1)/stamps/layout.done: $(VIEWS_WORK)/$(1)/stamps/layout.hash
 	rm -f $$@
-	$$(VIEWS_ORFS) WORK_HOME=$(VIEWS_WORK)/$(1)/work RUN_SCRIPT=$(abspath flow/scripts/views_layout.tcl) \
+	$$(VIEWS_ORFS) $(5) WORK_HOME=$(VIEWS_WORK)/$(1)/work RUN_SCRIPT=$(abspath flow/scripts/views_layout.tcl) \
 		RUN_LOG_NAME_STEM=layout CORNER=WC VIEWS_DB=$(2) VIEWS_OUT=$(VIEWS_WORK)/$(1)
 	cp $$< $$@
 
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_session,$(1),$(2),$(mode),$(corner),$(4))))
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_session,$(1),$(2),$(mode),$(corner),$(4),$(5))))
 
 $(VIEWS_WORK)/$(1)/stamps/read.hash: $(VIEWS_STEPS:%=$(VIEWS_WORK)/$(1)/stamps/%.done) FORCE
 	$$(call views_hash,$(1) read check,$$(filter %.done,$$^) $(VIEWS_SCRIPTS),$$(VIEWS_TOOLS))
@@ -69,11 +72,11 @@ $(VIEWS_WORK)/$(1)/stamps/read.done: $(VIEWS_WORK)/$(1)/stamps/read.hash
 endef
 
 # timing model and constraints of one mode at one corner
-# $(1) revision, $(2) final database, $(3) mode, $(4) corner, $(5) further SDC files
+# $(1) revision, $(2) final database, $(3) mode, $(4) corner, $(5) further SDC files, $(6) further library settings
 define views_session
 $(VIEWS_WORK)/$(1)/stamps/model_$(3)_$(4).hash: $(VIEWS_WORK)/$(1)/stamps/layout.done FORCE
 	$$(call views_hash,$(1) model $(3) $(4),$(VIEWS_WORK)/$(1)/stamps/layout.hash flow/constraints/$(3).sdc \
-		flow/constraints/common.sdc $(5) /opt/signoff/sdc.tcl flow/scripts/views_model.tcl,$$(VIEWS_TOOLS) $(4))
+		flow/constraints/common.sdc $(5) /opt/signoff/sdc.tcl flow/scripts/views_model.tcl,$$(VIEWS_TOOLS) $(4) $(subst ',,$(6)))
 
 $(VIEWS_WORK)/$(1)/stamps/model_$(3)_$(4).done: $(VIEWS_WORK)/$(1)/stamps/model_$(3)_$(4).hash
 	rm -f $$@
@@ -82,7 +85,7 @@ $(VIEWS_WORK)/$(1)/stamps/model_$(3)_$(4).done: $(VIEWS_WORK)/$(1)/stamps/model_
 	{ cat flow/constraints/$(3).sdc; sed '/^set_driving_cell/d' flow/constraints/common.sdc; $(if $(5),cat $(5);) } \
 		> $(VIEWS_WORK)/$(1)/work/model_$(3)_$(4).sdc
 	! grep -q set_driving_cell $(VIEWS_WORK)/$(1)/work/model_$(3)_$(4).sdc
-	$$(VIEWS_ORFS) WORK_HOME=$(VIEWS_WORK)/$(1)/work RUN_SCRIPT=$(abspath flow/scripts/views_model.tcl) \
+	$$(VIEWS_ORFS) $(6) WORK_HOME=$(VIEWS_WORK)/$(1)/work RUN_SCRIPT=$(abspath flow/scripts/views_model.tcl) \
 		RUN_LOG_NAME_STEM=model_$(3)_$(4) CORNER=$(VIEWS_ORFS_CORNER.$(4)) VIEWS_DB=$(2) \
 		VIEWS_SPEF=$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(4).spef VIEWS_SDC=$(VIEWS_WORK)/$(1)/work/model_$(3)_$(4).sdc \
 		VIEWS_LIBRARY=$(1)_$(3)_$(4) VIEWS_MODEL=$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(3)_$(4).lib
@@ -91,11 +94,11 @@ $(VIEWS_WORK)/$(1)/stamps/model_$(3)_$(4).done: $(VIEWS_WORK)/$(1)/stamps/model_
 # The SDC view is written at SS. Both corners report clock latency and skew.
 $(VIEWS_WORK)/$(1)/stamps/constraints_$(3)_$(4).hash: $(VIEWS_WORK)/$(1)/stamps/layout.done FORCE
 	$$(call views_hash,$(1) constraints $(3) $(4),$(VIEWS_WORK)/$(1)/stamps/layout.hash flow/constraints/$(3).sdc \
-		flow/constraints/common.sdc $(5) /opt/signoff/sdc.tcl flow/scripts/views_constraints.tcl,$$(VIEWS_TOOLS) $(4))
+		flow/constraints/common.sdc $(5) /opt/signoff/sdc.tcl flow/scripts/views_constraints.tcl,$$(VIEWS_TOOLS) $(4) $(subst ',,$(6)))
 
 $(VIEWS_WORK)/$(1)/stamps/constraints_$(3)_$(4).done: $(VIEWS_WORK)/$(1)/stamps/constraints_$(3)_$(4).hash
 	rm -f $$@
-	$$(VIEWS_ORFS) WORK_HOME=$(VIEWS_WORK)/$(1)/work RUN_SCRIPT=$(abspath flow/scripts/views_constraints.tcl) \
+	$$(VIEWS_ORFS) $(6) WORK_HOME=$(VIEWS_WORK)/$(1)/work RUN_SCRIPT=$(abspath flow/scripts/views_constraints.tcl) \
 		RUN_LOG_NAME_STEM=constraints_$(3)_$(4) CORNER=$(VIEWS_ORFS_CORNER.$(4)) VIEWS_DB=$(2) VIEWS_MODE=$(3) \
 		VIEWS_CORNER=$(4) VIEWS_SPEF=$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(4).spef \
 		VIEWS_SDC_FILES='$(abspath flow/constraints/$(3).sdc flow/constraints/common.sdc $(5))' \
@@ -105,8 +108,8 @@ $(VIEWS_WORK)/$(1)/stamps/constraints_$(3)_$(4).done: $(VIEWS_WORK)/$(1)/stamps/
 
 endef
 
-$(eval $(call views_revision,$(VIEWS_DESIGN),$(VIEWS_BASE_DB),$(VIEWS_BASE_GDS),$(VIEWS_BASE_SDC)))
-$(eval $(call views_revision,$(VIEWS_ECO_NAME),$(VIEWS_ECO_DB),$(VIEWS_ECO_GDS),$(VIEWS_ECO_SDC)))
+$(eval $(call views_revision,$(VIEWS_DESIGN),$(VIEWS_BASE_DB),$(VIEWS_BASE_GDS),$(VIEWS_BASE_SDC),$(VIEWS_BASE_LIBS)))
+$(eval $(call views_revision,$(VIEWS_ECO_NAME),$(VIEWS_ECO_DB),$(VIEWS_ECO_GDS),$(VIEWS_ECO_SDC),$(VIEWS_ECO_LIBS)))
 
 views-base: $(VIEWS_WORK)/$(VIEWS_DESIGN)/stamps/read.done
 views-eco: $(VIEWS_WORK)/$(VIEWS_ECO_NAME)/stamps/read.done

@@ -105,14 +105,15 @@ checks-bad: $(CHECKS_DB)
 
 # ECO
 # The ECO's own targets: hold buffers at most 10% of the cell area, at most 3% of the start database's placed
-# instances moved, and the macros where they were.
+# instances moved, and the macros where they were. The SLVT share keeps the base's limit; the ECO's second round
+# may use SLVT cells.
 CHECKS_ECO_START ?= $(CHECKS_PNR_RESULTS)/6_final.odb
 CHECKS_ECO_DB ?= build/pnr/results/asap7/match_slice/eco/6_final.odb
 CHECKS_ECO_HOLD_LIMIT := 10
 
-.PHONY: checks-eco checks-eco-bad check-eco-hold check-eco-moved check-eco-macros check-eco-clock-slew
+.PHONY: checks-eco checks-eco-bad check-eco-hold check-eco-moved check-eco-macros check-eco-clock-slew check-eco-slvt
 
-checks-eco: check-eco-hold check-eco-moved check-eco-macros check-eco-clock-slew
+checks-eco: check-eco-hold check-eco-moved check-eco-macros check-eco-clock-slew check-eco-slvt
 
 check-eco-hold:
 	$(CHECKS_PYTHON) scripts/check_cells.py hold $(CHECKS_ECO_DB) --limit $(CHECKS_ECO_HOLD_LIMIT)
@@ -125,6 +126,9 @@ check-eco-macros:
 
 check-eco-clock-slew:
 	$(MAKE) --no-print-directory check-clock-slew CHECKS_DB=$(CHECKS_ECO_DB) CHECKS_SPEF=$(CHECKS_ECO_DB:.odb=.spef)
+
+check-eco-slvt:
+	$(CHECKS_PYTHON) scripts/check_cells.py slvt $(CHECKS_ECO_DB)
 
 checks-eco-bad: $(CHECKS_ECO_DB)
 	@mkdir -p $(CHECKS_BAD)
