@@ -186,3 +186,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 2,254 added
      - not counted
      - eco_probe_4.rst
+   * - eco-2
+     - ECO (``make eco`` of cd352c3) on full-4, routed, then its second round of threshold-voltage swaps; logs lost with the machine
+     - 810858b
+     - -24.4 after the first round's route, +5.5 after the second round (script's view, extracted)
+     - -398.7, then 0
+     - +4.4, then +1.9 at 10 ps uncertainty (script's view)
+     - n/a
+     - 0 (router)
+     - 2,254 added, 195 swapped
+     - not counted
+     - eco_2.rst
