@@ -421,7 +421,9 @@ hops. The repair therefore aims at 5 ps of setup slack and 12 ps of hold
 slack (``PNR_SETUP_MARGIN``, ``PNR_HOLD_MARGIN``). That cost 2,212 hold
 buffers more than a 5 ps hold margin, 2.29% of cell area in hold buffers
 against the 7% limit (experiment margins-1), and run full-4 signed off
-with setup +13.3 ps and hold +2.1 ps. After routing, the route repair stage
+with setup +13.3 ps and hold +2.1 ps. The clean-checkout run of record,
+clean-1 (commit 1e7328f), signed off with setup +11.8 ps and hold +2.3 ps
+and 2.37% of cell area in hold buffers. After routing, the route repair stage
 extracts the design and repairs only where setup or hold is missed there;
 a design that meets both keeps its routes, since a second detailed route
 costs about as much as the first.

@@ -197,3 +197,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 2,254 added, 195 swapped
      - not counted
      - eco_2.rst
+   * - clean-1
+     - ``make signoff`` on a clean clone of 1e7328f: base to GDS, whole ``signoff run`` SIGNOFF PASS, ``make checks checks-bad`` pass; the ECO part stopped at the session's end
+     - 810858b
+     - +11.8 at SS, sign-off (func)
+     - 0
+     - +2.3 at FF, sign-off
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 57,523 (sign-off count)
+     - 8,783.2
+     - clean_1.rst
