@@ -456,26 +456,26 @@ views`` runs four at a time. The base revision's views of full-4 took
 ``make views-base`` with nothing changed took 6 s (full-2).
 
 ``make signoff`` rebuilds both revisions in this order: the base to GDS,
-the base sign-off, ``make eco``, the ECO sign-off, ``make views``, and our
-checks. Every part runs even when an earlier one fails, and any failure
-fails the target.
+the base sign-off, our checks of the base and their bad inputs,
+``make eco``, the ECO sign-off, ``make views``, and our checks of the ECO
+and their bad inputs. Every part runs even when an earlier one fails, and
+any failure fails the target. On a clean clone (run clean-1) the base's
+part took 4 h 15 min.
 
 Open items
 ----------
 
-* The block is not signed off. The first sign-off run on full-3, on the
-  database before the route repair stage, ended SIGNOFF FAIL with 27 checks
-  passed. Setup missed by 1.4 ps at SS (``out_ready[0]`` into a level
-  register of the lane 0 queue) and hold by 4.1 ps at FF (18 endpoints,
-  the worst a scan hop from the demux into the lane 0 FIFO), and the record
-  check failed on the wire length. Both slew misses of full-2 are gone (clock pins 49.7 ps at
-  TT against 60 ps, data 142.6 ps at SS against 150 ps).
-* The base's final sign-off after the route repair stage is running, and
-  its result is open. The repaired database will change the figures of
-  these notes, and ``make views-base`` will rewrite the views from it.
-* The ECO revision has not been built on full-3, so its database and views
-  do not exist yet. Its view rules ran on full-2's database under another
-  name, with eco/targets.sdc, and every view read back.
+* The base is signed off: the clean-checkout run clean-1 (commit 1e7328f)
+  gave SIGNOFF PASS, with setup +11.8 ps at SS and hold +2.3 ps at FF. The
+  figures of these notes and the views are still those of full-4, the
+  earlier signed-off pass, whose database differs from clean-1's in its
+  detailed routes (clean-1's sign-off figures differ from full-4's by at
+  most 1.5 ps in slack and 0.3 ps in port skew). ``make views-base`` has
+  not yet run on clean-1's database.
+* The ECO revision has no signed-off database. Its first complete route on
+  full-4 (run eco-2) needed a second round of threshold-voltage swaps,
+  which left one transition pin at about 100.5 ps; its views and the
+  figures of this revision are still to come from a run on clean-1.
 * The views have not been read by a top-level flow. No top has placed the
   abstract, timed the models against flat timing, or run DRC and LVS with
   the GDS.
