@@ -242,6 +242,30 @@ Own checks
 The two ``not_a_database`` lines are the utilization and clock-group
 checks, whose bad input is a file that is not a database.
 
+The ECO part (stopped)
+----------------------
+
+After the base's checks, ``make signoff`` went on to ``make eco`` on
+clean-1's final database at 15:25. Its first round, in the script's view
+at the ECO's targets on clean-1's sign-off extraction::
+
+    [INFO FLW-0990] Start database at the ECO's targets: setup WNS 3.7 ps, TNS 0.0 ps, 0 endpoints; hold WNS -2.7 ps, 1 endpoints; 2632 slew violations
+    [INFO RSZ-0039] Resized 513 instances.
+    [INFO RSZ-0038] Inserted 2183 buffers in 1278 nets.
+    [INFO FLW-0995] Transition round 1: 9 drivers of pins over the target less the margin
+    [INFO FLW-0995] Transition round 2: 2 drivers of pins over the target less the margin
+    [INFO FLW-0990] After transition repair: setup WNS -47.5 ps, TNS -1641.4 ps, 78 endpoints; hold WNS -8.1 ps, 4 endpoints; 0 slew violations
+    [INFO FLW-0990] After setup repair: setup WNS 1.6 ps, TNS 0.0 ps, 0 endpoints; hold WNS -8.1 ps, 5 endpoints; 0 slew violations
+    [INFO RSZ-0032] Inserted 36 hold buffers.
+    [INFO FLW-0990] After hold repair: setup WNS 1.6 ps, TNS 0.0 ps, 0 endpoints; hold WNS 5.0 ps, 0 endpoints; 0 slew violations
+    [INFO FLW-0991] ECO: 2220 instances added, 4813 nets to route again
+
+The two drivers left in round 2 are SDFHx1 flops of filter window
+registers, which have no stronger twin; at the full 100 ps target no pin
+is over. The figures are close to eco-2's on full-4 (2,254 added, 4,858
+nets). Its detailed route started at about 15:31 and was stopped with the
+session, so the ECO revision has no result from this run.
+
 Layout
 ------
 
