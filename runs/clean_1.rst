@@ -14,8 +14,8 @@ earlier commit, with its margins given on make's command line; this run
 rebuilds everything from the RTL.
 
 ``make signoff`` goes on to the ECO revision after the base's checks. That
-part of the run was stopped when the session ended and is not part of this
-record.
+part could not finish within the working session; what it did before its
+detailed route is listed at the end.
 
 Time by stage
 -------------
@@ -242,8 +242,8 @@ Own checks
 The two ``not_a_database`` lines are the utilization and clock-group
 checks, whose bad input is a file that is not a database.
 
-The ECO part (stopped)
-----------------------
+The ECO part, unfinished
+------------------------
 
 After the base's checks, ``make signoff`` went on to ``make eco`` on
 clean-1's final database at 15:25. Its first round, in the script's view
@@ -263,8 +263,10 @@ at the ECO's targets on clean-1's sign-off extraction::
 The two drivers left in round 2 are SDFHx1 flops of filter window
 registers, which have no stronger twin; at the full 100 ps target no pin
 is over. The figures are close to eco-2's on full-4 (2,254 added, 4,858
-nets). Its detailed route started at about 15:31 and was stopped with the
-session, so the ECO revision has no result from this run.
+nets). Its detailed route started at about 15:31 and was still running
+when this record was written; the end of the working session stops it
+about two hours short of its end, so the ECO revision has no result from
+this run.
 
 Layout
 ------

@@ -30,9 +30,9 @@ figures are close to full-4's (the earlier pass, which started from a
 placed database of another commit) but not equal: the detailed router's
 first pass already differs.
 
-The same `make signoff` then goes on to the ECO revision; that part was
-stopped by the end of the working session, so `match_slice_eco` has no
-result yet (see Open).
+The same `make signoff` then went on to the ECO revision, whose detailed
+route could not finish within the working session, so `match_slice_eco`
+has no result yet (see Open).
 
 The RTL changed once after its freeze, for the end-of-packet record
 (second review, R4; see RTL freeze in doc/plan.rst): every data packet now
