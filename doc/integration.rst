@@ -5,9 +5,12 @@ Literal match slice: integration notes
 57,523 placed standard cells and 13 fakeram macros inside. It has two
 asynchronous clocks, two asynchronous resets, 16 scan chains and one
 supply pair. These notes give what the top needs to place, connect and
-time it. The figures come from run full-4, the base revision (RTL 810858b),
+time it. The figures come from run clean-1, the base revision's run of
+record (``make signoff`` on a clean clone of commit 1e7328f, RTL 810858b),
 whose whole sign-off run gave SIGNOFF PASS, and those of the views were
-read from its final database by ``make views-base`` at commit ec8c787.
+read from its final database by ``make views-base`` of the same clone
+(12 min with ``-j 3``, beside other runs), except where a figure names
+full-4, the earlier signed-off pass.
 The ECO revision's figures are in its own section below.
 
 Revisions and views
@@ -94,21 +97,22 @@ Notes on the views:
 * The models are per mode, so the top times func and shift separately, as
   the block's sign-off does.
 * ASAP7 has one extraction rule set, so the SS and FF SPEF hold the same
-  extraction. setRC.tcl gives the vias their resistance. For full-4 every
-  line of the SS view equals the sign-off SPEF's except the date, the
-  hierarchy divider and the escaping of ``/`` in names (compared line by
-  line).
+  extraction. setRC.tcl gives the vias their resistance. For clean-1 each
+  of the 3,347,322 lines of the SS view equals the sign-off SPEF's once
+  the date and divider lines are left out and the escaping of ``/`` in
+  names is undone (compared line by line).
 * The written SDC has every object resolved on the final netlist. The port
   delays refer to the register whose clock arrival is nearest the mean at
-  SS. Read back on the netlist and SPEF of full-4, the func SDC gives
-  setup +13.3 ps and hold +17.9 ps at SS, sign-off's figures (+13.32 and
-  +17.86 ps). The shift SDC gives setup +590.2 ps and hold +3.1 ps at FF;
-  sign-off reads +590.24 ps and +2.12 ps. Sign-off's worst shift hold path
-  (a scan hop into a filter window register) ends behind a clock gate, and
-  in our session such registers have no arrival in shift mode (see
-  Clocks); our worst is ``scan_in[13]`` into the first flop of its chain.
-  The shift SDC's port delays refer to a register picked in our session,
-  for the same reason.
+  SS. Read back on the netlist and SPEF of clean-1 (read_check.log), the
+  func SDC gives setup +11.8 ps and hold +18.7 ps at SS, sign-off's figures
+  (+11.85 and +18.67 ps). The shift SDC gives setup +590.3 ps and hold
+  +2.8 ps at FF; sign-off reads +590.26 ps and +2.28 ps. Sign-off's worst
+  shift hold path (a scan hop into a filter window register) ends behind a
+  clock gate, and in our session such registers have no arrival in shift
+  mode (see Clocks). On full-4 our worst was ``scan_in[13]`` into the
+  first flop of its chain; on clean-1 it was not looked up. The shift
+  SDC's port delays refer to a register picked in our session, for the
+  same reason.
 * The two fakeram cells of the GDS (13 instances) are empty, because the
   kit ships these macros without layout. The top's DRC and LVS must treat
   them as black boxes.
@@ -124,7 +128,7 @@ each pin next to its logic, so the bits of a bus are not in index order
 along the edge. The scan pins follow their cells (see Scan). Exact centres
 are in pins.txt.
 
-.. list-table:: Pins of full-4 (the same as full-3's), position along the edge from the south-west corner
+.. list-table:: Pins of clean-1 (the same as full-3's and full-4's), position along the edge from the south-west corner
    :header-rows: 1
 
    * - Ports
@@ -185,7 +189,7 @@ of the top's grid down to those pins adds to the block's own:
    :header-rows: 1
 
    * - Rail
-     - Block's own drop (full-4)
+     - Block's own drop (clean-1)
      - Left for the top
    * - ``VDD``
      - 0.72% (5.0 mV)
@@ -195,7 +199,7 @@ of the top's grid down to those pins adds to the block's own:
      - 1.90%
 
 The block drew 91.6 mW on the bench workload at 888.8 ps, 78.3 mW of it
-the macros' stated power (sign-off, full-4).
+the macros' stated power (sign-off, clean-1).
 
 Clocks
 ------
@@ -233,7 +237,7 @@ are those that capture an input or launch an output of the mode's timed
 ports. Their offset is measured from the mean of all the clock's
 registers, because the port budgets count from that mean.
 
-.. list-table:: Func mode, full-4 (clocks_func_SS.txt, clocks_func_FF.txt)
+.. list-table:: Func mode, clean-1 (clocks_func_SS.txt, clocks_func_FF.txt)
    :header-rows: 1
 
    * - Clock, corner
@@ -245,39 +249,39 @@ registers, because the port budgets count from that mean.
      - Furthest from mean (ps)
    * - ``core_clk``, SS
      - 8,797
-     - 609.1
-     - 539.5 to 692.4
+     - 608.8
+     - 539.9 to 692.3
      - 321
-     - 606.5 to 649.5
-     - 40.3
+     - 606.8 to 649.4
+     - 40.6
    * - ``core_clk``, FF
      - 8,797
-     - 335.3
-     - 298.6 to 385.7
+     - 335.1
+     - 298.9 to 384.4
      - 321
-     - 336.4 to 355.1
-     - 19.8
+     - 336.6 to 353.8
+     - 18.7
    * - ``pkt_clk``, SS
      - 2,163
-     - 512.5
-     - 462.5 to 562.0
+     - 512.3
+     - 462.5 to 561.7
      - 148
-     - 494.2 to 528.8
-     - 18.3
+     - 494.1 to 528.5
+     - 18.1
    * - ``pkt_clk``, FF
      - 2,163
-     - 281.5
-     - 250.5 to 310.8
+     - 281.3
+     - 250.4 to 310.8
      - 148
-     - 267.3 to 291.2
-     - 14.2
+     - 267.2 to 291.3
+     - 14.0
 
 The sign-off limit on the port registers' offset is 5% of the period,
 44.4 ps for ``core_clk`` and 62.5 ps for ``pkt_clk``. Sign-off read
-40.4 ps for ``core_clk`` and 18.3 ps for ``pkt_clk`` at SS (full-4), on the
+40.6 ps for ``core_clk`` and 18.1 ps for ``pkt_clk`` at SS (clean-1), on the
 same registers as the table. ``core_clk`` has the least room of the
-block's sign-off figures; it grew from 36.1 ps in full-3, and the cause
-was not traced. The top's tree must
+block's sign-off figures; it grew from 36.1 ps in full-3 to 40.4 ps in
+full-4, and the cause was not traced. The top's tree must
 deliver each clock to the block's pin earlier than to its own registers
 that talk to the block, by the block's mean latency in the table, or the
 port budgets below do not hold.
@@ -285,7 +289,7 @@ port budgets below do not hold.
 In shift mode OpenSTA passes no edge through a clock gate whose test enable
 is held at 1, so 5,760 ``core_clk`` and 1,992 ``pkt_clk`` registers have no
 arrival in our sessions. The remaining registers read the same latencies as
-in func mode (``core_clk`` 608.1 ps mean at SS, full-4). Sign-off times the gated
+in func mode (``core_clk`` 607.5 ps mean at SS, clean-1). Sign-off times the gated
 registers too.
 
 Resets
@@ -369,12 +373,14 @@ Ports without a budget in a mode are bounded at 888.8 ps with clock latency
 ignored and have no hold check there.
 
 Hold at the ports is thin at FF. Read on the views of full-4 (netlist,
-FF SPEF and the mode's SDC, with the FF libraries), the worst input paths
+FF SPEF and the mode's SDC, with the FF libraries; not repeated on
+clean-1, whose sign-off hold figures differ from full-4's by less than
+1 ps), the worst input paths
 are +8.2 ps from ``in_*`` into ``u_demux/write_entry_q[57]``, +5.9 ps
 from ``out_ready[1]`` into the lane 1 queue's level register (func), and
 +3.1 ps from ``scan_in[13]`` into the first flop of its chain (shift).
-Sign-off's hold reports list no port path among the 110 worst at FF;
-at SS it reads +17.9 ps on ``out_ready[2]``. The outputs hold by 70 ps
+Sign-off's hold reports of full-4 list no port path among the 110 worst
+at FF; at SS clean-1's sign-off reads +18.7 ps on ``out_ready[2]``. The outputs hold by 70 ps
 and more. The models' hold arcs assume no driver, so the top's own timing
 with its real drivers decides these paths, and a driver with a faster edge
 than a BUFx4 needs hold margin at the top.
@@ -387,7 +393,7 @@ Every flop is a rising-edge scan flop (``SDFH``) on one of 16 chains.
 operation. In shift mode both clocks run at 10 ns and ``scan_en`` is held
 high.
 
-.. list-table:: Chains of full-4 (our scan chain check on the final database)
+.. list-table:: Chains of clean-1, the same as full-4's (our scan chain check on the final database)
    :header-rows: 1
 
    * - Chains
@@ -450,9 +456,12 @@ Rebuilding
 
 The ECO revision's database, GDS and further SDC files are set by
 ``VIEWS_ECO_DB``, ``VIEWS_ECO_GDS`` and ``VIEWS_ECO_SDC`` (eco/targets.sdc),
-and its folder by ``VIEWS_ECO_NAME``. Each view session uses one thread, so ``make -j 4
-views`` runs four at a time. The base revision's views of full-4 took
-8 min 35 s with ``-j 3``, beside the ECO's repairs on 4 threads. A second
+and its folder by ``VIEWS_ECO_NAME``. The ECO revision's sessions also
+load the SLVT libraries (``VIEWS_ECO_LIBS``), since its second round may
+use SLVT cells. Each view session uses one thread, so ``make -j 4
+views`` runs four at a time. The base revision's views of clean-1 took
+12 min with ``-j 3``, beside the ECO's detailed route on 14 threads and a
+CI run. A second
 ``make views-base`` with nothing changed took 6 s (full-2).
 
 ``make signoff`` rebuilds both revisions in this order: the base to GDS,
@@ -467,11 +476,10 @@ Open items
 
 * The base is signed off: the clean-checkout run clean-1 (commit 1e7328f)
   gave SIGNOFF PASS, with setup +11.8 ps at SS and hold +2.3 ps at FF. The
-  figures of these notes and the views are still those of full-4, the
-  earlier signed-off pass, whose database differs from clean-1's in its
-  detailed routes (clean-1's sign-off figures differ from full-4's by at
-  most 1.5 ps in slack and 0.3 ps in port skew). ``make views-base`` has
-  not yet run on clean-1's database.
+  views and the figures of these notes are clean-1's, except the port
+  hold paths, which were read on full-4's views (clean-1's sign-off
+  figures differ from full-4's by at most 1.5 ps in slack and 0.3 ps in
+  port skew).
 * The ECO revision has no signed-off database. Its first complete route on
   full-4 (run eco-2) needed a second round of threshold-voltage swaps,
   which left one transition pin at about 100.5 ps; its views and the
