@@ -69,9 +69,10 @@ Open:
   ECO's sign-off ran, and its logs are lost. The second round's SLVT step,
   added for that last miss, has not run. The ECO must now run on clean-1's
   database.
-- Hand-off views: `make views` builds and reads back both revisions'
-  views; doc/integration.rst gives full-4's figures, and the views have not
-  been rebuilt from clean-1.
+- Hand-off views of the ECO revision. The base's views were rebuilt from
+  clean-1's final database by `make views-base` and each was read back in
+  a fresh session; doc/integration.rst gives clean-1's figures, but for
+  the port hold paths, read on full-4's views.
 - Release 1.0 (`signoff run --release` on each revision and the tag) waits
   for the ECO revision.
 - Time: the base alone took 3 h 54 min to SIGNOFF PASS in clean-1, 2 h 23
@@ -128,10 +129,10 @@ lock,design,bench,coverage,mutants`, the flow through global placement
 without timing-driven mode together with its constraint, layout and
 floorplan checks (and the floorplan check on its planted bad settings), and
 `signoff run --early` on the placed database. `.ci/run` installs what it
-uses and calls it. On a clean clone with an empty HOME it took 856 s at
-453bd39, beside the synthesis and placement of run clean-1 (1,016 s at
-64f4f18 on an idle machine). Later commits change the ECO, the views,
-our ECO checks and documents, which CI does not run.
+uses and calls it. On a clean clone with an empty HOME it took 1,169 s
+at bed8d40, beside a 14-thread detailed route and a views build (856 s at
+453bd39 beside synthesis and placement; 1,016 s at 64f4f18 on an idle
+machine). Later commits change documents only.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base to
 GDS, its whole `signoff run` and our checks of it (`make checks
