@@ -242,6 +242,31 @@ Own checks
 The two ``not_a_database`` lines are the utilization and clock-group
 checks, whose bad input is a file that is not a database.
 
+Views of the base
+-----------------
+
+``make -j 3 views-base`` in the same clone, after the base's checks
+(15:38 to 15:50, beside the ECO's detailed route and a CI run), wrote the
+base's views from clean-1's final database and read each back in a fresh
+session (read_check.log)::
+
+    PASS  match_slice.lef: macro match_slice, 316.224 x 82.080 um, 327 signal pins, supplies VSS (15 shapes), VDD (15 shapes), obstructions on LVTN LVTP RVTN RVTP M1 M2 M3 M4 M5 M6 M7
+    PASS  match_slice_func_SS.lib: library match_slice_func_SS, cell match_slice at 0.63 V, 327 signal pins, supplies {VSS VDD}, arcs setup_rising 109 hold_rising 89 rising_edge 217 min_clock_tree_path 2 max_clock_tree_path 2
+    PASS  match_slice_func_FF.lib: (the same pins and arcs at 0.77 V)
+    PASS  match_slice_shift_SS.lib: library match_slice_shift_SS, cell match_slice at 0.63 V, 327 signal pins, supplies {VSS VDD}, arcs setup_rising 95 hold_rising 2 rising_edge 217 min_clock_tree_path 2 max_clock_tree_path 2
+    PASS  match_slice_shift_FF.lib: (the same pins and arcs at 0.77 V)
+    PASS  match_slice.v with the SS libraries: 57536 cells, 327 signal ports, supply ports {}, match_slice_SS.spef annotates every loaded driver (826 without a load), match_slice_func.sdc: clocks core_clk pkt_clk, worst setup slack 11.8 ps, worst hold slack 18.7 ps
+    PASS  match_slice.v with the FF libraries: 57536 cells, 327 signal ports, supply ports {}, match_slice_FF.spef annotates every loaded driver (826 without a load), match_slice_shift.sdc: clocks core_clk pkt_clk, worst setup slack 590.3 ps, worst hold slack 2.8 ps
+    PASS  match_slice_pg.v with the SS libraries: 88338 cells, 327 signal ports, supply ports {VDD VSS}
+    PASS  match_slice.gds: 1 top cell match_slice, 316.224 x 82.080 um, 190 cells, 2 without shapes (fakeram7_256x34 fakeram_256x64)
+    PASS  signal ports agree: lef.txt liberty_func_FF.txt liberty_func_SS.txt liberty_shift_FF.txt liberty_shift_SS.txt netlist_match_slice.txt netlist_match_slice_pg.txt
+
+The folder paths are shortened here. The SS SPEF view equals the sign-off
+extraction in each of its 3,347,322 lines once the date and divider lines
+are left out and the escaping of ``/`` is undone (a line-by-line
+comparison in a Python session). The integration notes take its figures
+from these views.
+
 The ECO part, unfinished
 ------------------------
 
