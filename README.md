@@ -66,7 +66,8 @@ Open:
   once extracted; a second round of threshold-voltage swaps on the routed
   database (eco/eco_vt.tcl) brought setup to +5.5 ps with one transition
   miss left, in the script's view. That machine was replaced before the
-  ECO's sign-off ran, and its logs are lost. The second round's SLVT step,
+  ECO's whole sign-off ran (a partial run, `--only lock,timing`, agreed
+  with the script's view after the first round), and its logs are lost. The second round's SLVT step,
   added for that last miss, has not run. The ECO must now run on clean-1's
   database.
 - Hand-off views of the ECO revision. The base's views were rebuilt from
