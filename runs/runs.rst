@@ -208,3 +208,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 57,523 (sign-off count)
      - 8,783.2
      - clean_1.rst
+   * - vt-probe-1 (probe)
+     - eco/eco_vt.tcl by hand on clean-1's base database at the ECO's targets; nothing kept
+     - 810858b
+     - +3.7, then +5.1 after 576 swaps (script's view)
+     - 0
+     - -2.7 at 10 ps uncertainty, unchanged by the swaps
+     - n/a
+     - n/a
+     - 576 swapped (517 to LVT, 59 to SLVT), none added; transition misses 2,632 to 52
+     - n/a
+     - vt_probe_1.rst
