@@ -68,8 +68,13 @@ Open:
   miss left, in the script's view. That machine was replaced before the
   ECO's whole sign-off ran (a partial run, `--only lock,timing`, agreed
   with the script's view after the first round), and its logs are lost. The second round's SLVT step,
-  added for that last miss, has not run. The ECO must now run on clean-1's
-  database.
+  added for that last miss, first ran in probe vt-probe-1
+  (runs/vt_probe_1.rst): on clean-1's base, threshold-voltage swaps alone
+  took the misses at the ECO's 100 ps from 2,632 to 52 with setup
+  rising from +3.7 to +5.1 ps, where the first round now inserts 2,183
+  transition buffers that all need routes. The ECO must now run on
+  clean-1's database, best with the swaps ahead of the buffers (not yet
+  written).
 - Hand-off views of the ECO revision. The base's views were rebuilt from
   clean-1's final database by `make views-base` and each was read back in
   a fresh session; doc/integration.rst gives clean-1's figures, but for
