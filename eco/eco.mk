@@ -28,7 +28,7 @@ ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MAR
 ECO_VT_SETUP_MARGIN ?= 5
 ECO_VT_SLEW_MARGIN ?= 2
 ECO_VT_SETTINGS = ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_SLEW_MARGIN=$(ECO_VT_SLEW_MARGIN)
-# The second round may give a driver that is LVT already its SLVT twin, so it and the final steps load SLVT too.
+# Both rounds may give a driver that is LVT already its SLVT twin, so they and the final steps load SLVT too.
 ECO_VT_LIBS = ASAP7_USE_VT='RVT LVT SLVT'
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_WORK) \
@@ -46,7 +46,7 @@ ECO_FINAL_INPUTS = $(ECO_STAMPS)/vt.hash
 $(ECO_STAMPS)/eco.hash: $(ECO_START_DONE) FORCE
 	@for spef in $(ECO_SPEF); do test -f $$spef || { echo "$$spef: no sign-off extraction of the base"; exit 1; }; done
 	@mkdir -p $(ECO_STAMPS)
-	$(call flow_hash,eco,$(ECO_INPUTS),$(PNR_TOOLS) $(ECO_SETTINGS))
+	$(call flow_hash,eco,$(ECO_INPUTS),$(PNR_TOOLS) $(ECO_SETTINGS) $(subst ',,$(ECO_VT_LIBS)))
 
 $(ECO_STAMPS)/vt.hash: $(ECO_STAMPS)/eco.done FORCE
 	$(call flow_hash,eco vt,$(ECO_VT_INPUTS),$(PNR_TOOLS) $(ECO_VT_SETTINGS) $(subst ',,$(ECO_VT_LIBS)))
@@ -62,7 +62,7 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash
 	rm -f $@
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
+	$(ECO_ORFS) $(ECO_VT_LIBS) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
 		ECO_START_DB=$(abspath $(ECO_START)) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 		ECO_TARGETS_SDC=$(abspath eco/targets.sdc) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(ECO_SETTINGS)
 	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_eco.odb
@@ -90,4 +90,4 @@ eco: $(ECO_STAMPS)/final.done
 ECO_RUN ?= make eco
 eco-changes: $(ECO_STAMPS)/final.done
 	openroad -python -no_splash -exit eco/list_changes.py --start $(ECO_START) --eco $(ECO_RESULTS)/6_final.odb \
-		--steps $(ECO_RESULTS)/6_1_eco_steps.tsv --swaps $(ECO_RESULTS)/6_1_eco_vt_swaps.tsv --run '$(ECO_RUN)' --out eco/changes.csv
+		--steps $(ECO_RESULTS)/6_1_eco_steps.tsv --swaps $(ECO_RESULTS)/6_1_eco_swaps.tsv $(ECO_RESULTS)/6_1_eco_vt_swaps.tsv --run '$(ECO_RUN)' --out eco/changes.csv

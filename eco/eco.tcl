@@ -3,6 +3,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
 
+# The base's database holds the RVT and LVT libraries, which the flow uses. The ECO runs with the SLVT libraries
+# loaded too, for drivers that are LVT already; their LEF is read here.
+if {[[ord::get_db] findMaster AO21x1_ASAP7_75t_SL] eq "NULL"} {
+    set lefs [lsearch -all -inline $::env(ADDITIONAL_LEFS) *_SL_1x_*]
+    if {[llength $lefs] != 1} {
+        error "no single SLVT LEF among ADDITIONAL_LEFS: [list $lefs]"
+    }
+    read_lef -library [lindex $lefs 0]
+}
+
 proc timing_summary {label} {
     utl::info FLW 990 [format "%s: setup WNS %.1f ps, TNS %.1f ps, %d endpoints; hold WNS %.1f ps, %d endpoints;\
         %d slew violations" $label \
@@ -65,12 +75,6 @@ proc record_step {step} {
     }
 }
 
-# The slew margin leaves room for the difference between the placement estimate and the extracted wires.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-
-# repair_design left three transition misses in probe eco-probe-4: the scan_out ports of chains 13 to 15 (up to
-# 103.6 ps at SS), whose port buffers stand 60 um from their pins and were not resized. Every pin still over the
-# target less the margin gets a stronger driver, one size at a time, where the driver is a buffer or an inverter.
 set targets [open $::env(ECO_TARGETS_SDC)]
 if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $targets] -> max_transition]} {
     error "no set_max_transition on the design in $::env(ECO_TARGETS_SDC)"
@@ -128,6 +132,46 @@ proc slew_violator_drivers {} {
     return $drivers
 }
 set_max_transition [expr {$max_transition * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+
+# Threshold-voltage swaps come first. A cell's LVT and SLVT twins have its size and pin shapes, so a swapped cell
+# keeps its place and its wires, where a buffer needs a new route and costs setup on its path: in probe vt-probe-1,
+# swaps alone took clean-1's misses at 100 ps from 2,632 to 52. The driver of every pin over the target less the
+# margin goes to its LVT twin; drivers still over it that are LVT then go to SLVT. Only what is left is buffered.
+proc vt_twin {master from to} {
+    if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" twin]} {
+        return ""
+    }
+    set db [ord::get_db]
+    set old [$db findMaster $master]
+    set new [$db findMaster $twin]
+    if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+        return ""
+    }
+    return $twin
+}
+set swaps [open $::env(RESULTS_DIR)/6_1_eco_swaps.tsv w]
+foreach {from to} {R L L SL} {
+    set count 0
+    dict for {name master} [slew_violator_drivers] {
+        if {[set twin [vt_twin $master $from $to]] ne ""} {
+            replace_cell $name $twin
+            puts $swaps "$name\ttransition"
+            incr count
+        }
+    }
+    utl::info FLW 989 "Transition: $count drivers from $from to $to threshold voltage"
+}
+close $swaps
+timing_summary "After threshold-voltage swaps for transition"
+
+# The slew margin leaves room for the difference between the placement estimate and the extracted wires.
+set_max_transition $max_transition [current_design]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+# repair_design left three transition misses in probe eco-probe-4: the scan_out ports of chains 13 to 15 (up to
+# 103.6 ps at SS), whose port buffers stand 60 um from their pins and were not resized. Every pin still over the
+# target less the margin gets a stronger driver, one size at a time, where the driver is a buffer or an inverter.
+set_max_transition [expr {$max_transition * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
 for {set round 1} {$round <= 6} {incr round} {
     set resized 0
     set drivers [slew_violator_drivers]
@@ -168,13 +212,34 @@ timing_summary "After hold repair"
 repair_setup
 close $steps
 
+# A cell whose master is only a threshold-voltage twin of its old one keeps its place and its wires.
+proc same_cell {old new} {
+    global block
+    lassign $old old_location old_orient old_master
+    lassign $new new_location new_orient new_master
+    if {$old_location ne $new_location || $old_orient ne $new_orient} {
+        return 0
+    }
+    set pattern {_ASAP7_75t_(R|L|SL)$}
+    if {[regsub $pattern $old_master {} old_base] && [regsub $pattern $new_master {} new_base]
+        && $old_base eq $new_base} {
+        set db [ord::get_db]
+        set a [$db findMaster $old_master]
+        set b [$db findMaster $new_master]
+        return [expr {[$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]}]
+    }
+    return [expr {$old_master eq $new_master}]
+}
+
 # LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move.
+# Unchanged cells, and cells that only changed threshold voltage, are locked, so that only new and resized cells
+# move.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [[$inst getMaster] getName] eq [lindex [dict get $before_insts $name] 2]} {
+        && [same_cell [dict get $before_insts $name] [list [$inst getLocation] [$inst getOrient] \
+            [[$inst getMaster] getName]]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -186,12 +251,13 @@ foreach inst $locked {
 check_placement -verbose
 
 # REROUTING
-# Every net whose pins changed, or whose instances were added, resized or moved, loses its wires.
+# Every net whose pins changed, or whose instances were added, resized or moved, loses its wires; a swap to a
+# threshold-voltage twin in place keeps them.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne $state} {
+    if {![dict exists $before_insts $name] || ![same_cell [dict get $before_insts $name] $state]} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

@@ -36,8 +36,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="the database that the ECO started from")
 parser.add_argument("--eco", required=True, help="the ECO's final database")
 parser.add_argument("--steps", required=True, help="the repair step of each new cell, as the ECO script wrote it")
-parser.add_argument("--swaps", required=True,
-                    help="the cells that the second round swapped to LVT, with the reason, as eco_vt.tcl wrote them")
+parser.add_argument("--swaps", required=True, nargs="+",
+                    help="the cells that either round swapped to a threshold-voltage twin, with the reason, as "
+                         "eco.tcl and eco_vt.tcl wrote them")
 parser.add_argument("--run", required=True, help="the run that made the ECO's database")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -47,9 +48,10 @@ for line in Path(args.steps).read_text().splitlines():
     name, step = line.split("\t")
     steps[name] = step
 swaps = {}
-for line in Path(args.swaps).read_text().splitlines():
-    name, reason = line.split("\t")
-    swaps[name] = reason
+for path in args.swaps:
+    for line in Path(path).read_text().splitlines():
+        name, reason = line.split("\t")
+        swaps[name] = reason
 before = cells(load(args.start))
 after = cells(load(args.eco))
 
