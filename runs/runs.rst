@@ -219,3 +219,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 576 swapped (517 to LVT, 59 to SLVT), none added; transition misses 2,632 to 52
      - n/a
      - vt_probe_1.rst
+   * - eco-probe-5 (probe)
+     - ECO of a000276 (swaps first) on clean-1; stopped in the first pass of its detailed route by the session's end
+     - 810858b
+     - +5.7 before routing (script's view, at the ECO's targets)
+     - 0
+     - +5.0 at 10 ps uncertainty before routing (script's view); 48 hold buffers
+     - n/a
+     - 4,389 at 30% of pass 1
+     - 130 added, 1,667 swapped
+     - not counted
+     - eco_probe_5.rst
