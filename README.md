@@ -72,9 +72,12 @@ Open:
   (runs/vt_probe_1.rst): on clean-1's base, threshold-voltage swaps alone
   took the misses at the ECO's 100 ps from 2,632 to 52 with setup
   rising from +3.7 to +5.1 ps, where the first round now inserts 2,183
-  transition buffers that all need routes. The ECO must now run on
-  clean-1's database, best with the swaps ahead of the buffers (not yet
-  written).
+  transition buffers that all need routes. The first round now swaps
+  first (commit a000276); in probe eco-probe-5 on clean-1
+  (runs/eco_probe_5.rst) it added 130 cells instead of 2,220 and left
+  234 nets to route instead of 4,813, with setup +5.7 ps and hold +5.0 ps
+  before routing. Its route did not finish within the session, so the ECO
+  revision still has no routed database on clean-1.
 - Hand-off views of the ECO revision. The base's views were rebuilt from
   clean-1's final database by `make views-base` and each was read back in
   a fresh session; doc/integration.rst gives clean-1's figures, but for
