@@ -482,8 +482,10 @@ Open items
   port skew).
 * The ECO revision has no signed-off database. Its first complete route on
   full-4 (run eco-2) needed a second round of threshold-voltage swaps,
-  which left one transition pin at about 100.5 ps; its views and the
-  figures of this revision are still to come from a run on clean-1.
+  which left one transition pin at about 100.5 ps. Its first round now
+  swaps threshold voltages before it adds buffers (130 cells added on
+  clean-1 in probe eco-probe-5, before routing); its views and the figures
+  of this revision are still to come from a routed run on clean-1.
 * The views have not been read by a top-level flow. No top has placed the
   abstract, timed the models against flat timing, or run DRC and LVS with
   the GDS.
