@@ -76,15 +76,23 @@ minutes for each tenth on 14 threads::
     Completing 30% with 4389 violations.
     Completing 40% with 4389 violations.
 
-Where the 4,389 violations lie was not looked at. The route was still
-running when this record was written, and the end of the working session
-stops it, so its time and result are unknown. The probe gives no routed
-database, no sign-off and no change list.
+    Completing 100% with 10806 violations.
+    [INFO DRT-0199]   Number of violations = 15022.
+    [INFO DRT-0267] cpu time = 06:58:06, elapsed time = 00:34:33, memory = 20105.42 (MB), peak = 23734.02 (MB)
+
+Where the violations lie was not looked at. The first pass ended with
+15,022 violations, against 16,003 in eco-2 with 4,858 nets to route and
+19,717 in clean-1's full route: the router, as the ECO calls it, routes
+the whole design again whatever the number of touched nets, so the ECO's
+route stays near two hours. Its second pass had begun when this record
+was written; the end of the working session stops it. The probe gives no
+routed database, no sign-off and no change list.
 
 What it decided
 ---------------
 
 The first round now swaps first (commit a000276): far fewer new cells,
 setup kept at the ECO's targets without repair, and the SLVT share stays
-small (200 SLVT cells of about 47,000 logic cells). Whether the route is
-shorter with 234 nets to route than with 4,813 is still to be measured.
+small (200 SLVT cells of about 47,000 logic cells). The route is not
+shorter for it: to shorten it, the router must keep the untouched nets'
+wires, which this call does not do.
