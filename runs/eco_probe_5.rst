@@ -82,9 +82,10 @@ minutes for each tenth on 14 threads::
 
 Where the violations lie was not looked at. The first pass ended with
 15,022 violations, against 16,003 in eco-2 with 4,858 nets to route and
-19,717 in clean-1's full route: the router, as the ECO calls it, routes
-the whole design again whatever the number of touched nets, so the ECO's
-route stays near two hours. Its second pass had begun when this record
+19,717 in clean-1's full route. That suggests that the router, as the
+ECO calls it, routes the whole design again whatever the number of
+touched nets (not confirmed in the router's code), so the ECO's route
+stays near two hours. Its second pass had begun when this record
 was written; the end of the working session stops it. The probe gives no
 routed database, no sign-off and no change list.
 
@@ -94,5 +95,5 @@ What it decided
 The first round now swaps first (commit a000276): far fewer new cells,
 setup kept at the ECO's targets without repair, and the SLVT share stays
 small (200 SLVT cells of about 47,000 logic cells). The route is not
-shorter for it: to shorten it, the router must keep the untouched nets'
-wires, which this call does not do.
+shorter for it, by its first pass: to shorten it, the router must keep
+the untouched nets' wires, which this call seems not to do.
