@@ -230,3 +230,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 130 added, 1,667 swapped
      - not counted
      - eco_probe_5.rst
+   * - eco-probe-6 (probe)
+     - ECO of 6f3560c with route guides kept only on the touched nets, on clean-1; stopped at 40% of its route's first pass
+     - 810858b
+     - +5.7 before routing (script's view, as eco-probe-5)
+     - 0
+     - +5.0 before routing (script's view, as eco-probe-5)
+     - n/a
+     - 5,764 at 30% of pass 1
+     - 130 added, 1,667 swapped
+     - not counted
+     - eco_probe_6.rst
