@@ -34,8 +34,11 @@ at 30% it counted more violations than eco-probe-5 (5,764 against
 4,389). From 30% on it shared the cores with the base's sign-off run, so
 its later times do not compare. The router, as called here, still
 routes every net in each of its windows; taking guides away only takes
-away its hints. The probe was stopped at 40% of its first pass. It gives
-no routed database.
+away its hints. Its make was stopped at 40% of the first pass, which
+ended the log, but the router process itself was not in the signal's
+process group and ran on, unseen, for another hour beside the run of
+record until it was found by its memory (24.4 GB) and killed at 18:28.
+Its later output was not kept. It gives no routed database.
 
 What it decided
 ---------------
