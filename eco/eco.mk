@@ -17,12 +17,15 @@ ECO_SPEF = $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef
 ECO_SLEW_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 0
-ECO_FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
-	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 ECO_ROUTE_END_ITERATION = 64
 ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
-	ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
+
+# Fill after the route and after the second round. The placer fills a gap beside an SLVT cell only with SLVT
+# fillers, so every threshold voltage that the ECO may place has its fillers here.
+ECO_FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+ECO_FILL_SETTINGS = ECO_FILL_CELLS='$(ECO_FILL_CELLS)'
 
 # The second round, on the routed database, swaps threshold voltages only: margins in ps and percent.
 ECO_VT_SETUP_MARGIN ?= 5
@@ -36,27 +39,36 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
 	SKIP_REPORT_METRICS=$(SKIP_REPORT_METRICS) $(PNR_SETTINGS)
 
 # STAGE INPUTS
-ECO_INPUTS = $(ECO_START) $(ECO_SPEF) eco/eco.tcl eco/targets.sdc $(wildcard flow/constraints/*.sdc) \
+# The extraction enters by a digest without its *DATE line, so that a new sign-off run of an unchanged base, which
+# writes the same extraction with a new date, does not make the ECO run again.
+ECO_SPEF_SUM = $(ECO_STAMPS)/spef.sum
+ECO_INPUTS = $(ECO_START) $(ECO_SPEF_SUM) eco/eco.tcl eco/targets.sdc $(wildcard flow/constraints/*.sdc) \
 	flow/scripts/route_layers.tcl /opt/signoff/sdc.tcl
-ECO_VT_INPUTS = $(ECO_STAMPS)/eco.hash eco/eco_vt.tcl
+ECO_FILL_INPUTS = $(ECO_STAMPS)/eco.hash eco/eco_fill.tcl eco/targets.sdc $(wildcard flow/constraints/*.sdc)
+ECO_VT_INPUTS = $(ECO_STAMPS)/fill.hash eco/eco_vt.tcl
 ECO_FINAL_INPUTS = $(ECO_STAMPS)/vt.hash
 
-.PHONY: eco eco-route eco-vt eco-changes
+.PHONY: eco eco-route eco-fill eco-vt eco-changes
 
 $(ECO_STAMPS)/eco.hash: $(ECO_START_DONE) FORCE
 	@for spef in $(ECO_SPEF); do test -f $$spef || { echo "$$spef: no sign-off extraction of the base"; exit 1; }; done
 	@mkdir -p $(ECO_STAMPS)
+	@for spef in $(ECO_SPEF); do echo "$$(basename $$spef) $$(grep -v '^\*DATE' $$spef | sha256sum)"; done > $(ECO_SPEF_SUM)
 	$(call flow_hash,eco,$(ECO_INPUTS),$(PNR_TOOLS) $(ECO_SETTINGS) $(subst ',,$(ECO_VT_LIBS)))
 
-$(ECO_STAMPS)/vt.hash: $(ECO_STAMPS)/eco.done FORCE
-	$(call flow_hash,eco vt,$(ECO_VT_INPUTS),$(PNR_TOOLS) $(ECO_VT_SETTINGS) $(subst ',,$(ECO_VT_LIBS)))
+$(ECO_STAMPS)/fill.hash: $(ECO_STAMPS)/eco.done FORCE
+	$(call flow_hash,eco fill,$(ECO_FILL_INPUTS),$(PNR_TOOLS) $(subst ',,$(ECO_FILL_SETTINGS) $(ECO_VT_LIBS)))
+
+$(ECO_STAMPS)/vt.hash: $(ECO_STAMPS)/fill.done FORCE
+	$(call flow_hash,eco vt,$(ECO_VT_INPUTS),$(PNR_TOOLS) $(ECO_VT_SETTINGS) $(subst ',,$(ECO_FILL_SETTINGS) $(ECO_VT_LIBS)))
 
 $(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/vt.done FORCE
 	$(call flow_hash,eco final,$(ECO_FINAL_INPUTS),$(PNR_TOOLS))
 
 # STAGES
-# eco.tcl writes the routed and filled database as 6_1_fill.odb, with its SDC and extraction; it is kept as
-# 6_1_eco.odb. eco_vt.tcl then swaps threshold voltages on it and writes 6_1_fill.odb, which the flow's final
+# eco.tcl repairs and routes, and writes the routed database before fill as 6_1_eco_route.odb, with the SDC.
+# eco_fill.tcl fills and extracts it and writes 6_1_fill.odb, kept as 6_1_eco.odb with its extraction
+# 6_1_eco.spef. eco_vt.tcl then swaps threshold voltages on it and writes 6_1_fill.odb, which the flow's final
 # report and GDS steps read as for the base.
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash
 	rm -f $@
@@ -65,6 +77,13 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash
 	$(ECO_ORFS) $(ECO_VT_LIBS) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
 		ECO_START_DB=$(abspath $(ECO_START)) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 		ECO_TARGETS_SDC=$(abspath eco/targets.sdc) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(ECO_SETTINGS)
+	cp $< $@
+
+$(ECO_STAMPS)/fill.done: $(ECO_STAMPS)/fill.hash
+	rm -f $@ $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_eco.odb $(ECO_RESULTS)/6_1_eco.spef
+	$(ECO_ORFS) $(ECO_VT_LIBS) run RUN_SCRIPT=$(abspath eco/eco_fill.tcl) RUN_LOG_NAME_STEM=6_1_eco_fill \
+		ECO_FILL_START_DB=$(ECO_RESULTS)/6_1_eco_route.odb ECO_TARGETS_SDC=$(abspath eco/targets.sdc) \
+		$(ECO_FILL_SETTINGS)
 	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_eco.odb
 	cp $< $@
 
@@ -72,7 +91,7 @@ $(ECO_STAMPS)/vt.done: $(ECO_STAMPS)/vt.hash
 	rm -f $@ $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) $(ECO_VT_LIBS) run RUN_SCRIPT=$(abspath eco/eco_vt.tcl) RUN_LOG_NAME_STEM=6_1_eco_vt \
 		ECO_VT_START_DB=$(ECO_RESULTS)/6_1_eco.odb ECO_VT_SPEF=$(ECO_RESULTS)/6_1_eco.spef \
-		ECO_TARGETS_SDC=$(abspath eco/targets.sdc) $(ECO_VT_SETTINGS)
+		ECO_TARGETS_SDC=$(abspath eco/targets.sdc) $(ECO_VT_SETTINGS) $(ECO_FILL_SETTINGS)
 	cp $< $@
 
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash
@@ -83,6 +102,7 @@ $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash
 	cp $< $@
 
 eco-route: $(ECO_STAMPS)/eco.done
+eco-fill: $(ECO_STAMPS)/fill.done
 eco-vt: $(ECO_STAMPS)/vt.done
 eco: $(ECO_STAMPS)/final.done
 

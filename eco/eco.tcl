@@ -320,17 +320,7 @@ for {set attempt 1} {[catch {tee -file $route_log [list detailed_route {*}$route
 }
 check_antennas
 
-# FILL
-filler_placement $::env(ECO_FILL_CELLS)
-check_placement
-global_connect
-
 # RESULT
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_1_eco.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-timing_summary "After the ECO, extracted"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The routed database is this stage's result, before fill, so that a later step that fails does not cost the route.
+# eco/eco_fill.tcl fills and extracts it.
+orfs_write_db $::env(RESULTS_DIR)/6_1_eco_route.odb

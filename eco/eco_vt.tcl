@@ -243,4 +243,15 @@ dict for {name master} $before {
 }
 close $swaps
 utl::info FLW 998 "Threshold-voltage swaps: $changed cells"
+
+# FILL AGAIN
+# The placer fills a gap beside an SLVT cell only with SLVT fillers (DPL-0050 without them), so a filler's threshold
+# voltage follows its neighbour's, and a swap changes the neighbour's. The fill goes and comes again as in the
+# first round; fillers carry no signal, so no wire changes. This step has not yet run on a routed ECO database.
+if {$changed} {
+    remove_fillers
+    filler_placement $::env(ECO_FILL_CELLS)
+    check_placement
+    global_connect
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
