@@ -36,6 +36,9 @@ check_placement
 global_connect
 
 # RESULT
+# The database is written before the extraction: extract_parasitics encodes every wire again and drops the
+# router's patch shapes (DEF RECT; 100,259 of them in clean-1's final database), whose metal the GDS then lacks.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/6_1_eco.spef
@@ -43,4 +46,3 @@ write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 timing_summary "After the ECO, extracted"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
