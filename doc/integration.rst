@@ -11,7 +11,8 @@ whose whole sign-off run gave SIGNOFF PASS, and those of the views were
 read from its final database by ``make views-base`` of the same clone
 (12 min with ``-j 3``, beside other runs), except where a figure names
 full-4, the earlier signed-off pass.
-The ECO revision's figures are in its own section below.
+The ECO revision has no final database yet, and so no figures or views
+(see Open items).
 
 Revisions and views
 -------------------
@@ -480,12 +481,19 @@ Open items
   hold paths, which were read on full-4's views (clean-1's sign-off
   figures differ from full-4's by at most 1.5 ps in slack and 0.3 ps in
   port skew).
+* The base also passed ``signoff run --release`` in run release-1
+  (commit 6f3560c), whose sign-off figures equal clean-1's, and its views
+  were rebuilt there from the same final database and read back.
 * The ECO revision has no signed-off database. Its first complete route on
   full-4 (run eco-2) needed a second round of threshold-voltage swaps,
   which left one transition pin at about 100.5 ps. Its first round now
   swaps threshold voltages before it adds buffers (130 cells added on
-  clean-1 in probe eco-probe-5, before routing); its views and the figures
-  of this revision are still to come from a routed run on clean-1.
+  clean-1, before routing). In run release-1 that round routed clean on
+  clean-1's base, and the fill after the route then stopped for want of
+  SLVT fillers, which lost the route (mended in commits f3925e2 and
+  78b3416, the second also for the router's patch shapes, which an
+  extraction before the write had dropped; not yet run in full). Its views and the figures of this revision are still to
+  come.
 * The views have not been read by a top-level flow. No top has placed the
   abstract, timed the models against flat timing, or run DRC and LVS with
   the GDS.

@@ -241,3 +241,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - 130 added, 1,667 swapped
      - not counted
      - eco_probe_6.rst
+   * - release-1
+     - ``make signoff`` in a clean clone of 6f3560c on clean-1's stages: base sign-off SIGNOFF PASS again, checks pass, base ``--release`` SIGNOFF PASS; ECO routed clean, then stopped at its fill (DPL-0050), no ECO database
+     - 810858b
+     - base: +11.8 at SS (func), as clean-1; ECO: +5.7 before routing (script's view)
+     - 0
+     - base: +2.3 at FF, as clean-1; ECO: +5.0 before routing (script's view)
+     - n/a
+     - base 0; ECO route 0 after 7 passes
+     - base 57,523; ECO 130 added, 1,667 swapped
+     - base 8,783.2
+     - release_1.rst

@@ -30,9 +30,25 @@ figures are close to full-4's (the earlier pass, which started from a
 placed database of another commit) but not equal: the detailed router's
 first pass already differs.
 
-The same `make signoff` then went on to the ECO revision, whose detailed
-route could not finish within the working session, so `match_slice_eco`
-has no result yet (see Open).
+Run release-1 (`make signoff` in a clean clone of 6f3560c, whose build
+folder held clean-1's stages, so the base was not rebuilt; record
+runs/release_1.rst) ran the base's whole sign-off again, with clean-1's
+figures to the last digit, and our checks and their bad inputs again;
+`signoff run signoff/match_slice.toml --release` then gave
+`SIGNOFF PASS match_slice: 29 passed` with the release bars. The base's
+views were rebuilt there and each read back in a fresh session.
+
+**ECO revision `match_slice_eco`: not signed off; it has no database.** In
+release-1 its detailed route finished clean (0 violations, 2 h 21 min),
+and its fill then stopped (DPL-0050, no SLVT fillers in the fill list);
+the script kept nothing of the route. The mends (commits f3925e2 and
+78b3416) write the routed database before fill, give the fill every
+threshold voltage's fillers, and write the filled database before its
+extraction, which had dropped the router's patch shapes from every ECO
+database so far (the GDS then lacked that metal). They were tried on a
+scratch database with SLVT cells, where the ECO sign-off's drc and lvs
+groups now pass (`--only drc,lvs`), but not yet in an ECO run (see Open). Release 1.0 is not made, and
+no commit is tagged `v1.0`.
 
 The RTL changed once after its freeze, for the end-of-packet record
 (second review, R4; see RTL freeze in doc/plan.rst): every data packet now
@@ -55,41 +71,56 @@ Closed:
   every clock pin within 100 ps at SS and FF (our check: 58.3 ps and
   47.7 ps), all on clean-1.
 - The base's sign-off from a clean checkout (clean-1), with our checks and
-  their bad inputs.
+  their bad inputs, repeated with the same figures in release-1 (6f3560c),
+  where `signoff run --release` of the base also passed.
 - Our own checks, and each one fails on its bad input (`make checks-bad`,
   clean-1).
 
 Open:
 - The ECO revision `match_slice_eco` (eco/, signoff/match_slice_eco.toml)
-  has no signed-off database. Its first complete route, eco-2 on full-4
-  (runs/eco_2.rst), missed setup by 24.4 ps and left 28 transition misses
-  once extracted; a second round of threshold-voltage swaps on the routed
-  database (eco/eco_vt.tcl) brought setup to +5.5 ps with one transition
-  miss left, in the script's view. That machine was replaced before the
-  ECO's whole sign-off ran (a partial run, `--only lock,timing`, agreed
-  with the script's view after the first round), and its logs are lost. The second round's SLVT step,
-  added for that last miss, first ran in probe vt-probe-1
-  (runs/vt_probe_1.rst): on clean-1's base, threshold-voltage swaps alone
-  took the misses at the ECO's 100 ps from 2,632 to 52 with setup
-  rising from +3.7 to +5.1 ps, where the first round now inserts 2,183
-  transition buffers that all need routes. The first round now swaps
-  first (commit a000276); in probe eco-probe-5 on clean-1
-  (runs/eco_probe_5.rst) it added 130 cells instead of 2,220 and left
-  234 nets to route instead of 4,813, with setup +5.7 ps and hold +5.0 ps
-  before routing. Its route did not finish within the session, so the ECO
-  revision still has no routed database on clean-1.
+  has no signed-off database. Run release-1 (runs/release_1.rst) routed
+  its first round clean (130 cells added, 234 nets to route, setup +5.7 ps
+  and hold +5.0 ps before routing in the script's view) and lost the route
+  to the fill fault above; its second round, sign-off, views, change list
+  and our checks of the ECO have not run on clean-1's base. History:
+  - eco-2 on full-4 (runs/eco_2.rst), with the first round of that time
+    (2,254 cells added), missed setup by 24.4 ps with 28 transition
+    misses once routed and extracted; the second round of
+    threshold-voltage swaps on the routed database (eco/eco_vt.tcl) then
+    read setup +5.5 ps with one miss left, in the script's view. Its
+    machine was replaced before its whole sign-off ran, and its logs are
+    lost.
+  - vt-probe-1 (runs/vt_probe_1.rst), the second round with its SLVT step
+    on clean-1's base: swaps alone took the misses at 100 ps from 2,632
+    to 52, with setup from +3.7 to +5.1 ps.
+  - The first round now swaps before it buffers (commit a000276):
+    eco-probe-5 (runs/eco_probe_5.rst) and release-1 add 130 cells where
+    the old order added 2,220.
+  - The router routes the whole design again as the ECO calls it (first
+    pass 41 min, 15,022 violations). Keeping route guides only on the
+    touched nets did not change that (eco-probe-6, runs/eco_probe_6.rst).
+  - The second round's refill after swaps (commit f3925e2) has run only
+    on a scratch database (clean-1's with 527 swaps, at 5 ps of hold
+    uncertainty), whose GDS then passed sign-off's drc and lvs groups; not
+    on a routed ECO database.
+  - Every ECO database before commit 78b3416 was written after an
+    extraction, which drops the router's patch shapes: eco-2's sign-off
+    (`--only lock,timing`) could not see it.
 - Hand-off views of the ECO revision. The base's views were rebuilt from
   clean-1's final database by `make views-base` and each was read back in
   a fresh session; doc/integration.rst gives clean-1's figures, but for
   the port hold paths, read on full-4's views.
-- Release 1.0 (`signoff run --release` on each revision and the tag) waits
-  for the ECO revision.
+- Release 1.0: the base passed `signoff run --release` (release-1); the
+  ECO revision's `--release` run and the `v1.0` tag wait for its
+  database.
 - Time: the base alone took 3 h 54 min to SIGNOFF PASS in clean-1, 2 h 23
   min of it the detailed route; the ECO needs a second detailed route (2 h
-  07 min in eco-2), so `make signoff` for both revisions takes about 7 to
-  8 hours, more than one working session. A stopped run resumes from its
-  last finished stage, since each stage is redone only when its inputs'
-  content changes.
+  21 min in release-1), so `make signoff` for both revisions takes about 7
+  to 8 hours, more than one working session. A stopped run resumes from
+  its last finished stage, since each stage is redone only when its
+  inputs' content changes (since f3925e2 the ECO's route is such a stage,
+  and a new sign-off run of an unchanged base no longer makes the ECO run
+  again).
 - The route repair stage's DRT-1231 handling has not run.
 - Two mutants survive, each on an order or a cycle that the specification
   leaves free: the context store's grant order among the loads of
@@ -103,7 +134,7 @@ Open:
 |---|---|---|---|
 | Sustained throughput, three lanes | at least 26.5 Gb/s | 26.972 Gb/s | whole `signoff run`, clean-1 (1e7328f) |
 | Latency, lane-buffer exit to egress | fixed, at most 8 cycles | 5 cycles on every record, end records included (basic, span, workload) | latency check, clean-1 |
-| Setup at SS, 888.8 ps, 30 ps uncertainty | WNS 0 | func +11.8 ps, shift +282.7 ps; TNS 0; TT +113.8 ps, FF +170.0 ps (func) | clean-1 sign-off |
+| Setup at SS, 888.8 ps, 30 ps uncertainty | WNS 0 | func +11.8 ps, shift +282.7 ps; TNS 0; TT +113.8 ps, FF +170.0 ps (func) | clean-1 sign-off; the same in release-1 (6f3560c) |
 | Hold, 5 ps uncertainty | 0 | +2.3 ps at FF, +9.7 ps at TT, +18.7 ps at SS (func; shift the same at FF and TT, +21.0 ps at SS) | clean-1 sign-off |
 | Utilization at the start | 52% (cells and taps over core less macros) | 51.89% at the floorplan, 57.47% final | clean-1, our check |
 | Outline | about 4:1, fixed at RTL freeze | die 316.224 x 82.08 um, core 311.904 x 77.76 um (4.01:1) | clean-1 sign-off (goals) |
