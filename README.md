@@ -188,7 +188,7 @@ final stage and GDS, and 15 for the whole `signoff run` on 12 threads:
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make cts`, `make grt`, `make route`, `make final`,
 `make gds` (each stage reruns only when its inputs' content changes),
-`make eco`, `make eco-trial`, `make views`, `make flow-report`, `make checks`, `make checks-bad`, `make checks-eco`, `make checks-eco-bad`,
+`make eco` (its stages `make eco-route`, `make eco-fill`, `make eco-vt`), `make eco-trial`, `make views`, `make flow-report`, `make checks`, `make checks-bad`, `make checks-eco`, `make checks-eco-bad`,
 `make cases`, `make test-model`, `make bench`, `make mutants`.
 
 ## Layout of the repository
