@@ -169,10 +169,10 @@ lock,design,bench,coverage,mutants`, the flow through global placement
 without timing-driven mode together with its constraint, layout and
 floorplan checks (and the floorplan check on its planted bad settings), and
 `signoff run --early` on the placed database. `.ci/run` installs what it
-uses and calls it. On a clean clone with an empty HOME it took 1,169 s
-at bed8d40, beside a 14-thread detailed route and a views build (856 s at
-453bd39 beside synthesis and placement; 1,016 s at 64f4f18 on an idle
-machine). Later commits change documents only.
+uses and calls it. On a clean clone with an empty HOME it took 924 s
+at 0e15095 on an otherwise idle machine (1,169 s at bed8d40, beside a
+14-thread detailed route and a views build; 856 s at 453bd39 beside
+synthesis and placement). Later commits change documents only.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base to
 GDS, its whole `signoff run` and our checks of it (`make checks
