@@ -67,7 +67,7 @@ $(VIEWS_WORK)/$(1)/stamps/read.hash: $(VIEWS_STEPS:%=$(VIEWS_WORK)/$(1)/stamps/%
 
 $(VIEWS_WORK)/$(1)/stamps/read.done: $(VIEWS_WORK)/$(1)/stamps/read.hash
 	rm -f $$@
-	$$(call views_read_check,$(VIEWS_WORK)/$(1))
+	$$(call views_read_check,$(VIEWS_WORK)/$(1),$(5))
 	cp $$< $$@
 endef
 
@@ -125,7 +125,8 @@ $(VIEWS_ORFS) WORK_HOME=$(1)/work VIEWS_DIR=$(1) RUN_SCRIPT=$(abspath flow/scrip
 	{ echo "FAIL  $(3), see $(1)/work/logs/asap7/match_slice/base/$(3).log" >> $(1)/read_check.log; exit 1; }
 endef
 
-# $(1) views folder
+# The netlist's sessions load the revision's further libraries, since its netlist may use their cells.
+# $(1) views folder, $(2) further library settings
 define views_read_check
 rm -rf $(1)/read_check.log $(1)/ports
 mkdir -p $(1)/ports
@@ -133,12 +134,12 @@ $(call views_read,$(1),read_lef,read_lef,)
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 	$(call views_read,$(1),read_liberty,read_liberty_$(mode)_$(corner),VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner))
 ))
-$(call views_read,$(1),read_netlist,read_netlist_SS,CORNER=WC VIEWS_NETLIST=$(VIEWS_DESIGN).v \
-	VIEWS_SPEF=$(VIEWS_DESIGN)_SS.spef VIEWS_SDC=$(VIEWS_DESIGN)_func.sdc)
-$(call views_read,$(1),read_netlist,read_netlist_FF,CORNER=BC VIEWS_NETLIST=$(VIEWS_DESIGN).v \
-	VIEWS_SPEF=$(VIEWS_DESIGN)_FF.spef VIEWS_SDC=$(VIEWS_DESIGN)_shift.sdc)
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	$(call views_read,$(1),read_netlist,read_netlist_$(mode)_$(corner),CORNER=$(VIEWS_ORFS_CORNER.$(corner)) \
+		VIEWS_NETLIST=$(VIEWS_DESIGN).v VIEWS_SPEF=$(VIEWS_DESIGN)_$(corner).spef VIEWS_SDC=$(VIEWS_DESIGN)_$(mode).sdc $(2))
+))
 $(call views_read,$(1),read_netlist,read_netlist_pg,CORNER=WC VIEWS_NETLIST=$(VIEWS_DESIGN)_pg.v \
-	VIEWS_SPEF= VIEWS_SDC=)
+	VIEWS_SPEF= VIEWS_SDC= $(2))
 klayout -b -r flow/scripts/views_read_gds.py -rd gds=$(1)/$(VIEWS_DESIGN).gds -rd design=$(VIEWS_DESIGN) \
 	-rd log=$(1)/read_check.log || \
 	{ echo "FAIL  $(1)/$(VIEWS_DESIGN).gds could not be read" >> $(1)/read_check.log; exit 1; }

@@ -73,6 +73,26 @@ if {$::env(VIEWS_SDC) ne ""} {
     append summary [format ", %s: clocks %s, worst setup slack %.1f ps, worst hold slack %.1f ps" \
         $::env(VIEWS_SDC) $clocks \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+    # Hold at the ports, which the top must keep with its own drivers and loads: the worst path from a data input
+    # and the worst path into an output, each with its port and the other end. A mode without a hold check on a
+    # port reports no path there. The property is in the user's time unit, as time_sta_ui gives it above.
+    foreach {side option ports} [list input -from [all_inputs -no_clocks] output -to [all_outputs]] {
+        set ends [find_timing_paths $option $ports -path_delay min -group_path_count 1 -endpoint_path_count 1]
+        set worst {}
+        foreach end $ends {
+            set slack [get_property $end slack]
+            if {$worst eq {} || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name [get_property $end startpoint]] \
+                    [get_full_name [get_property $end endpoint]]]
+            }
+        }
+        if {$worst eq {}} {
+            append summary ", no $side hold path"
+        } else {
+            append summary [format ", worst %s hold slack %.1f ps from %s to %s" $side {*}$worst]
+        }
+    }
 }
 
 set log [open $::env(VIEWS_DIR)/read_check.log a]
