@@ -252,3 +252,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - base 57,523; ECO 130 added, 1,667 swapped
      - base 8,783.2
      - release_1.rst
+   * - release-2
+     - ``make eco`` then ``make signoff`` in the clone of release-1 at 3495646: ECO routed clean and signed off but for its missing record row (``--record`` then SIGNOFF PASS); base SIGNOFF PASS again; views of both read; every check passes
+     - 810858b
+     - base +11.8 at SS (func), as clean-1; ECO +18.5 at SS (func), TNS 0
+     - 0
+     - base +2.3 at FF (5 ps uncertainty); ECO +3.8 at FF (10 ps uncertainty)
+     - n/a
+     - base 0; ECO 0 after 7 passes, DRC deck 0
+     - base 57,523; ECO 57,653 (130 added, 1,551 resized, 0 moved)
+     - base 8,783.2; ECO 8,796.0
+     - release_2.rst
