@@ -5,14 +5,20 @@ Literal match slice: integration notes
 57,523 placed standard cells and 13 fakeram macros inside. It has two
 asynchronous clocks, two asynchronous resets, 16 scan chains and one
 supply pair. These notes give what the top needs to place, connect and
-time it. The figures come from run clean-1, the base revision's run of
-record (``make signoff`` on a clean clone of commit 1e7328f, RTL 810858b),
-whose whole sign-off run gave SIGNOFF PASS, and those of the views were
-read from its final database by ``make views-base`` of the same clone
-(12 min with ``-j 3``, beside other runs), except where a figure names
-full-4, the earlier signed-off pass.
-The ECO revision has no final database yet, and so no figures or views
-(see Open items).
+time it. It comes in two revisions with the same ports and pins (see
+Revisions and views, and The ECO revision); both are signed off.
+
+The base's figures come from run clean-1, its run of record (``make
+signoff`` on a clean clone of commit 1e7328f, RTL 810858b), whose whole
+sign-off run gave SIGNOFF PASS; runs release-1 to release-3 gave the same
+figures on the same database. The ECO revision's come from run release-3
+(``make signoff`` on commit 68fd01c), on the database that ``make eco``
+built in run release-2. The base's views were written from clean-1's
+final database by ``make views-base`` in run release-1 and read back
+again, with the port hold report, by ``make views`` in release-2; the ECO
+revision's were written and read in release-2. Release-3 found every view
+up to date. A figure that names full-4 comes from an earlier signed-off
+pass of the base.
 
 Revisions and views
 -------------------
@@ -104,16 +110,21 @@ Notes on the views:
   names is undone (compared line by line).
 * The written SDC has every object resolved on the final netlist. The port
   delays refer to the register whose clock arrival is nearest the mean at
-  SS. Read back on the netlist and SPEF of clean-1 (read_check.log), the
-  func SDC gives setup +11.8 ps and hold +18.7 ps at SS, sign-off's figures
-  (+11.85 and +18.67 ps). The shift SDC gives setup +590.3 ps and hold
-  +2.8 ps at FF; sign-off reads +590.26 ps and +2.28 ps. Sign-off's worst
-  shift hold path (a scan hop into a filter window register) ends behind a
+  SS. At FF that register is not at the FF mean: the ECO revision's
+  ``core_clk`` reference arrives at 307.5 ps, 26.9 ps before the FF mean
+  of 334.4 ps. Timed at FF with this SDC, the port paths therefore start
+  from an earlier edge than in sign-off, which refers each corner to its
+  own mean: input hold reads lower and input setup higher than
+  sign-off's. An SDC view per corner is open. Read back on the netlist
+  and SPEF of clean-1 (read_check.log), the func SDC gives setup +11.8 ps and hold +18.7 ps at SS, sign-off's figures
+  (+11.85 and +18.67 ps), and setup +166.7 ps and hold +2.3 ps at FF
+  (sign-off: +169.97 and +2.28 ps). The shift SDC gives setup +590.3 ps
+  and hold +2.8 ps at FF; sign-off reads +590.26 ps and +2.28 ps.
+  Sign-off's worst shift hold path (a scan hop into a filter window register) ends behind a
   clock gate, and in our session such registers have no arrival in shift
-  mode (see Clocks). On full-4 our worst was ``scan_in[13]`` into the
-  first flop of its chain; on clean-1 it was not looked up. The shift
-  SDC's port delays refer to a register picked in our session, for the
-  same reason.
+  mode (see Clocks). Our worst there is ``scan_in[13]`` into the first
+  flop of its chain (release-2's read check). The shift SDC's port delays
+  refer to a register picked in our session, for the same reason.
 * The two fakeram cells of the GDS (13 instances) are empty, because the
   kit ships these macros without layout. The top's DRC and LVS must treat
   them as black boxes.
@@ -373,16 +384,16 @@ from registers, and ``out_ready`` drives only its lane's queue pop logic.
 Ports without a budget in a mode are bounded at 888.8 ps with clock latency
 ignored and have no hold check there.
 
-Hold at the ports is thin at FF. Read on the views of full-4 (netlist,
-FF SPEF and the mode's SDC, with the FF libraries; not repeated on
-clean-1, whose sign-off hold figures differ from full-4's by less than
-1 ps), the worst input paths
-are +8.2 ps from ``in_*`` into ``u_demux/write_entry_q[57]``, +5.9 ps
-from ``out_ready[1]`` into the lane 1 queue's level register (func), and
-+3.1 ps from ``scan_in[13]`` into the first flop of its chain (shift).
-Sign-off's hold reports of full-4 list no port path among the 110 worst
-at FF; at SS clean-1's sign-off reads +18.7 ps on ``out_ready[2]``. The outputs hold by 70 ps
-and more. The models' hold arcs assume no driver, so the top's own timing
+Hold at the ports is thin at FF. The views' read check times the netlist
+with each corner's SPEF in each mode's SDC and names the worst hold path
+from a data input and the worst into an output (read_check.log, base
+views of run release-2; at FF see the notes on the SDC view). In func
+the worst input path is +11.5 ps at FF
+(+18.7 ps at SS) from ``out_ready[2]`` into the lane 2 queue; in shift it
+is +2.8 ps at FF (+32.6 ps at SS) from ``scan_in[13]`` into the first flop
+of its chain. The outputs hold by 65.1 ps and more at FF in func
+(``out_record[18]``) and by 52.4 ps in shift (``scan_out[4]``).
+The models' hold arcs assume no driver, so the top's own timing
 with its real drivers decides these paths, and a driver with a faster edge
 than a BUFx4 needs hold margin at the top.
 
@@ -433,6 +444,109 @@ Packets lost to ``core_rst_n`` send no end record, because the core reset
 clears every queue and output slot. The rule evaluator must drop its open
 verdicts for this slice when ``core_rst_n`` is released.
 
+The ECO revision
+----------------
+
+``match_slice_eco`` has the base's ports, pins, outline, macros, clock
+tree and logic (sign-off's frozen group, against the base's final
+database). It differs in cells and timing only:
+
+* 130 cells added: 48 hold buffers and 82 transition buffers; 1,551 cells
+  given another threshold voltage in place (to LVT or SLVT) for
+  transition and setup; no cell moved. eco/changes.csv lists each with
+  its master, place and reason. It has 57,653 standard cells and
+  8,796.0 um2 against the base's 57,523 and 8,783.2 um2.
+* It is timed with 10 ps hold uncertainty on both clocks in both modes
+  and a 100 ps transition limit on every net (eco/targets.sdc, read after
+  each mode's SDC by its sign-off and its views). Its SDC views carry
+  both.
+
+.. list-table:: Sign-off figures of the ECO revision, run release-3 (release-2's ECO database)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO revision
+   * - Setup, func at SS
+     - +11.8 ps
+     - +18.5 ps
+   * - Hold, func and shift at FF
+     - +2.3 ps at 5 ps uncertainty
+     - +3.8 ps at 10 ps uncertainty
+   * - Hold at SS (func, shift)
+     - +18.7, +21.0 ps
+     - +11.0, +11.0 ps
+   * - Worst data transition (SS)
+     - 141.6 ps (limit 150)
+     - 96.3 ps (limit 100)
+   * - Clock transition at TT
+     - 48.9 ps
+     - 50.5 ps
+   * - Port skew at SS, ``core_clk`` and ``pkt_clk``
+     - 40.6 ps, 18.1 ps
+     - 38.1 ps, 18.7 ps
+   * - IR drop, ``VSS`` and ``VDD``
+     - 1.10%, 0.72%
+     - 1.09%, 0.72%
+   * - Power on the bench workload
+     - 91.6 mW
+     - 91.6 mW
+
+Its clocks, read on its views (clocks_func_SS.txt, clocks_func_FF.txt):
+
+.. list-table:: Func mode, ECO revision
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers
+     - Mean latency (ps)
+     - Early to late (ps)
+     - Port registers (ps)
+     - Furthest from mean (ps)
+   * - ``core_clk``, SS
+     - 8,797
+     - 607.8
+     - 539.3 to 688.9
+     - 606.2 to 645.8
+     - 38.0
+   * - ``core_clk``, FF
+     - 8,797
+     - 334.4
+     - 298.4 to 385.2
+     - 336.0 to 354.3
+     - 19.9
+   * - ``pkt_clk``, SS
+     - 2,163
+     - 512.5
+     - 462.2 to 562.5
+     - 493.8 to 529.3
+     - 18.7
+   * - ``pkt_clk``, FF
+     - 2,163
+     - 281.4
+     - 250.2 to 311.0
+     - 267.0 to 291.1
+     - 14.4
+
+The tree is the base's. The means differ from the base's by at most
+1.0 ps and the port registers' range by at most 3.6 ps; the ECO gave 457
+flops their LVT twin, whose clock pins load the tree otherwise (the
+cause was not traced further).
+
+Hold at its ports, from its views' read check (read_check.log, release-2),
+at 10 ps hold uncertainty: in func the worst input path is +18.4 ps at SS
+from ``out_ready[2]`` into the lane 2 queue, and the outputs hold by
+134.4 ps and more at SS and 66.2 ps at FF; in shift the worst input path
+is +10.1 ps at FF (``scan_in[15]``). At FF in func the read check gives
+-0.8 ps from ``out_ready[2]`` into ``slot_q[0][43]`` of the lane 2 queue,
+where sign-off reads no hold path under +3.8 ps. The difference is the
+SDC view's reference register (see the notes under Revisions and views): at FF it arrives
+26.9 ps before the FF mean to which sign-off refers the port budgets
+(path report of a separate session on the ECO revision's views, netlist
+and FF SPEF with the func SDC view). The top should time the ports with
+its own clock arrivals. The base's SDC view has the same property, with
+its own reference register.
+
 Rebuilding
 ----------
 
@@ -457,43 +571,36 @@ Rebuilding
 
 The ECO revision's database, GDS and further SDC files are set by
 ``VIEWS_ECO_DB``, ``VIEWS_ECO_GDS`` and ``VIEWS_ECO_SDC`` (eco/targets.sdc),
-and its folder by ``VIEWS_ECO_NAME``. The ECO revision's sessions also
-load the SLVT libraries (``VIEWS_ECO_LIBS``), since its second round may
-use SLVT cells. Each view session uses one thread, so ``make -j 4
-views`` runs four at a time. The base revision's views of clean-1 took
-12 min with ``-j 3``, beside the ECO's detailed route on 14 threads and a
-CI run. A second
-``make views-base`` with nothing changed took 6 s (full-2).
+and its folder by ``VIEWS_ECO_NAME``. The ECO revision's sessions,
+its read check's netlist sessions among them, also load the SLVT
+libraries (``VIEWS_ECO_LIBS``), since its netlist has SLVT cells. Each
+view session uses one thread, so ``make -j 4 views`` runs four at a
+time. In run release-2, ``make views`` without ``-j`` wrote and read the
+ECO revision's views and read the base's again in 30 min (up to date in
+release-3, seconds).
+
+``make eco`` builds the ECO revision from the base's final database and
+the base sign-off's extraction (build/signoff/match_slice/parasitics),
+so the base's sign-off run must come first. Its stages are
+``make eco-route`` (repairs and detailed route), ``make eco-fill``,
+``make eco-vt`` (the second round) and the final report and GDS; in run
+release-2 they took 2 h 10 min, 3 min, 3 min and 8 min.
 
 ``make signoff`` rebuilds both revisions in this order: the base to GDS,
 the base sign-off, our checks of the base and their bad inputs,
 ``make eco``, the ECO sign-off, ``make views``, and our checks of the ECO
 and their bad inputs. Every part runs even when an earlier one fails, and
-any failure fails the target. On a clean clone (run clean-1) the base's
-part took 4 h 15 min.
+any failure fails the target. From an empty build folder the base's part
+took 4 h 15 min (run clean-1); with the base's stages built, the rest
+took 1 h 27 min in release-2 and 59 min in release-3 (views up to date), and
+``make eco`` 2 h 24 min before it in release-2.
 
 Open items
 ----------
 
-* The base is signed off: the clean-checkout run clean-1 (commit 1e7328f)
-  gave SIGNOFF PASS, with setup +11.8 ps at SS and hold +2.3 ps at FF. The
-  views and the figures of these notes are clean-1's, except the port
-  hold paths, which were read on full-4's views (clean-1's sign-off
-  figures differ from full-4's by at most 1.5 ps in slack and 0.3 ps in
-  port skew).
-* The base also passed ``signoff run --release`` in run release-1
-  (commit 6f3560c), whose sign-off figures equal clean-1's, and its views
-  were rebuilt there from the same final database and read back.
-* The ECO revision has no signed-off database. Its first complete route on
-  full-4 (run eco-2) needed a second round of threshold-voltage swaps,
-  which left one transition pin at about 100.5 ps. Its first round now
-  swaps threshold voltages before it adds buffers (130 cells added on
-  clean-1, before routing). In run release-1 that round routed clean on
-  clean-1's base, and the fill after the route then stopped for want of
-  SLVT fillers, which lost the route (mended in commits f3925e2 and
-  78b3416, the second also for the router's patch shapes, which an
-  extraction before the write had dropped; not yet run in full). Its views and the figures of this revision are still to
-  come.
 * The views have not been read by a top-level flow. No top has placed the
   abstract, timed the models against flat timing, or run DRC and LVS with
   the GDS.
+* The SDC views are written at SS, and at FF their port delays refer to
+  a register that is not at the FF mean (see the notes under Revisions
+  and views). An SDC view per corner is open.

@@ -263,3 +263,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - base 57,523; ECO 57,653 (130 added, 1,551 resized, 0 moved)
      - base 8,783.2; ECO 8,796.0
      - release_2.rst
+   * - release-3 (run of record, release 1.0)
+     - ``make signoff`` in the same clone at 68fd01c, every stage up to date: base and ECO SIGNOFF PASS, every check passes and fails on its bad input; ``--release`` of both SIGNOFF PASS
+     - 810858b
+     - base +11.8 at SS (func); ECO +18.5 at SS (func); TNS 0
+     - 0
+     - base +2.3 at FF (5 ps uncertainty); ECO +3.8 at FF (10 ps uncertainty)
+     - n/a
+     - 0 in both
+     - base 57,523; ECO 57,653
+     - base 8,783.2; ECO 8,796.0
+     - release_3.rst

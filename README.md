@@ -13,6 +13,12 @@ OpenROAD-flow-scripts and signed off flat as level `match_slice`.
 
 ![layout of the final database, run clean-1](runs/images/clean_1_final.png)
 
+The ECO revision, run release-2: the cells that the ECO changed,
+threshold-voltage swaps red, transition buffers yellow, hold buffers green
+(eco/changes.csv).
+
+![the ECO revision's changed cells, run release-2](runs/images/release_2_eco.png)
+
 The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 [doc/interface.rst](doc/interface.rst) and the review table
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
@@ -20,35 +26,38 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 
 ## Status
 
-**Base `match_slice`: SIGNOFF PASS on run clean-1**, the run of record:
-`make signoff` as one command on a fresh clone of commit 1e7328f with an
-empty build/ (RTL of 810858b). The base went from the RTL to
-`SIGNOFF PASS match_slice: 29 passed` in 3 h 54 min, and our own checks
-(`make checks`) passed on its final database, with `make checks-bad`
-seeing each of them fail on its bad input. Record: runs/clean_1.rst. Its
-figures are close to full-4's (the earlier pass, which started from a
-placed database of another commit) but not equal: the detailed router's
-first pass already differs.
+**Both revisions are signed off. Release 1.0 is the commit tagged
+`v1.0`.** The run of record is release-3: `make signoff` as one command
+in a clone of 68fd01c, whose build folder held the base's stages of
+clean-1 and the ECO's stages of release-2, which it found up to date
+(record runs/release_3.rst). The tagged commit differs from 68fd01c only
+in documents, run records and the generated change list eco/changes.csv.
 
-Run release-1 (`make signoff` in a clean clone of 6f3560c, whose build
-folder held clean-1's stages, so the base was not rebuilt; record
-runs/release_1.rst) ran the base's whole sign-off again, with clean-1's
-figures to the last digit, and our checks and their bad inputs again;
-`signoff run signoff/match_slice.toml --release` then gave
-`SIGNOFF PASS match_slice: 29 passed` with the release bars. The base's
-views were rebuilt there and each read back in a fresh session.
-
-**ECO revision `match_slice_eco`: not signed off; it has no database.** In
-release-1 its detailed route finished clean (0 violations, 2 h 21 min),
-and its fill then stopped (DPL-0050, no SLVT fillers in the fill list);
-the script kept nothing of the route. The mends (commits f3925e2 and
-78b3416) write the routed database before fill, give the fill every
-threshold voltage's fillers, and write the filled database before its
-extraction, which had dropped the router's patch shapes from every ECO
-database so far (the GDS then lacked that metal). They were tried on a
-scratch database with SLVT cells, where the ECO sign-off's drc and lvs
-groups now pass (`--only drc,lvs`), but not yet in an ECO run (see Open). Release 1.0 is not made, and
-no commit is tagged `v1.0`.
+- **Base `match_slice`: SIGNOFF PASS** (`match_slice: 29 passed`) and
+  `signoff run --release` SIGNOFF PASS (release-1 at 6f3560c, and
+  release-3). Its database was built from the
+  RTL by run clean-1, `make signoff` on a fresh clone of 1e7328f with an
+  empty build/ (RTL of 810858b), in 3 h 54 min to SIGNOFF PASS (record
+  runs/clean_1.rst). Runs release-1 (6f3560c), release-2 (3495646) and
+  release-3 (68fd01c) ran its whole sign-off again on that database, each
+  with clean-1's figures to the last digit in report.json.
+- **ECO revision `match_slice_eco`: SIGNOFF PASS** (`match_slice_eco: 30
+  passed` in release-3, the record check included) and `signoff run
+  --release` SIGNOFF PASS (release-3), at the ECO's targets: 10 ps hold
+  uncertainty and 100 ps transition. `make eco` built it in run release-2
+  (runs/release_2.rst) from the base's routed database in 2 h 24 min: 82
+  transition buffers and 48 hold buffers, 1,551 cells given another
+  threshold voltage in place (1,547 for transition, 4 for setup; 8 of
+  them by the second round on the routed database), a detailed route
+  (1 h 59 min on 14 threads, 0 violations) and fill. It added 130 cells,
+  resized 1,551 and moved none.
+- Our own checks pass on both final databases, and each fails on its bad
+  input (`make checks checks-bad checks-eco checks-eco-bad`, release-3).
+- The hand-off views of both revisions are built by `make views` and each
+  is read back in a fresh session (release-2; up to date in release-3);
+  doc/integration.rst gives what chip integration needs, with the
+  figures of both revisions.
+- signoff/pending is empty: no target was given up.
 
 The RTL changed once after its freeze, for the end-of-packet record
 (second review, R4; see RTL freeze in doc/plan.rst): every data packet now
@@ -71,56 +80,33 @@ Closed:
   every clock pin within 100 ps at SS and FF (our check: 58.3 ps and
   47.7 ps), all on clean-1.
 - The base's sign-off from a clean checkout (clean-1), with our checks and
-  their bad inputs, repeated with the same figures in release-1 (6f3560c),
-  where `signoff run --release` of the base also passed.
-- Our own checks, and each one fails on its bad input (`make checks-bad`,
-  clean-1).
+  their bad inputs, and its `--release` run.
+- The hold-margin and transition ECO (eco/): its scripts, its sign-off
+  configuration with its own limits and SDC and a [frozen] table, our
+  checks of its hold-buffer area, moved instances and macros, its change
+  list and its `--release` run.
+- Hand-off views of both revisions and the integration notes.
 
 Open:
-- The ECO revision `match_slice_eco` (eco/, signoff/match_slice_eco.toml)
-  has no signed-off database. Run release-1 (runs/release_1.rst) routed
-  its first round clean (130 cells added, 234 nets to route, setup +5.7 ps
-  and hold +5.0 ps before routing in the script's view) and lost the route
-  to the fill fault above; its second round, sign-off, views, change list
-  and our checks of the ECO have not run on clean-1's base. History:
-  - eco-2 on full-4 (runs/eco_2.rst), with the first round of that time
-    (2,254 cells added), missed setup by 24.4 ps with 28 transition
-    misses once routed and extracted; the second round of
-    threshold-voltage swaps on the routed database (eco/eco_vt.tcl) then
-    read setup +5.5 ps with one miss left, in the script's view. Its
-    machine was replaced before its whole sign-off ran, and its logs are
-    lost.
-  - vt-probe-1 (runs/vt_probe_1.rst), the second round with its SLVT step
-    on clean-1's base: swaps alone took the misses at 100 ps from 2,632
-    to 52, with setup from +3.7 to +5.1 ps.
-  - The first round now swaps before it buffers (commit a000276):
-    eco-probe-5 (runs/eco_probe_5.rst) and release-1 add 130 cells where
-    the old order added 2,220.
-  - The router routes the whole design again as the ECO calls it (first
-    pass 41 min, 15,022 violations). Keeping route guides only on the
-    touched nets did not change that (eco-probe-6, runs/eco_probe_6.rst).
-  - The second round's refill after swaps (commit f3925e2) has run only
-    on a scratch database (clean-1's with 527 swaps, at 5 ps of hold
-    uncertainty), whose GDS then passed sign-off's drc and lvs groups; not
-    on a routed ECO database.
-  - Every ECO database before commit 78b3416 was written after an
-    extraction, which drops the router's patch shapes: eco-2's sign-off
-    (`--only lock,timing`) could not see it.
-- Hand-off views of the ECO revision. The base's views were rebuilt from
-  clean-1's final database by `make views-base` and each was read back in
-  a fresh session; doc/integration.rst gives clean-1's figures, but for
-  the port hold paths, read on full-4's views.
-- Release 1.0: the base passed `signoff run --release` (release-1); the
-  ECO revision's `--release` run and the `v1.0` tag wait for its
-  database.
-- Time: the base alone took 3 h 54 min to SIGNOFF PASS in clean-1, 2 h 23
-  min of it the detailed route; the ECO needs a second detailed route (2 h
-  21 min in release-1), so `make signoff` for both revisions takes about 7
-  to 8 hours, more than one working session. A stopped run resumes from
-  its last finished stage, since each stage is redone only when its
-  inputs' content changes (since f3925e2 the ECO's route is such a stage,
-  and a new sign-off run of an unchanged base no longer makes the ECO run
-  again).
+- `make signoff` from an empty build folder has not run for both
+  revisions in one go. By its parts it takes about 7 h 40 min: 4 h 15 min
+  for the base's part (clean-1: RTL to GDS, sign-off, checks), 2 h 24 min
+  for `make eco` (release-2) and about 1 h for the ECO's sign-off, the
+  views of both (29 min on one thread) and the ECO's checks (release-2),
+  more than one working session. It ran in parts: the base from an empty
+  build/ in clean-1 (1e7328f), then `make eco` and `make signoff` on
+  clean-1's stages in release-2 (3495646) and release-3 (68fd01c). Each
+  stage is redone only when its inputs' content changes, so a stopped
+  run resumes from its last finished stage.
+- The views have not been read by a top-level flow: no top has placed
+  the abstract, timed the models against flat timing, or run DRC and LVS
+  with the GDS.
+- The SDC views are written at SS. At FF their port delays refer to a
+  register that arrives 26.9 ps before the FF mean (ECO revision), so
+  the views' read check, which times the netlist with them, reads -0.8 ps
+  of hold at FF from `out_ready[2]` in the ECO revision, where sign-off,
+  which refers each corner to its own mean, reads +3.8 ps worst. An SDC
+  view per corner is open (doc/integration.rst).
 - The route repair stage's DRT-1231 handling has not run.
 - Two mutants survive, each on an order or a cycle that the specification
   leaves free: the context store's grant order among the loads of
@@ -149,8 +135,28 @@ Open:
 | Power on the workload | (reported) | 91.6 mW, 78.3 mW of it the macros' stated power | clean-1 sign-off |
 | Port skew | within the sign-off window | core_clk 40.6 ps (at most 44.4), pkt_clk 18.1 ps (at most 62.5) at SS | clean-1 sign-off |
 
-The ECO revision's targets (10 ps hold uncertainty, 100 ps data transition,
-hold buffers at most 10%, at most 3% moved) have no measured result yet.
+The base's figures above come from clean-1 (1e7328f); runs release-1
+(6f3560c), release-2 (3495646) and release-3 (68fd01c) ran its sign-off
+again on the same database with the same figures.
+
+The ECO revision `match_slice_eco` has the base's targets but for hold
+uncertainty, transition, hold-buffer area, and what it may change:
+
+| ECO target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Hold, 10 ps uncertainty, at SS and FF in both modes | 0 | func: +3.8 ps at FF, +8.2 ps at TT, +11.0 ps at SS; shift: +3.8 ps at FF, +10.7 ps at TT, +11.0 ps at SS (base at 5 ps: +2.3 ps at FF) | ECO sign-off, release-3 (68fd01c) |
+| Setup, no loss | met at SS in every mode, TNS 0, no endpoint that met in the base fails | func +18.5 ps at SS (base +11.8), shift +319.9 ps (base +282.7); TNS 0; every endpoint meets, at every corner | ECO sign-off, release-3 |
+| Data transition | at most 100 ps | 96.3 ps worst at SS, 86.1 ps at TT, 85.5 ps at FF (base: 141.6 ps at SS) | ECO sign-off (electrical), release-3 |
+| Clock transition | at most 100 ps | 50.5 ps at TT (sign-off bar 60); 58.3 ps at SS and 48.7 ps at FF (our check, on every clock pin) | ECO sign-off, our `check-eco-clock-slew`, release-3 |
+| Hold buffers | at most 10% of cell area | 2.40% of 8,796.0 um2, the base's hold buffers with the ECO's 48 (base: 2.37%) | our `check-eco-hold`, release-3 |
+| Moved instances | at most 3% of the placed instances | 0 of 60,848 (0.00%) | our `check-eco-moved` and eco/changes.csv, release-3 |
+| Macros, pins, outline, clock tree | frozen | macros unmoved (our `check-eco-macros`); ports, pins, pin order, outline, clock tree and logic unchanged (sign-off's frozen group, 6 of 6) | release-3 |
+| Cells | (added and resized) | 130 added (48 hold, 82 transition), 1,551 resized (threshold voltage only), 0 moved; 57,653 standard cells, 8,796.0 um2 | eco/changes.csv, release-2; sign-off count, release-3 |
+| SLVT cells | at most 25% | 0.71% (412 of 57,653 logic cells) | our `check-eco-slvt`, release-3 |
+| DRC, LVS | clean | 0 router violations, DRC deck 0, LVS clean | ECO sign-off, release-3 |
+| IR drop | at most 3% per rail | VSS 1.09%, VDD 0.72% | ECO sign-off, release-3 |
+| Power on the workload | (reported) | 91.6 mW | ECO sign-off, release-3 |
+| Port skew | within the sign-off window | core_clk 38.1 ps (at most 44.4), pkt_clk 18.7 ps (at most 62.5) at SS | ECO sign-off, release-3 |
 
 ## Tools
 
@@ -169,10 +175,11 @@ lock,design,bench,coverage,mutants`, the flow through global placement
 without timing-driven mode together with its constraint, layout and
 floorplan checks (and the floorplan check on its planted bad settings), and
 `signoff run --early` on the placed database. `.ci/run` installs what it
-uses and calls it. On a clean clone with an empty HOME it took 924 s
-at 0e15095 on an otherwise idle machine (1,169 s at bed8d40, beside a
-14-thread detailed route and a views build; 856 s at 453bd39 beside
-synthesis and placement). Later commits change documents only.
+uses and calls it. On a clean clone with an empty HOME it passed in
+832 s at 89ae5aa, beside a 4-thread sign-off run (1,056 s at 3495646 at a
+lower priority beside the ECO's 14-thread detailed route; 924 s at
+0e15095 on an otherwise idle machine). Later commits change documents
+and run records only.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base to
 GDS, its whole `signoff run` and our checks of it (`make checks
@@ -183,24 +190,27 @@ checks-eco-bad`). It runs outside CI. In clean-1 the base took 27 minutes
 to placement, 11 for the clock tree, 26 for global routing, 2 h 23 min for
 the detailed route on 14 threads, 3 for the route repair check, 8 for the
 final stage and GDS, and 15 for the whole `signoff run` on 12 threads:
-3 h 54 min to SIGNOFF PASS.
+3 h 54 min to SIGNOFF PASS. `make eco` took 2 h 24 min in release-2
+(1 h 59 min of it the detailed route), and everything after it (both
+sign-off runs, our checks, the views) 1 h 27 min in release-2, where the ECO's views were written, and 59 min in release-3, where every view was up to date.
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make cts`, `make grt`, `make route`, `make final`,
 `make gds` (each stage reruns only when its inputs' content changes),
-`make eco` (its stages `make eco-route`, `make eco-fill`, `make eco-vt`), `make eco-trial`, `make views`, `make flow-report`, `make checks`, `make checks-bad`, `make checks-eco`, `make checks-eco-bad`,
+`make eco` (its stages `make eco-route`, `make eco-fill`, `make eco-vt`), `make eco-changes`, `make eco-trial`, `make views`, `make flow-report`, `make checks`, `make checks-bad`, `make checks-eco`, `make checks-eco-bad`,
 `make cases`, `make test-model`, `make bench`, `make mutants`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, review table |
+| doc/ | specification, interface, review table, integration notes |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking testbench |
 | model/ | Python reference model and the bench case generator |
 | tests/cases/ | generated bench cases and bad inputs for our own checks |
-| flow/ | constraints by mode, ORFS configuration and hook scripts |
+| flow/ | constraints by mode, ORFS configuration, hook scripts and the views' scripts |
+| eco/ | the ECO's scripts, its SDC of targets, the change list (eco/changes.csv, generated by eco/list_changes.py) and its picture script |
 | scripts/ | our own checks and the layout picture script |
-| signoff/ | sign-off configuration and locked limits |
-| runs/ | run table and run records |
+| signoff/ | sign-off configurations of both revisions, the ECO's limits, the locked limits and the pending list |
+| runs/ | run table, run records and the recorded main figures (runs/signoff.csv) |
