@@ -1,15 +1,11 @@
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-}
+source [file join [file dirname [info script]] views_libraries.tcl]
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 foreach sdc $::env(VIEWS_SDC_FILES) {
     read_sdc $sdc
 }
-if {[info exists ::env(VIEWS_SDC_OUT)] && $::env(VIEWS_SDC_OUT) ne ""} {
-    write_sdc -no_timestamp $::env(VIEWS_SDC_OUT)
-}
+write_sdc -no_timestamp $::env(VIEWS_SDC_OUT)
 
 set report [open $::env(VIEWS_CLOCKS) w]
 puts $report "mode $::env(VIEWS_MODE), corner $::env(VIEWS_CORNER), $::env(VIEWS_DB)"
@@ -18,8 +14,8 @@ puts $report [format "worst setup slack %.1f ps, worst hold slack %.1f ps" \
 
 # REGISTER CLOCK PINS
 # A register's latency is the rising edge's arrival at its clock pin, midway between early and late, counted from
-# the edge at the clock port. In shift mode OpenSTA passes no edge through a clock gate whose test enable is held
-# at 1, so the registers behind the gates have no arrival there and are only counted.
+# the edge at the clock port. A register without an arrival is counted and stops the session, since the SDC's port
+# references would then be picked from part of the registers.
 set clock_of {}
 set early {}
 set late {}
@@ -92,6 +88,8 @@ foreach clock [lsort [lmap clock [all_clocks] {sta::get_name $clock}]] {
         [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]]
     if {[dict exists $untimed $clock]} {
         puts $report "$clock: [dict get $untimed $clock] registers without an arrival"
+        close $report
+        error "$clock: [dict get $untimed $clock] registers without an arrival"
     }
     if {![llength $ports]} {
         continue

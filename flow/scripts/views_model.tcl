@@ -1,6 +1,4 @@
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-}
+source [file join [file dirname [info script]] views_libraries.tcl]
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 

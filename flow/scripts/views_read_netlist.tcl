@@ -1,8 +1,9 @@
 set design $::env(DESIGN_NAME)
+# A bad input's session logs and lists its ports apart from the views' own.
+set log_file [expr {[info exists ::env(VIEWS_LOG)] ? $::env(VIEWS_LOG) : "$::env(VIEWS_DIR)/read_check.log"}]
+set ports_dir [expr {[info exists ::env(VIEWS_PORTS)] ? $::env(VIEWS_PORTS) : "$::env(VIEWS_DIR)/ports"}]
 set dir $::env(VIEWS_DIR)
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-}
+source [file join [file dirname [info script]] views_libraries.tcl]
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -28,7 +29,7 @@ foreach term [$block getBTerms] {
     }
 }
 set summary "[llength [$block getInsts]] cells, [llength $signals] signal ports, supply ports [list $supplies]"
-set ports [open $dir/ports/netlist_[file rootname $::env(VIEWS_NETLIST)].txt w]
+set ports [open $ports_dir/netlist_[file rootname $::env(VIEWS_NETLIST)].txt w]
 puts $ports [join [lsort -dictionary $signals] \n]
 close $ports
 
@@ -95,6 +96,125 @@ if {$::env(VIEWS_SDC) ne ""} {
     }
 }
 
-set log [open $::env(VIEWS_DIR)/read_check.log a]
+# TIMED PORTS
+# Each data port's checks in this mode, with the clock at the register end, for the model's arcs to be counted
+# against: an input's setup and hold checks, and the clocks that launch into an output.
+proc clock_name {clock} {
+    return [expr {$clock eq "NULL" || $clock eq "" ? "none" : [sta::get_name $clock]}]
+}
+
+if {[info exists ::env(VIEWS_TIMED)]} {
+    set timed {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        foreach {side check} {max setup min hold} {
+            foreach path [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+                lappend timed "input $check $name [clock_name [get_property $path endpoint_clock]]"
+            }
+        }
+    }
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        foreach {side check} {max setup min hold} {
+            foreach path [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+                lappend timed "output $check $name [clock_name [get_property $path startpoint_clock]]"
+            }
+        }
+    }
+    set file [open $::env(VIEWS_TIMED) w]
+    puts $file [join [lsort -unique $timed] \n]
+    close $file
+    append summary ", [llength [lsort -unique $timed]] port checks listed"
+}
+
+# SIGN-OFF AGREEMENT
+# The worst setup and hold slack of paths from data inputs and of paths into outputs (bounds by set_max_delay
+# included), each endpoint by its worst path as sign-off lists them, must equal sign-off's at this mode and corner
+# within half a picosecond.
+if {[info exists ::env(VIEWS_SIGNOFF)]} {
+    set tolerance 0.5
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        dict set inputs [get_full_name $port] 1
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        dict set outputs [get_full_name $port] 1
+    }
+
+    set signoff {}
+    set table $::env(VIEWS_SIGNOFF)/timing/$::env(VIEWS_MODE)/[string map {WC SS BC FF} $::env(CORNER)]/sta.tsv
+    set file [open $table]
+    set rows 0
+    foreach line [split [read $file] \n] {
+        set fields [split $line \t]
+        if {[lindex $fields 0] ne "slack"} {
+            continue
+        }
+        lassign $fields - side kind - value endpoint startpoint
+        if {![string is double -strict $value] || $side ni {max min}} {
+            error "$table: unparsed slack line: $line"
+        }
+        incr rows
+        if {$kind ni {setup hold "output setup" "output hold"}} {
+            error "$table: unknown slack kind '$kind'"
+        }
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        if {[dict exists $outputs $endpoint]} {
+            set class "output $check"
+        } elseif {[dict exists $inputs $startpoint]} {
+            set class "input $check"
+        } else {
+            continue
+        }
+        set value [expr {$value * 1000.0}]
+        if {![dict exists $signoff $class] || $value < [dict get $signoff $class]} {
+            dict set signoff $class $value
+        }
+    }
+    close $file
+    if {!$rows} {
+        error "$table has no slack lines"
+    }
+
+    set ours {}
+    foreach {side check} {max setup min hold} {
+        foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+            set start [get_full_name [get_property $path startpoint]]
+            set end [get_full_name [get_property $path endpoint]]
+            if {[dict exists $outputs $end]} {
+                set class "output $check"
+            } elseif {[dict exists $inputs $start]} {
+                set class "input $check"
+            } else {
+                continue
+            }
+            set value [get_property $path slack]
+            if {![dict exists $ours $class] || $value < [dict get $ours $class]} {
+                dict set ours $class $value
+            }
+        }
+    }
+
+    set misses {}
+    foreach class {"input setup" "input hold" "output setup" "output hold"} {
+        set mine [expr {[dict exists $ours $class] ? [format %.2f [dict get $ours $class]] : "none"}]
+        set theirs [expr {[dict exists $signoff $class] ? [format %.2f [dict get $signoff $class]] : "none"}]
+        append summary ", $class $mine ps (sign-off $theirs)"
+        if {($mine eq "none") != ($theirs eq "none")
+            || ($mine ne "none" && abs($mine - $theirs) > $tolerance)} {
+            lappend misses "$class $mine ps against sign-off's $theirs ps"
+        }
+    }
+    if {[llength $misses]} {
+        set log [open $log_file a]
+        puts $log "FAIL  $::env(VIEWS_SDC) at [string map {WC SS BC FF} $::env(CORNER)]: [join $misses {, }]\
+            (tolerance $tolerance ps); $summary"
+        close $log
+        error "$::env(VIEWS_SDC) disagrees with sign-off: [join $misses {, }]"
+    }
+}
+
+set log [open $log_file a]
 puts $log "PASS  $dir/$::env(VIEWS_NETLIST) with the [string map {WC SS BC FF} $::env(CORNER)] libraries: $summary"
 close $log
