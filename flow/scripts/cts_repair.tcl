@@ -288,7 +288,10 @@ for {set lane 0} {[llength [get_ports -quiet "out_ready\[$lane\]"]]} {incr lane}
             lappend pins [get_pins [get_full_name $cell]/CLK]
         }
     }
-    set pins [lsort -unique $pins]
+    # Sorted by name, because the pin objects' own names are addresses, and their order set the delay buffers'
+    # names and net order, so that two builds routed differently.
+    set named [lsort -unique -dictionary -index 0 [lmap pin $pins {list [get_full_name $pin] $pin}]]
+    set pins [lmap entry $named {lindex $entry 1}]
     set early [expr {$core_mean + $::env(CTS_EGRESS_LATE) - [mean_arrival $pins]}]
     set stages [expr {max(0, round($early / $::env(CTS_DELAY_STEP)))}]
 
