@@ -45,7 +45,7 @@ signoff: gds
 	$(MAKE) --no-print-directory checks checks-bad || status=1; \
 	$(MAKE) --no-print-directory eco && \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/match_slice_eco || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views views-bad || status=1; \
 	$(MAKE) --no-print-directory checks-eco checks-eco-bad || status=1; \
 	exit $$status
 

@@ -72,9 +72,9 @@ read_check.log, and a view that fails to read fails the target.
      - SS, FF
      - ``extract_parasitics`` with the platform's RCX rules
    * - Constraints
-     - match_slice_func.sdc, match_slice_shift.sdc
-     - func, shift
-     - Sign-off SDC read on the final database at SS, written back by ``write_sdc``
+     - match_slice_MODE_CORNER.sdc
+     - SS and FF in func and shift
+     - Sign-off SDC read on the final database at the corner, written back by ``write_sdc``
    * - Pins
      - pins.txt
      - n/a
@@ -108,23 +108,25 @@ Notes on the views:
   of the 3,347,322 lines of the SS view equals the sign-off SPEF's once
   the date and divider lines are left out and the escaping of ``/`` in
   names is undone (compared line by line).
-* The written SDC has every object resolved on the final netlist. The port
-  delays refer to the register whose clock arrival is nearest the mean at
-  SS. At FF that register is not at the FF mean: the ECO revision's
-  ``core_clk`` reference arrives at 307.5 ps, 26.9 ps before the FF mean
-  of 334.4 ps. Timed at FF with this SDC, the port paths therefore start
-  from an earlier edge than in sign-off, which refers each corner to its
-  own mean: input hold reads lower and input setup higher than
-  sign-off's. An SDC view per corner is open. Read back on the netlist
-  and SPEF of clean-1 (read_check.log), the func SDC gives setup +11.8 ps and hold +18.7 ps at SS, sign-off's figures
-  (+11.85 and +18.67 ps), and setup +166.7 ps and hold +2.3 ps at FF
-  (sign-off: +169.97 and +2.28 ps). The shift SDC gives setup +590.3 ps
-  and hold +2.8 ps at FF; sign-off reads +590.26 ps and +2.28 ps.
-  Sign-off's worst shift hold path (a scan hop into a filter window register) ends behind a
-  clock gate, and in our session such registers have no arrival in shift
-  mode (see Clocks). Our worst there is ``scan_in[13]`` into the first
-  flop of its chain (release-2's read check). The shift SDC's port delays
-  refer to a register picked in our session, for the same reason.
+* The written SDC has every object resolved on the final netlist. Its
+  port delays refer to the register whose clock arrival is nearest the
+  mean at its own corner, as sign-off refers each corner to its own mean.
+  One SDC for both corners cannot do this, because the registers' order of
+  arrival differs between SS and FF: 1.0's single SDC, written at SS,
+  referred to a register 26.9 ps before the FF mean and read -0.8 ps of
+  hold at FF where sign-off read +3.8 ps. The SDC views are therefore
+  written per corner, and the top must read the one of the corner it
+  times.
+* The read check times the netlist and SPEF with each SDC view at its
+  mode and corner, and takes the worst setup and hold slack of the paths
+  from data inputs and of the paths into outputs, each endpoint by its
+  worst path. Each must equal sign-off's at that mode and corner within
+  0.5 ps. The check also lists every port check that the mode times
+  (input setup and hold by clock, output by launching clock) and counts
+  each model's arcs against that list in both directions. ``make
+  views-bad`` shows both checks failing: 1.0's shift model at FF lacks
+  the hold arcs of the scan inputs, and each revision's func SS SDC read
+  at FF disagrees with sign-off.
 * The two fakeram cells of the GDS (13 instances) are empty, because the
   kit ships these macros without layout. The top's DRC and LVS must treat
   them as black boxes.
@@ -298,11 +300,20 @@ deliver each clock to the block's pin earlier than to its own registers
 that talk to the block, by the block's mean latency in the table, or the
 port budgets below do not hold.
 
-In shift mode OpenSTA passes no edge through a clock gate whose test enable
-is held at 1, so 5,760 ``core_clk`` and 1,992 ``pkt_clk`` registers have no
-arrival in our sessions. The remaining registers read the same latencies as
-in func mode (``core_clk`` 607.5 ps mean at SS, clean-1). Sign-off times the gated
-registers too.
+The kit's clock gate (``ICGx1_ASAP7_75t_R``) has three arcs from ``CLK``
+to ``GCLK``: one without a condition for both edges, and two falling arcs
+with ``when`` conditions, the second ``ENA+(!ENA*SE)``. In shift mode
+``scan_en`` is held at 1 by case analysis and reaches every gate's ``SE``,
+so that condition is constant true, and OpenSTA then disables the
+unconditional arc. Only a falling edge passes the gate, and in 1.0's
+sessions 5,760 ``core_clk`` and 1,992 ``pkt_clk`` registers had no
+arrival in shift mode (for example ``g_lane[0].u_fifo/g_entry[0].u_gate``,
+whose registers had a rising arrival of -INF). Sign-off times them. The
+views' sessions therefore read copies of the sequential libraries with
+the conditions taken off the clock gates' arcs (views_mend_liberty.py),
+and every register of both clocks has an arrival in both modes. The RTL
+and the sign-off SDC are unchanged. Note that ``scan_en`` itself is held
+by case analysis in both modes, so no view times it.
 
 Resets
 ------
@@ -601,6 +612,8 @@ Open items
 * The views have not been read by a top-level flow. No top has placed the
   abstract, timed the models against flat timing, or run DRC and LVS with
   the GDS.
-* The SDC views are written at SS, and at FF their port delays refer to
-  a register that is not at the FF mean (see the notes under Revisions
-  and views). An SDC view per corner is open.
+* The ECO's route re-routes nets that the ECO did not touch, clock nets
+  among them, and the change of the ``core_clk`` port-register offset
+  under the ECO (40.6 to 38.1 ps in 1.0) is not traced.
+* The figures of these notes are 1.0's. Release 1.1's run of record has
+  not run.

@@ -105,19 +105,27 @@ proc clock_name {clock} {
 
 if {[info exists ::env(VIEWS_TIMED)]} {
     set timed {}
+    # One search per clock, because a port can reach registers of both clocks (a reset does) and the model has an
+    # arc for each.
     foreach port [all_inputs -no_clocks] {
         set name [get_full_name $port]
         foreach {side check} {max setup min hold} {
-            foreach path [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-                lappend timed "input $check $name [clock_name [get_property $path endpoint_clock]]"
+            foreach clock [all_clocks] {
+                foreach path [find_timing_paths -from $port -to $clock -path_delay $side -group_path_count 1 \
+                    -endpoint_path_count 1] {
+                    lappend timed "input $check $name [clock_name [get_property $path endpoint_clock]]"
+                }
             }
         }
     }
     foreach port [all_outputs] {
         set name [get_full_name $port]
         foreach {side check} {max setup min hold} {
-            foreach path [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-                lappend timed "output $check $name [clock_name [get_property $path startpoint_clock]]"
+            foreach clock [all_clocks] {
+                foreach path [find_timing_paths -from $clock -to $port -path_delay $side -group_path_count 1 \
+                    -endpoint_path_count 1] {
+                    lappend timed "output $check $name [clock_name [get_property $path startpoint_clock]]"
+                }
             }
         }
     }

@@ -27,11 +27,12 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 ## Status
 
 **Both revisions are signed off. Release 1.0 is the commit tagged
-`v1.0`.** The run of record is release-3: `make signoff` as one command
-in a clone of 68fd01c, whose build folder held the base's stages of
-clean-1 and the ECO's stages of release-2, which it found up to date
-(record runs/release_3.rst). The tagged commit differs from 68fd01c only
-in documents, run records and the generated change list eco/changes.csv.
+`v1.0`.** Its run of record is release-3 (runs/release_3.rst), and the
+figures below that name clean-1, release-2 or release-3 are 1.0's.
+Release 1.1 is not tagged yet: its fixes are in part on main, and its run
+of record, `make signoff` from an empty build folder in one go, has not
+run. The state of 1.1 is in "Release 1.1" below, with figures from run
+dev-1 (runs/dev_1.rst) on this branch.
 
 - **Base `match_slice`: SIGNOFF PASS** (`match_slice: 29 passed`) and
   `signoff run --release` SIGNOFF PASS (release-1 at 6f3560c, and
@@ -58,6 +59,55 @@ in documents, run records and the generated change list eco/changes.csv.
   doc/integration.rst gives what chip integration needs, with the
   figures of both revisions.
 - signoff/pending is empty: no target was given up.
+
+### Release 1.1
+
+Main holds these fixes since v1.0, each measured in run dev-1 (a build of
+main at 61f71c0 on the machine shared with other runs, not a run of
+record):
+
+- **Builds now repeat.** Two builds of the same commit went apart at the
+  clock tree: the egress delay buffers were numbered in the order of the
+  clock pins' object names, which are addresses. With the pins sorted by
+  name (61f71c0), two builds gave byte-identical databases through
+  placement, 4_1_cts.odb, 5_1_grt.odb and 5_2_route.odb (14 threads; one
+  build's route took 49 min, the other's 77 min on the loaded machine),
+  and the same violation counts in every router pass (19,996 / 2,786 /
+  1,828 / 26 / 2 / 2 / 0).
+- **Shift views time the gated registers.** ASAP7's clock gate has a
+  `when` arc that OpenSTA takes for the only rising arc once `SE` is held
+  at 1, so in shift mode no rising edge passed any of the 216 gates. The
+  views' sessions now read mended copies of the sequential libraries
+  (doc/integration.rst, Clocks), and count 8,797 `core_clk` and 2,163
+  `pkt_clk` registers in both modes.
+- **An SDC view per mode and corner**, and a read check that times the
+  netlist with each at its corner and compares input and output setup
+  and hold with sign-off's within 0.5 ps, and counts each model's arcs
+  against the port checks its mode times (`make views`, `make views-bad`).
+- Both revisions of dev-1 have SIGNOFF PASS (base: 29 passed, setup
+  +12.3 ps at SS, hold +1.6 ps at FF; ECO: 30 passed, 123 cells added,
+  1,533 resized, none moved, setup +16.0 ps, hold +4.4 ps at FF and
+  +9.2 ps at SS). Our checks pass and fail on their bad inputs.
+
+Open for 1.1:
+- The ECO's route still re-routes the whole design. In dev-1 it touched
+  about 220 nets, but sign-off counts 4,059 nets rerouted, and the route
+  took its first pass to 15,245 violations and needed one DRT-1231
+  retry. A route that holds every untouched net (special wires in a
+  scratch session from the DEF, route the touched nets, splice back) is
+  designed but not written; the repair stage is unchanged on main.
+- A check that every untouched net keeps its wires shape for shape
+  (`check-eco-wires`) is not on main.
+- The models have not been correlated with flat timing in a wrapper
+  session.
+- A trial top (two slices, power grid, every pin to a top pin, route,
+  merged GDS read back in KLayout) routed with 0 violations on an
+  abstract of dev-1's 1.0 base, but is not on main and has not read the
+  ECO revision's views.
+- The core_clk port-register offset change under the ECO (1.0: 40.6 to
+  38.1 ps) is not traced.
+- The run of record from an empty build folder, `--release` runs and the
+  tag.
 
 The RTL changed once after its freeze, for the end-of-packet record
 (second review, R4; see RTL freeze in doc/plan.rst): every data packet now
@@ -101,12 +151,11 @@ Open:
 - The views have not been read by a top-level flow: no top has placed
   the abstract, timed the models against flat timing, or run DRC and LVS
   with the GDS.
-- The SDC views are written at SS. At FF their port delays refer to a
-  register that arrives 26.9 ps before the FF mean (ECO revision), so
-  the views' read check, which times the netlist with them, reads -0.8 ps
-  of hold at FF from `out_ready[2]` in the ECO revision, where sign-off,
-  which refers each corner to its own mean, reads +3.8 ps worst. An SDC
-  view per corner is open (doc/integration.rst).
+- In 1.0 the SDC views are written at SS. At FF their port delays refer to
+  a register that arrives 26.9 ps before the FF mean (ECO revision), so
+  the views' read check read -0.8 ps of hold at FF from `out_ready[2]`,
+  where sign-off reads +3.8 ps worst. Main writes an SDC view per corner
+  (Release 1.1 above).
 - The route repair stage's DRT-1231 handling has not run.
 - Two mutants survive, each on an order or a cycle that the specification
   leaves free: the context store's grant order among the loads of
