@@ -111,9 +111,10 @@ CHECKS_ECO_START ?= $(CHECKS_PNR_RESULTS)/6_final.odb
 CHECKS_ECO_DB ?= build/pnr/results/asap7/match_slice/eco/6_final.odb
 CHECKS_ECO_HOLD_LIMIT := 10
 
-.PHONY: checks-eco checks-eco-bad check-eco-hold check-eco-moved check-eco-macros check-eco-clock-slew check-eco-slvt
+.PHONY: checks-eco checks-eco-bad check-eco-hold check-eco-moved check-eco-macros check-eco-clock-slew check-eco-slvt \
+	check-eco-wires
 
-checks-eco: check-eco-hold check-eco-moved check-eco-macros check-eco-clock-slew check-eco-slvt
+checks-eco: check-eco-hold check-eco-moved check-eco-macros check-eco-clock-slew check-eco-slvt check-eco-wires
 
 check-eco-hold:
 	$(CHECKS_PYTHON) scripts/check_cells.py hold $(CHECKS_ECO_DB) --limit $(CHECKS_ECO_HOLD_LIMIT)
@@ -130,6 +131,10 @@ check-eco-clock-slew:
 check-eco-slvt:
 	$(CHECKS_PYTHON) scripts/check_cells.py slvt $(CHECKS_ECO_DB)
 
+# Every signal net that the ECO left alone keeps its wires shape for shape, clock nets included.
+check-eco-wires:
+	$(CHECKS_PYTHON) scripts/check_eco_wires.py $(CHECKS_ECO_DB) --start $(CHECKS_ECO_START)
+
 checks-eco-bad: $(CHECKS_ECO_DB)
 	@mkdir -p $(CHECKS_BAD)
 	$(CHECKS_PYTHON) $(CHECKS_CASES)/make_bad_eco_databases.py $(CHECKS_ECO_DB) $(CHECKS_ECO_START) $(CHECKS_BAD)
@@ -141,4 +146,10 @@ checks-eco-bad: $(CHECKS_ECO_DB)
 		--start $(CHECKS_ECO_START),eco_macro,^FAIL  12 of 13 macros unchanged)
 	$(call checks_expect_fail,$(CHECKS_PYTHON) scripts/check_cells.py moved $(CHECKS_ECO_DB) \
 		--start $(CHECKS_CASES)/not_a_database.odb,eco_start,^FAIL .* is not an OpenROAD database)
+	# The moved segment is judged against the ECO's own database, so that it is the only difference there
+	# whatever the ECO's route did to the other nets.
+	$(call checks_expect_fail,$(CHECKS_PYTHON) scripts/check_eco_wires.py $(CHECKS_BAD)/eco_wire.odb \
+		--start $(CHECKS_ECO_DB),eco_wire,^FAIL  1 of [0-9]* untouched nets changed their wires (0 of)
+	$(call checks_expect_fail,$(CHECKS_PYTHON) scripts/check_eco_wires.py $(CHECKS_ECO_DB) \
+		--start $(CHECKS_CASES)/not_a_database.odb,eco_wire_start,^FAIL .* is not an OpenROAD database)
 	@echo "every ECO check failed on its bad input"
