@@ -16,9 +16,15 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
+# TOP_GRID_INSTANCES narrows the grid to the instances named, so that the supply check can be run on a grid that
+# misses one.
+if {[info exists ::env(TOP_GRID_INSTANCES)] && $::env(TOP_GRID_INSTANCES) != ""} {
+  define_pdn_grid -name slices -macro -instances $::env(TOP_GRID_INSTANCES) -grid_over_boundary
+} else {
+  define_pdn_grid -name slices -macro -cells $::env(TOP_BLOCK) -grid_over_boundary
+}
 # Only the connection from the slices' M6 pins to the top's M7 straps. The stock V6 arrays stand 34 nm apart,
 # where the kit wants 45, so the cut pitch is set.
-define_pdn_grid -name slices -macro -cells $::env(TOP_BLOCK) -grid_over_boundary
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
