@@ -84,6 +84,9 @@ record):
   netlist with each at its corner and compares input and output setup
   and hold with sign-off's within 0.5 ps, and counts each model's arcs
   against the port checks its mode times (`make views`, `make views-bad`).
+- Each SDC view gave sign-off's worst input and output setup and hold at
+  its mode and corner within 0.5 ps in dev-1, and the shift models have
+  16 hold arcs (1.0: 2). `make views-bad` did not run in dev-1.
 - Both revisions of dev-1 have SIGNOFF PASS (base: 29 passed, setup
   +12.3 ps at SS, hold +1.6 ps at FF; ECO: 30 passed, 123 cells added,
   1,533 resized, none moved, setup +16.0 ps, hold +4.4 ps at FF and
@@ -96,14 +99,19 @@ Open for 1.1:
   retry. A route that holds every untouched net (special wires in a
   scratch session from the DEF, route the touched nets, splice back) is
   designed but not written; the repair stage is unchanged on main.
-- A check that every untouched net keeps its wires shape for shape
-  (`check-eco-wires`) is not on main.
+- `check-eco-wires` (in `checks-eco`) compares every untouched net's
+  wires between the base's and the ECO's final databases, and fails on
+  its bad input (one segment moved, seen on dev-1's base). On dev-1 it
+  fails: 3,809 of 57,511 untouched nets changed, 711 of 1,833 clock nets
+  (runs/dev_1.rst), so `make signoff` fails until the route holds them.
 - The models have not been correlated with flat timing in a wrapper
   session.
-- A trial top (two slices, power grid, every pin to a top pin, route,
-  merged GDS read back in KLayout) routed with 0 violations on an
-  abstract of dev-1's 1.0 base, but is not on main and has not read the
-  ECO revision's views.
+- The trial top (`make top`, flow/top/: two slices stacked R0 with a
+  4.32 um channel, power grid to both slices' M6 pins, every signal pin
+  to a top pin, route, merged GDS read back in KLayout) routed with 0
+  violations and no pin without access points on an abstract written
+  from a 1.0 base database, stage by stage. It has not run through
+  `make top` to the end, nor on the ECO revision's views.
 - The core_clk port-register offset change under the ECO (1.0: 40.6 to
   38.1 ps) is not traced.
 - The run of record from an empty build folder, `--release` runs and the
