@@ -98,10 +98,11 @@ worst input and output setup and hold within 0.5 ps. For the ECO revision
    shift FF: ... input hold 5.17 ps (sign-off 5.17), output setup 601.59 ps (sign-off 601.59), output hold 47.15 ps (sign-off 47.15)
  The shift models now have 16 hold arcs (1.0: 2), one for each
 ``scan_in`` bit, and every model has setup arcs for both resets, to
-``pkt_clk`` as well. ``make views-bad`` did not run in dev-1.
+``pkt_clk`` as well. ``make views-bad`` passed: 1.0's shift model at FF and each revision's
+func SS SDC read at FF failed the read check.
 
 Not run
 -------
 
 ``--release`` runs, the trial top on the ECO revision's views, the
-correlation of the models with flat timing, and ``make views-bad``.
+and the correlation of the models with flat timing.

@@ -86,7 +86,7 @@ record):
   against the port checks its mode times (`make views`, `make views-bad`).
 - Each SDC view gave sign-off's worst input and output setup and hold at
   its mode and corner within 0.5 ps in dev-1, and the shift models have
-  16 hold arcs (1.0: 2). `make views-bad` did not run in dev-1.
+  16 hold arcs (1.0: 2). `make views-bad` passed in dev-1: 1.0's shift model at FF and each revision's func SS SDC read at FF fail the read check.
 - Both revisions of dev-1 have SIGNOFF PASS (base: 29 passed, setup
   +12.3 ps at SS, hold +1.6 ps at FF; ECO: 30 passed, 123 cells added,
   1,533 resized, none moved, setup +16.0 ps, hold +4.4 ps at FF and
