@@ -13,6 +13,7 @@ all: bench
 -include eco/eco.mk
 -include scripts/checks.mk
 -include flow/views.mk
+-include flow/correlate.mk
 
 # FUNCTION
 test-model:
