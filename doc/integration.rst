@@ -129,6 +129,59 @@ Notes on the views:
   kit ships these macros without layout. The top's DRC and LVS must treat
   them as black boxes.
 
+Model correlation
+~~~~~~~~~~~~~~~~~
+
+``make views-correlate`` times every port arc of each model against flat
+timing of the revision's netlist and SPEF, per mode and corner, and writes
+build/views/REVISION/correlate/MODE_CORNER/report.txt. We use two sessions
+under the same conditions:
+
+* The flat session reads the netlist view, the corner's SPEF view and the
+  SDC that the model was written with (the mode's SDC and common.sdc
+  without ``set_driving_cell``), but not its port budgets. The bounds that
+  the mode puts on port paths with ``set_max_delay`` are removed, so those
+  ports are timed as the plain clock checks that the model holds for them.
+  The hold false paths on ports stay.
+* The model session times a wrapper whose only cell is the model, with
+  the mode's clocks, uncertainty and case analysis and no derate.
+* In both, each clock in turn gets zero input and output delays on every
+  data port, the input transition is 0 ps (as when the model was written)
+  and every output has a 5 fF load (common.sdc).
+
+An input's setup or hold arc is compared as the worst setup or hold slack
+from the port into that clock's checks, for a rising and a falling input.
+A clock-to-output arc is compared as the latest and the earliest arrival at
+the output from the clock's edge at its port. The difference is the model's
+value less the flat one, at the transition where they differ most. An arc
+misses when the difference exceeds 1 ps. Arcs found on one side only are
+listed apart. The flat session is run a second time without the derates
+(report_underated.txt), which separates what the model leaves out from
+errors in its tables.
+
+On the base's views, which we wrote from the final database of a build at
+the same code, the setup and hold arcs equal the flat timing without
+derates within 0.001 ps, at both corners and in both modes. Against the
+derated flat timing that sign-off uses, every arc misses:
+
+* ``write_timing_model`` leaves out the derates. The model's setup and
+  hold slacks are optimistic by up to 44.2 ps at SS and 23.8 ps at FF in
+  func mode.
+* A clock-to-output arc has one table, taken from the latest path, so the
+  model's earliest arrival equals its latest. Against the flat earliest
+  arrival it is up to 366 ps late at SS, which hides hold misses at the
+  top.
+* The clock-to-output tables lie above the flat latest arrival without
+  derates, by 10.8 to 18.1 ps at func SS and up to 7.9 ps at func FF. The
+  cause is open.
+* The hold false paths to the scan outputs in func mode have no
+  counterpart in the model, which keeps a clock-to-output arc for each.
+
+The top must therefore add the block's derates and its own hold margin on
+the outputs, or time the block flat. ``make views-correlate-bad`` scales
+one setup arc of the base's func SS model by 1.2 and must find it as a
+miss against the flat timing without derates.
+
 Outline and pins
 ----------------
 
