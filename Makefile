@@ -14,6 +14,7 @@ all: bench
 -include scripts/checks.mk
 -include flow/views.mk
 -include flow/top/top.mk
+-include flow/correlate.mk
 
 # FUNCTION
 test-model:
