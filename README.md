@@ -104,8 +104,14 @@ Open for 1.1:
   its bad input (one segment moved, seen on dev-1's base). On dev-1 it
   fails: 3,809 of 57,511 untouched nets changed, 711 of 1,833 clock nets
   (runs/dev_1.rst), so `make signoff` fails until the route holds them.
-- The models have not been correlated with flat timing in a wrapper
-  session.
+- The models were correlated with flat timing (`make views-correlate`,
+  doc/integration.rst, Model correlation) only on the base views of a
+  1.0 base database, a development run. With sign-off's derates every
+  arc misses the 1 ps tolerance: the models leave out the derates (setup
+  and hold up to 44 ps optimistic at SS, and within 0.001 ps of flat
+  timing without derates), and each output has one clock-to-output
+  table, up to 366 ps late for hold. The ECO revision is not correlated,
+  and how the models should carry the derates is open.
 - The trial top (`make top`, flow/top/: two slices stacked R0 with a
   4.32 um channel, power grid to both slices' M6 pins, every signal pin
   to a top pin, route, merged GDS read back in KLayout) routed with 0
