@@ -2,6 +2,8 @@ ECO_VARIANT ?= eco
 ECO_WORK ?= $(PNR_WORK)
 ECO_STAMPS := $(ECO_WORK)/stamps/$(ECO_VARIANT)
 ECO_RESULTS := $(ECO_WORK)/results/asap7/match_slice/$(ECO_VARIANT)
+ECO_LOGS := $(ECO_WORK)/logs/asap7/match_slice/$(ECO_VARIANT)
+ECO_REPORTS := $(ECO_WORK)/reports/asap7/match_slice/$(ECO_VARIANT)
 ECO_ROUTE_THREADS ?= 14
 
 # The ECO starts from the base's final database and sign-off's extraction of it, so that the repairs see the
@@ -17,9 +19,10 @@ ECO_SPEF = $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef
 ECO_SLEW_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 0
-ECO_ROUTE_END_ITERATION = 64
 ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+# The route's last pass, as in the flow's route step; the thread count does not enter the stamp, as for the base.
+ECO_ROUTE_END_ITERATION = 64
 
 # Fill after the route and after the second round. The placer fills a gap beside an SLVT cell only with SLVT
 # fillers, so every threshold voltage that the ECO may place has its fillers here.
@@ -44,11 +47,12 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
 ECO_SPEF_SUM = $(ECO_STAMPS)/spef.sum
 ECO_INPUTS = $(ECO_START) $(ECO_SPEF_SUM) eco/eco.tcl eco/targets.sdc $(wildcard flow/constraints/*.sdc) \
 	flow/scripts/route_layers.tcl /opt/signoff/sdc.tcl
-ECO_FILL_INPUTS = $(ECO_STAMPS)/eco.hash eco/eco_fill.tcl eco/targets.sdc $(wildcard flow/constraints/*.sdc)
+ECO_ROUTE_INPUTS = $(ECO_STAMPS)/eco.hash eco/eco_route.py
+ECO_FILL_INPUTS = $(ECO_STAMPS)/route.hash eco/eco_fill.tcl eco/targets.sdc $(wildcard flow/constraints/*.sdc)
 ECO_VT_INPUTS = $(ECO_STAMPS)/fill.hash eco/eco_vt.tcl
 ECO_FINAL_INPUTS = $(ECO_STAMPS)/vt.hash
 
-.PHONY: eco eco-route eco-fill eco-vt eco-changes
+.PHONY: eco eco-repair eco-route eco-fill eco-vt eco-changes
 
 $(ECO_STAMPS)/eco.hash: $(ECO_START_DONE) FORCE
 	@for spef in $(ECO_SPEF); do test -f $$spef || { echo "$$spef: no sign-off extraction of the base"; exit 1; }; done
@@ -56,7 +60,10 @@ $(ECO_STAMPS)/eco.hash: $(ECO_START_DONE) FORCE
 	@for spef in $(ECO_SPEF); do echo "$$(basename $$spef) $$(grep -v '^\*DATE' $$spef | sha256sum)"; done > $(ECO_SPEF_SUM)
 	$(call flow_hash,eco,$(ECO_INPUTS),$(PNR_TOOLS) $(ECO_SETTINGS) $(subst ',,$(ECO_VT_LIBS)))
 
-$(ECO_STAMPS)/fill.hash: $(ECO_STAMPS)/eco.done FORCE
+$(ECO_STAMPS)/route.hash: $(ECO_STAMPS)/eco.done FORCE
+	$(call flow_hash,eco route,$(ECO_ROUTE_INPUTS),$(PNR_TOOLS) $(ECO_ROUTE_END_ITERATION))
+
+$(ECO_STAMPS)/fill.hash: $(ECO_STAMPS)/route.done FORCE
 	$(call flow_hash,eco fill,$(ECO_FILL_INPUTS),$(PNR_TOOLS) $(subst ',,$(ECO_FILL_SETTINGS) $(ECO_VT_LIBS)))
 
 $(ECO_STAMPS)/vt.hash: $(ECO_STAMPS)/fill.done FORCE
@@ -66,7 +73,9 @@ $(ECO_STAMPS)/final.hash: $(ECO_STAMPS)/vt.done FORCE
 	$(call flow_hash,eco final,$(ECO_FINAL_INPUTS),$(PNR_TOOLS))
 
 # STAGES
-# eco.tcl repairs and routes, and writes the routed database before fill as 6_1_eco_route.odb, with the SDC.
+# eco.tcl repairs, legalises and global-routes, and writes 6_1_eco_placed.odb with its DEF, global routes, the
+# touched nets' names and the SDC. eco_route.py routes the touched nets alone, in a scratch session where every other
+# net's wires are fixed, copies their wires into that database and writes it as 6_1_eco_route.odb, before fill.
 # eco_fill.tcl fills and extracts it and writes 6_1_fill.odb, kept as 6_1_eco.odb with its extraction
 # 6_1_eco.spef. eco_vt.tcl then swaps threshold voltages on it and writes 6_1_fill.odb, which the flow's final
 # report and GDS steps read as for the base.
@@ -76,7 +85,15 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash
 	mkdir -p $(ECO_RESULTS)
 	$(ECO_ORFS) $(ECO_VT_LIBS) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
 		ECO_START_DB=$(abspath $(ECO_START)) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-		ECO_TARGETS_SDC=$(abspath eco/targets.sdc) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(ECO_SETTINGS)
+		ECO_TARGETS_SDC=$(abspath eco/targets.sdc) $(ECO_SETTINGS)
+	cp $< $@
+
+$(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash
+	rm -f $@ $(ECO_RESULTS)/6_1_eco_route.odb
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	set -o pipefail; openroad -python -no_splash -exit eco/eco_route.py --results $(ECO_RESULTS) \
+		--reports $(ECO_REPORTS) --threads $(ECO_ROUTE_THREADS) --end-iteration $(ECO_ROUTE_END_ITERATION) \
+		2>&1 | tee $(ECO_LOGS)/6_1_eco_route.log
 	cp $< $@
 
 $(ECO_STAMPS)/fill.done: $(ECO_STAMPS)/fill.hash
@@ -101,7 +118,8 @@ $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.hash
 	$(ECO_ORFS) $(ECO_VT_LIBS) do-gds
 	cp $< $@
 
-eco-route: $(ECO_STAMPS)/eco.done
+eco-repair: $(ECO_STAMPS)/eco.done
+eco-route: $(ECO_STAMPS)/route.done
 eco-fill: $(ECO_STAMPS)/fill.done
 eco-vt: $(ECO_STAMPS)/vt.done
 eco: $(ECO_STAMPS)/final.done

@@ -276,51 +276,33 @@ foreach net [$block getNets] {
 set added [expr {[llength [$block getInsts]] - [dict size $before_insts]}]
 utl::info FLW 991 "ECO: $added instances added, [dict size $touched] nets to route again"
 
-proc destroy_wires {names} {
-    set block [ord::get_db_block]
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-destroy_wires [dict keys $touched]
 global_route -end_incremental
 
-# DETAILED ROUTE
-# The options are those of the flow's route step for this platform. A pin that loses its access point to a new
-# neighbour stops the router with DRT-1231, on a net that was not touched: its wires go too and the router runs again.
-set_thread_count $::env(ECO_ROUTE_THREADS)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-    -verbose 1 -drc_report_iter_step 5]
-set route_log $::env(REPORTS_DIR)/6_1_eco_route.log
-for {set attempt 1} {[catch {tee -file $route_log [list detailed_route {*}$route_args]} error]} {incr attempt} {
-    set names {}
-    set log [open $route_log]
-    foreach line [split [read $log] \n] {
-        if {![string match *DRT-1231* $line]} {
-            continue
-        }
-        foreach word [regexp -all -inline {[^\s(),]+} $line] {
-            if {[set net [$block findNet $word]] ne "NULL"} {
-                lappend names $word
-            } elseif {[set iterm [$block findITerm $word]] ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend names [[$iterm getNet] getName]
-            }
-        }
-    }
-    close $log
-    set names [lsort -unique $names]
-    if {![llength $names] || $attempt >= 3} {
-        error $error
-    }
-    utl::warn FLW 992 "Detailed route stopped on [llength $names] nets without pin access; their wires go too"
-    destroy_wires $names
-}
-check_antennas
-
 # RESULT
-# The routed database is this stage's result, before fill, so that a later step that fails does not cost the route.
-# eco/eco_fill.tcl fills and extracts it.
-orfs_write_db $::env(RESULTS_DIR)/6_1_eco_route.odb
+# The detailed route is a stage of its own (eco/eco_route.py). It routes the touched nets in a scratch session read
+# from this stage's DEF, where every other net's wires stand as fixed special wires, and copies their new wires into
+# this stage's database, so that the nets that the ECO did not touch keep their wires shape for shape. It reads the
+# touched nets' names, the global routes of every net, and the libraries and routing layers of this session.
+set names [open $::env(RESULTS_DIR)/6_1_eco_touched.txt w]
+puts -nonewline $names [join [lmap name [lsort [dict keys $touched]] {string cat $name \n}] {}]
+close $names
+set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+if {[[ord::get_db] findMaster AO21x1_ASAP7_75t_SL] ne "NULL"} {
+    lappend lefs {*}[lsearch -all -inline $::env(ADDITIONAL_LEFS) *_SL_1x_*]
+}
+set session [open $::env(RESULTS_DIR)/6_1_eco_session.tcl w]
+puts $session "# Written by eco/eco.tcl: the libraries and routing settings of the ECO's repair session."
+puts $session [list set lefs [lsort -unique $lefs]]
+foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
+    puts $session [list set ::env($variable) $::env($variable)]
+}
+close $session
+orfs_write_db $::env(RESULTS_DIR)/6_1_eco_placed.odb
+write_def $::env(RESULTS_DIR)/6_1_eco_placed.def
+write_guides $::env(RESULTS_DIR)/6_1_eco_placed.guide

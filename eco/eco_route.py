@@ -1,0 +1,368 @@
+# The ECO's detailed route, which leaves the wires of every net that the ECO did not touch as they were.
+#
+# OpenROAD's detailed router has no incremental mode: on a routed database it runs its passes over the whole design
+# and may rip and route any net. So the route runs in a scratch session read from the repair stage's DEF, in which
+# every signal net that keeps its wires is made special, its wires standing as special wires (shape for shape), which
+# the router treats as fixed metal. The router then routes only the touched nets, on their global routes. Their new
+# wires are copied, opcode for opcode, into the repair stage's database, whose other wires were never read or written,
+# and each copy is compared with its source shape for shape.
+#
+# A pin that the new cells leave without an access point stops the router (DRT-1231). The nets named there, and the
+# held nets that a violation left after the router's last pass names, are released: their special wires go, they are
+# routed too, and the stage says which. The stage fails when the route ends with violations or unrouted nets.
+#
+# Run as: openroad -python -no_splash -exit eco/eco_route.py --results DIR --reports DIR --threads N
+# It reads DIR/6_1_eco_placed.{odb,def,guide}, DIR/6_1_eco_touched.txt and DIR/6_1_eco_session.tcl, which
+# eco/eco.tcl writes, and writes DIR/6_1_eco_route.odb and DIR/6_1_eco_route_nets.tsv (each routed net and why).
+import argparse
+import re
+import sys
+import time
+from pathlib import Path
+
+import odb
+import openroad
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--results", required=True)
+parser.add_argument("--reports", required=True)
+parser.add_argument("--threads", type=int, required=True)
+parser.add_argument("--end-iteration", type=int, default=64)
+parser.add_argument("--attempts", type=int, default=3)
+parser.add_argument("--spoil-copy", action="store_true",
+                    help="move one point of the first copied wire, to see the copy's comparison fail")
+args = parser.parse_args()
+results = Path(args.results)
+reports = Path(args.reports)
+began = time.monotonic()
+SUPPLY = ("POWER", "GROUND")
+
+
+def fail(message):
+    print(f"[ERROR ECO-ROUTE] {message}", flush=True)
+    sys.exit(1)
+
+
+def info(message):
+    print(f"[INFO ECO-ROUTE] {message} ({time.monotonic() - began:.0f} s)", flush=True)
+
+
+for name in ("6_1_eco_placed.odb", "6_1_eco_placed.def", "6_1_eco_placed.guide", "6_1_eco_touched.txt",
+             "6_1_eco_session.tcl"):
+    if not (results / name).is_file():
+        fail(f"no {results / name}: run the repair stage first")
+touched = set((results / "6_1_eco_touched.txt").read_text().split())
+
+design_tech = openroad.Tech()
+design = openroad.Design(design_tech)
+
+
+
+def tcl(command):
+    """Runs a Tcl command in the session; a Tcl error comes back as the text of the error."""
+    design.evalTclString(f"set ::eco_route_status [catch {{{command}}} ::eco_route_error]")
+    if design.evalTclString("set ::eco_route_status") != "0":
+        return design.evalTclString("set ::eco_route_error")
+    return None
+
+
+# SHAPES OF A WIRE
+# Segments and vias from odb's path iterator, which gives each segment with its extensions; the router's patches
+# (DEF RECT) from the wire's data, four offsets from the point that opens their path.
+def wire_shapes(wire):
+    segments, vias, patches = [], [], []
+    points = {}
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    step = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        points[path.junction_id] = (path.point.x(), path.point.y())
+        while paths.getNextShape(step):
+            shape = step.shape
+            points[step.junction_id] = (step.point.x(), step.point.y())
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                if via is None:
+                    raise ValueError(f"via without a definition at entry {step.junction_id}")
+                x, y = shape.getViaXY()
+                vias.append((via, x, y))
+            elif shape.getTechLayer() is not None:
+                segments.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+            else:
+                raise ValueError(f"segment without a layer at entry {step.junction_id}")
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    last = None
+    while True:
+        opcode = decoder.next()
+        if opcode == decoder.END_DECODE:
+            break
+        if opcode in (decoder.POINT, decoder.POINT_EXT):
+            last = decoder.getJunctionId()
+        elif opcode in (decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
+            last = decoder.getJunctionValue()
+        elif opcode == decoder.RECT:
+            entry = decoder.getJunctionId()
+            if last not in points or decoder.getLayer() is None:
+                raise ValueError(f"patch at entry {entry} has no point or layer before it")
+            x, y = points[last]
+            dx1, dy1, dx2, dy2 = (wire.getData(entry + offset) for offset in range(4))
+            patches.append((decoder.getLayer(), x + min(dx1, dx2), y + min(dy1, dy2), x + max(dx1, dx2),
+                            y + max(dy1, dy2)))
+    return segments, vias, patches
+
+
+def shape_set(wire):
+    segments, vias, patches = wire_shapes(wire)
+    return frozenset([("segment", layer.getName(), *box) for layer, *box in segments]
+                     + [("via", via.getName(), x, y) for via, x, y in vias]
+                     + [("patch", layer.getName(), *box) for layer, *box in patches])
+
+
+# SCRATCH SESSION
+# Libraries and the DEF are read through the Python interface: read_lef as a Tcl command crashed this session.
+session = (results / "6_1_eco_session.tcl").read_text()
+error = tcl(session)
+if error:
+    fail(f"{results / '6_1_eco_session.tcl'}: {error}")
+for lef in design.evalTclString("join $lefs \\n").split("\n"):
+    if not Path(lef).is_file():
+        fail(f"no library {lef}")
+    design_tech.readLef(lef)
+design.readDef(str(results / "6_1_eco_placed.def"))
+block = design.getBlock()
+missing = sorted(name for name in touched if block.findNet(name) is None)
+if missing:
+    fail(f"{len(missing)} touched nets are not in the DEF, first {missing[0]}")
+
+
+def make_special(net):
+    """The net's wires become special wires of the same shapes, which the router keeps as they are."""
+    wire = net.getWire()
+    segments, vias, patches = wire_shapes(wire)
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for layer, x1, y1, x2, y2 in segments + patches:
+        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+    for via, x, y in vias:
+        odb.dbSBox_create(swire, via, x, y, "NONE")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    return len(segments) + len(patches) + len(vias)
+
+
+def release(net):
+    """A held net is routed after all: its special wires go and it is a regular net again."""
+    for swire in list(net.getSWires()):
+        odb.dbSWire_destroy(swire)
+    net.clearSpecial()
+
+
+held = {}
+boxes = 0
+for net in block.getNets():
+    if net.getSigType() in SUPPLY or net.isSpecial() or net.getName() in touched:
+        continue
+    if net.getWire() is None:
+        continue
+    boxes += make_special(net)
+    held[net.getName()] = net
+info(f"{len(touched)} touched nets to route; {len(held)} held nets made special with {boxes} shapes")
+
+for command in (f"read_guides {results / '6_1_eco_placed.guide'}",
+                "set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+                " -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)",
+                f"set_thread_count {args.threads}"):
+    error = tcl(command)
+    if error:
+        fail(f"{command}: {error}")
+
+# ROUTE
+# The router's options are those of the flow's route step for this platform.
+drc_report = reports / "6_1_eco_route_drc.rpt"
+route_log = reports / "6_1_eco_route.log"
+routed = {name: "touched" for name in touched}
+
+
+def names_in(text):
+    """Nets named in a router message or report, directly or by one of their pins."""
+    names = set()
+    for word in re.findall(r"[^\s(),:]+", text):
+        word = word.strip("'\"")
+        net = block.findNet(word)
+        if net is None:
+            iterm = block.findITerm(word)
+            net = iterm.getNet() if iterm is not None else None
+        if net is not None and net.getSigType() not in SUPPLY:
+            names.add(net.getName())
+    return names
+
+
+def violations(path):
+    """The router's last report: each violation's sources."""
+    if not path.is_file():
+        return None
+    found = []
+    for line in path.read_text().splitlines():
+        if line.strip().startswith("violation type:"):
+            found.append([line.strip(), set()])
+        elif line.strip().startswith("srcs:") and found:
+            found[-1][1] |= names_in(line.replace("net:", " ").replace("iterm:", " "))
+    return found
+
+
+for attempt in range(1, args.attempts + 1):
+    drc_report.unlink(missing_ok=True)
+    command = (f"tee -file {route_log}.{attempt} {{detailed_route -output_drc {drc_report} "
+               f"-droute_end_iter {args.end_iteration} -verbose 1 -drc_report_iter_step 5}}")
+    info(f"detailed route, attempt {attempt}")
+    error = tcl(command)
+    log = Path(f"{route_log}.{attempt}").read_text() if Path(f"{route_log}.{attempt}").is_file() else ""
+    if error:
+        lines = [line for line in log.splitlines() + error.splitlines() if "DRT-1231" in line]
+        names = set().union(*(names_in(line) for line in lines)) if lines else set()
+        if not names:
+            fail(f"detailed route stopped: {error}")
+        reason = "pin without access point (DRT-1231)"
+    else:
+        found = violations(drc_report)
+        if found is None:
+            fail(f"the router wrote no report {drc_report}")
+        info(f"attempt {attempt}: {len(found)} violations after the last pass")
+        if not found:
+            break
+        names = set().union(*(sources for _, sources in found)) & set(held)
+        if not names:
+            fail(f"{len(found)} violations among the routed nets alone, first: {found[0][0]}")
+        reason = "violation after the last pass"
+    names -= set(routed)
+    if not names or attempt == args.attempts:
+        fail(f"attempt {attempt} ended on '{reason}' and has nothing left to release")
+    for name in sorted(names):
+        release(held.pop(name))
+        routed[name] = reason
+    info(f"attempt {attempt}: {len(names)} held nets released ({reason}), first {sorted(names)[0]}")
+else:
+    fail("no attempt routed the design clean")
+
+unrouted = [name for name in routed if block.findNet(name).getWire() is None
+            and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
+if unrouted:
+    fail(f"{len(unrouted)} nets left without wires, first {unrouted[0]}")
+error = tcl(f"check_antennas -report_file {reports / '6_1_eco_route_antennas.log'}")
+if error:
+    fail(f"check_antennas: {error}")
+info("scratch route done")
+
+# SPLICE
+# The repair stage's database gets the routed nets' new wires. Layers, vias, rules and pins are found by name.
+target_db = odb.dbDatabase.create()
+odb.read_db(target_db, str(results / "6_1_eco_placed.odb"))
+target = target_db.getChip().getBlock()
+tech = target_db.getTech()
+
+
+def target_via(via):
+    found = tech.findVia(via.getName()) if isinstance(via, odb.dbTechVia) else target.findVia(via.getName())
+    if found is None:
+        raise ValueError(f"via {via.getName()} is not in the repair stage's database")
+    return found
+
+
+def target_rule(rule):
+    ndr = rule.getNonDefaultRule()
+    if ndr is None:
+        raise ValueError("a layer rule without a non-default rule")
+    found = target.findNonDefaultRule(ndr.getName()) or tech.findNonDefaultRule(ndr.getName())
+    layer_rule = found.getLayerRule(tech.findLayer(rule.getLayer().getName())) if found else None
+    if layer_rule is None:
+        raise ValueError(f"rule {ndr.getName()} on {rule.getLayer().getName()} is not in the repair stage's database")
+    return layer_rule
+
+
+def copy_wire(source, net, spoil=False):
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source)
+    junctions = {}
+
+    def rule_after():
+        if decoder.peek() == decoder.RULE:
+            decoder.next()
+            return [target_rule(decoder.getRule())]
+        return []
+
+    while True:
+        opcode = decoder.next()
+        entry = decoder.getJunctionId()
+        if opcode == decoder.END_DECODE:
+            break
+        if opcode == decoder.PATH:
+            encoder.newPath(tech.findLayer(decoder.getLayer().getName()), decoder.getWireType(), *rule_after())
+        elif opcode == decoder.JUNCTION:
+            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType(), *rule_after())
+        elif opcode == decoder.SHORT:
+            encoder.newPathShort(junctions[decoder.getJunctionValue()], tech.findLayer(decoder.getLayer().getName()),
+                                 decoder.getWireType(), *rule_after())
+        elif opcode == decoder.VWIRE:
+            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()],
+                                       tech.findLayer(decoder.getLayer().getName()), decoder.getWireType(),
+                                       *rule_after())
+        elif opcode == decoder.POINT:
+            x, y = decoder.getPoint()
+            if spoil:
+                x, spoil = x + 4, False
+            junctions[entry] = encoder.addPoint(x, y)
+        elif opcode == decoder.POINT_EXT:
+            x, y, ext = decoder.getPoint_ext()
+            junctions[entry] = encoder.addPoint(x, y, ext)
+        elif opcode == decoder.TECH_VIA:
+            junctions[entry] = encoder.addTechVia(target_via(decoder.getTechVia()))
+        elif opcode == decoder.VIA:
+            junctions[entry] = encoder.addVia(target_via(decoder.getVia()))
+        elif opcode == decoder.RECT:
+            encoder.addRect(*(source.getData(entry + offset) for offset in range(4)))
+        elif opcode == decoder.ITERM:
+            iterm = decoder.getITerm()
+            inst = target.findInst(iterm.getInst().getName())
+            encoder.addITerm(inst.findITerm(iterm.getMTerm().getName()))
+        elif opcode == decoder.BTERM:
+            encoder.addBTerm(target.findBTerm(decoder.getBTerm().getName()))
+        elif opcode == decoder.RULE:
+            raise ValueError(f"a rule at entry {entry} that follows no path")
+        else:
+            raise ValueError(f"opcode {opcode} at entry {entry} is not handled")
+    encoder.end()
+    return wire
+
+
+changed = 0
+for name in sorted(routed):
+    source = block.findNet(name).getWire()
+    net = target.findNet(name)
+    if net is None:
+        fail(f"routed net {name} is not in the repair stage's database")
+    if source is None:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        continue
+    try:
+        copy = copy_wire(source, net, spoil=args.spoil_copy and changed == 0)
+        if shape_set(copy) != shape_set(source):
+            fail(f"the copy of {name}'s wires differs from the routed wires")
+    except ValueError as reason:
+        fail(f"copying {name}'s wires: {reason}")
+    changed += 1
+
+with open(results / "6_1_eco_route_nets.tsv", "w") as table:
+    table.write("# Written by eco/eco_route.py: each net that the ECO's route routed, and why.\n")
+    for name in sorted(routed):
+        table.write(f"{name}\t{routed[name]}\n")
+released = sum(reason != "touched" for reason in routed.values())
+odb.write_db(target_db, str(results / "6_1_eco_route.odb"))
+info(f"wrote {results / '6_1_eco_route.odb'}: {changed} nets with new wires ({len(touched)} touched, "
+     f"{released} released), {len(held)} nets held")
