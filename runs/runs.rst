@@ -274,3 +274,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - base 57,523; ECO 57,653
      - base 8,783.2; ECO 8,796.0
      - release_3.rst
+   * - dev-1 (release 1.1 development)
+     - build of main from empty on a shared machine (views at d78e7df, clock-tree fix of 61f71c0), then ``make signoff`` from the route repair on: both revisions SIGNOFF PASS; two builds byte-identical through the route; ``check-eco-wires`` fails (1.0's ECO route)
+     - 810858b
+     - base +12.3 at SS (func); ECO +16.0 at SS (func)
+     - 0
+     - base +1.6 at FF; ECO +4.4 at FF, +9.2 at SS
+     - n/a
+     - 0 in both
+     - base 57,523; ECO 123 added, 1,533 resized, 0 moved
+     - not kept
+     - dev_1.rst
