@@ -40,13 +40,15 @@ ci: test-model
 # fails the target. The sign-off runs have the machine to themselves, so they take more threads than a flow stage.
 SIGNOFF_ECO_CONFIG := signoff/match_slice_eco.toml
 SIGNOFF_THREADS ?= 12
+# SIGNOFF_FLAGS=--release makes both sign-off runs release runs.
+SIGNOFF_FLAGS ?=
 
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/match_slice || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/match_slice || status=1; \
 	$(MAKE) --no-print-directory checks checks-bad || status=1; \
 	$(MAKE) --no-print-directory eco && \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/match_slice_eco || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/match_slice_eco || status=1; \
 	$(MAKE) --no-print-directory views views-bad || status=1; \
 	$(MAKE) --no-print-directory checks-eco checks-eco-bad || status=1; \
 	exit $$status

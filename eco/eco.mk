@@ -91,7 +91,7 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash
 	rm -f $@ $(ECO_RESULTS)/6_1_eco_route.odb
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	set -o pipefail; openroad -python -no_splash -exit eco/eco_route.py --results $(ECO_RESULTS) \
+	set -o pipefail; openroad -python -no_splash -exit eco/eco_route.py --results $(ECO_RESULTS) --start $(abspath $(ECO_START)) \
 		--reports $(ECO_REPORTS) --threads $(ECO_ROUTE_THREADS) --end-iteration $(ECO_ROUTE_END_ITERATION) \
 		2>&1 | tee $(ECO_LOGS)/6_1_eco_route.log
 	cp $< $@

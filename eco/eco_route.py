@@ -25,10 +25,13 @@ import openroad
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--results", required=True)
+parser.add_argument("--start", required=True, help="the database that the ECO started from")
 parser.add_argument("--reports", required=True)
 parser.add_argument("--threads", type=int, required=True)
 parser.add_argument("--end-iteration", type=int, default=64)
 parser.add_argument("--attempts", type=int, default=3)
+parser.add_argument("--first-end-iteration", type=int, default=12,
+                    help="last pass of every attempt but the last one")
 parser.add_argument("--spoil-copy", action="store_true",
                     help="move one point of the first copied wire, to see the copy's comparison fail")
 args = parser.parse_args()
@@ -120,6 +123,127 @@ def shape_set(wire):
                      + [("patch", layer.getName(), *box) for layer, *box in patches])
 
 
+# COPYING WIRES
+# A wire is copied opcode for opcode; layers, vias, rules and pins are found by name in the receiving database.
+def find_via(via, block, tech):
+    found = tech.findVia(via.getName()) if isinstance(via, odb.dbTechVia) else block.findVia(via.getName())
+    if found is None:
+        raise ValueError(f"via {via.getName()} is not in {block.getName()}'s database")
+    return found
+
+
+def find_rule(rule, block, tech):
+    ndr = rule.getNonDefaultRule()
+    if ndr is None:
+        raise ValueError("a layer rule without a non-default rule")
+    found = block.findNonDefaultRule(ndr.getName()) or tech.findNonDefaultRule(ndr.getName())
+    layer_rule = found.getLayerRule(tech.findLayer(rule.getLayer().getName())) if found else None
+    if layer_rule is None:
+        raise ValueError(f"rule {ndr.getName()} on {rule.getLayer().getName()} is not in the receiving database")
+    return layer_rule
+
+
+def copy_wire(source, net, spoil=False):
+    block = net.getBlock()
+    tech = block.getDataBase().getTech()
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source)
+    junctions = {}
+
+    def layer():
+        return tech.findLayer(decoder.getLayer().getName())
+
+    def rule_after():
+        if decoder.peek() == decoder.RULE:
+            decoder.next()
+            return [find_rule(decoder.getRule(), block, tech)]
+        return []
+
+    while True:
+        opcode = decoder.next()
+        entry = decoder.getJunctionId()
+        if opcode == decoder.END_DECODE:
+            break
+        if opcode == decoder.PATH:
+            encoder.newPath(layer(), decoder.getWireType(), *rule_after())
+        elif opcode == decoder.JUNCTION:
+            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType(), *rule_after())
+        elif opcode == decoder.SHORT:
+            encoder.newPathShort(junctions[decoder.getJunctionValue()], layer(), decoder.getWireType(),
+                                 *rule_after())
+        elif opcode == decoder.VWIRE:
+            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], layer(), decoder.getWireType(),
+                                       *rule_after())
+        elif opcode == decoder.POINT:
+            x, y = decoder.getPoint()
+            if spoil:
+                x, spoil = x + 4, False
+            junctions[entry] = encoder.addPoint(x, y)
+        elif opcode == decoder.POINT_EXT:
+            x, y, ext = decoder.getPoint_ext()
+            junctions[entry] = encoder.addPoint(x, y, ext)
+        elif opcode == decoder.TECH_VIA:
+            junctions[entry] = encoder.addTechVia(find_via(decoder.getTechVia(), block, tech))
+        elif opcode == decoder.VIA:
+            junctions[entry] = encoder.addVia(find_via(decoder.getVia(), block, tech))
+        elif opcode == decoder.RECT:
+            encoder.addRect(*(source.getData(entry + offset) for offset in range(4)))
+        elif opcode == decoder.ITERM:
+            iterm = decoder.getITerm()
+            encoder.addITerm(block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
+        elif opcode == decoder.BTERM:
+            encoder.addBTerm(block.findBTerm(decoder.getBTerm().getName()))
+        elif opcode == decoder.RULE:
+            raise ValueError(f"a rule at entry {entry} that follows no path")
+        else:
+            raise ValueError(f"opcode {opcode} at entry {entry} is not handled")
+    encoder.end()
+    if shape_set(wire) != shape_set(source):
+        raise ValueError("the copy differs from its source")
+    return wire
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, str(path))
+    return db, db.getChip().getBlock()
+
+
+# RESTORED WIRES
+# Legalisation and the incremental global route leave the wires of nets whose cells only took a threshold-voltage
+# twin in place, but the repair stage's database lacks them (3,387 nets in run dev-2, every one on a swapped cell). A
+# net that the ECO did not touch gets its wires from the start database, in the repair stage's database and in the
+# scratch session alike, since its pins and their shapes are as they were.
+target_db, target = load(results / "6_1_eco_placed.odb")
+start_db, start = load(args.start)
+
+
+def restore(block):
+    restored = 0
+    for net in block.getNets():
+        if net.getSigType() in SUPPLY or net.getName() in touched:
+            continue
+        before = start.findNet(net.getName())
+        if before is None or before.getWire() is None:
+            continue
+        if net.getWire() is None or shape_set(net.getWire()) != shape_set(before.getWire()):
+            try:
+                copy_wire(before.getWire(), net)
+            except ValueError as reason:
+                fail(f"restoring {net.getName()}'s wires: {reason}")
+            restored += 1
+    return restored
+
+
+restored = restore(target)
+info(f"{restored} untouched nets got their wires back from {args.start}")
+
+
 # SCRATCH SESSION
 # Libraries and the DEF are read through the Python interface: read_lef as a Tcl command crashed this session.
 session = (results / "6_1_eco_session.tcl").read_text()
@@ -135,6 +259,8 @@ block = design.getBlock()
 missing = sorted(name for name in touched if block.findNet(name) is None)
 if missing:
     fail(f"{len(missing)} touched nets are not in the DEF, first {missing[0]}")
+if restore(block) != restored:
+    fail("the scratch session and the repair stage's database differ in the nets to restore")
 
 
 def make_special(net):
@@ -213,8 +339,9 @@ def violations(path):
 
 for attempt in range(1, args.attempts + 1):
     drc_report.unlink(missing_ok=True)
+    end_iteration = args.end_iteration if attempt == args.attempts else args.first_end_iteration
     command = (f"tee -file {route_log}.{attempt} {{detailed_route -output_drc {drc_report} "
-               f"-droute_end_iter {args.end_iteration} -verbose 1 -drc_report_iter_step 5}}")
+               f"-droute_end_iter {end_iteration} -verbose 1 -drc_report_iter_step 5}}")
     info(f"detailed route, attempt {attempt}")
     error = tcl(command)
     log = Path(f"{route_log}.{attempt}").read_text() if Path(f"{route_log}.{attempt}").is_file() else ""
@@ -232,15 +359,16 @@ for attempt in range(1, args.attempts + 1):
         if not found:
             break
         names = set().union(*(sources for _, sources in found)) & set(held)
-        if not names:
-            fail(f"{len(found)} violations among the routed nets alone, first: {found[0][0]}")
         reason = "violation after the last pass"
     names -= set(routed)
-    if not names or attempt == args.attempts:
-        fail(f"attempt {attempt} ended on '{reason}' and has nothing left to release")
+    if attempt == args.attempts:
+        fail(f"the last attempt ended with violations ({reason})")
     for name in sorted(names):
         release(held.pop(name))
         routed[name] = reason
+    if not names:
+        info(f"attempt {attempt}: the violations are among the routed nets alone; the router goes on")
+        continue
     info(f"attempt {attempt}: {len(names)} held nets released ({reason}), first {sorted(names)[0]}")
 else:
     fail("no attempt routed the design clean")
@@ -255,91 +383,6 @@ if error:
 info("scratch route done")
 
 # SPLICE
-# The repair stage's database gets the routed nets' new wires. Layers, vias, rules and pins are found by name.
-target_db = odb.dbDatabase.create()
-odb.read_db(target_db, str(results / "6_1_eco_placed.odb"))
-target = target_db.getChip().getBlock()
-tech = target_db.getTech()
-
-
-def target_via(via):
-    found = tech.findVia(via.getName()) if isinstance(via, odb.dbTechVia) else target.findVia(via.getName())
-    if found is None:
-        raise ValueError(f"via {via.getName()} is not in the repair stage's database")
-    return found
-
-
-def target_rule(rule):
-    ndr = rule.getNonDefaultRule()
-    if ndr is None:
-        raise ValueError("a layer rule without a non-default rule")
-    found = target.findNonDefaultRule(ndr.getName()) or tech.findNonDefaultRule(ndr.getName())
-    layer_rule = found.getLayerRule(tech.findLayer(rule.getLayer().getName())) if found else None
-    if layer_rule is None:
-        raise ValueError(f"rule {ndr.getName()} on {rule.getLayer().getName()} is not in the repair stage's database")
-    return layer_rule
-
-
-def copy_wire(source, net, spoil=False):
-    if net.getWire() is not None:
-        odb.dbWire_destroy(net.getWire())
-    wire = odb.dbWire_create(net)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
-    decoder = odb.dbWireDecoder()
-    decoder.begin(source)
-    junctions = {}
-
-    def rule_after():
-        if decoder.peek() == decoder.RULE:
-            decoder.next()
-            return [target_rule(decoder.getRule())]
-        return []
-
-    while True:
-        opcode = decoder.next()
-        entry = decoder.getJunctionId()
-        if opcode == decoder.END_DECODE:
-            break
-        if opcode == decoder.PATH:
-            encoder.newPath(tech.findLayer(decoder.getLayer().getName()), decoder.getWireType(), *rule_after())
-        elif opcode == decoder.JUNCTION:
-            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType(), *rule_after())
-        elif opcode == decoder.SHORT:
-            encoder.newPathShort(junctions[decoder.getJunctionValue()], tech.findLayer(decoder.getLayer().getName()),
-                                 decoder.getWireType(), *rule_after())
-        elif opcode == decoder.VWIRE:
-            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()],
-                                       tech.findLayer(decoder.getLayer().getName()), decoder.getWireType(),
-                                       *rule_after())
-        elif opcode == decoder.POINT:
-            x, y = decoder.getPoint()
-            if spoil:
-                x, spoil = x + 4, False
-            junctions[entry] = encoder.addPoint(x, y)
-        elif opcode == decoder.POINT_EXT:
-            x, y, ext = decoder.getPoint_ext()
-            junctions[entry] = encoder.addPoint(x, y, ext)
-        elif opcode == decoder.TECH_VIA:
-            junctions[entry] = encoder.addTechVia(target_via(decoder.getTechVia()))
-        elif opcode == decoder.VIA:
-            junctions[entry] = encoder.addVia(target_via(decoder.getVia()))
-        elif opcode == decoder.RECT:
-            encoder.addRect(*(source.getData(entry + offset) for offset in range(4)))
-        elif opcode == decoder.ITERM:
-            iterm = decoder.getITerm()
-            inst = target.findInst(iterm.getInst().getName())
-            encoder.addITerm(inst.findITerm(iterm.getMTerm().getName()))
-        elif opcode == decoder.BTERM:
-            encoder.addBTerm(target.findBTerm(decoder.getBTerm().getName()))
-        elif opcode == decoder.RULE:
-            raise ValueError(f"a rule at entry {entry} that follows no path")
-        else:
-            raise ValueError(f"opcode {opcode} at entry {entry} is not handled")
-    encoder.end()
-    return wire
-
-
 changed = 0
 for name in sorted(routed):
     source = block.findNet(name).getWire()
@@ -351,9 +394,7 @@ for name in sorted(routed):
             odb.dbWire_destroy(net.getWire())
         continue
     try:
-        copy = copy_wire(source, net, spoil=args.spoil_copy and changed == 0)
-        if shape_set(copy) != shape_set(source):
-            fail(f"the copy of {name}'s wires differs from the routed wires")
+        copy_wire(source, net, spoil=args.spoil_copy and changed == 0)
     except ValueError as reason:
         fail(f"copying {name}'s wires: {reason}")
     changed += 1
@@ -365,4 +406,4 @@ with open(results / "6_1_eco_route_nets.tsv", "w") as table:
 released = sum(reason != "touched" for reason in routed.values())
 odb.write_db(target_db, str(results / "6_1_eco_route.odb"))
 info(f"wrote {results / '6_1_eco_route.odb'}: {changed} nets with new wires ({len(touched)} touched, "
-     f"{released} released), {len(held)} nets held")
+     f"{released} released), {len(held)} nets held, {restored} of them restored")

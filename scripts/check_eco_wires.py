@@ -200,8 +200,40 @@ print(f"clock nets {len(clocks)} (marked CLOCK {len(marked_before)} in the start
       f"in the ECO's, {len(clocks - marked_before - marked_after)} more through buffers, inverters and clock gates), "
       f"untouched clock nets {len(untouched_clocks)}")
 
+# DISPLACED NETS
+# A cell that the ECO added, moved or resized can stand under the wires of a net that it is not on, and a pin under
+# such a wire cannot always be reached. That net is displaced: it may take new wires, and it is listed when it does.
+# A net is displaced when one of its old shapes on M1, V1 or M2 overlaps a signal pin of such a cell.
+ROW = 270
+pin_boxes = {}
+for name, state in after_insts.items():
+    if name in before_insts and before_insts[name][:3] == state[:3]:
+        continue
+    for iterm in block.findInst(name).getITerms():
+        if iterm.getSigType() in SUPPLY:
+            continue
+        box = iterm.getBBox()
+        for row in range(box.yMin() // ROW, box.yMax() // ROW + 1):
+            pin_boxes.setdefault(row, []).append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def over_pin(shape):
+    if shape[0] == "via":
+        if shape[2] != "M1":
+            return False
+        x1, y1, x2, y2 = shape[4], shape[5], shape[4], shape[5]
+    elif shape[1] in ("M1", "M2"):
+        x1, y1, x2, y2 = shape[2:6]
+    else:
+        return False
+    return any(a <= x2 and x1 <= c and b <= y2 and y1 <= d
+               for row in range(y1 // ROW, y2 // ROW + 1) for a, b, c, d in pin_boxes.get(row, ()))
+
+
 # WIRES
 changed = []
+displaced = []
+displaced_changed = []
 compared = 0
 unrouted = 0
 kinds = Counter()
@@ -217,12 +249,22 @@ for name in untouched:
         continue
     compared += 1
     kinds.update(shape[0] for shape in before)
+    if pin_boxes and any(over_pin(shape) for shape in before):
+        displaced.append(name)
+        if before != after:
+            displaced_changed.append((name, first_difference(before, after)))
+        continue
     if before != after:
         changed.append((name, first_difference(before, after)))
         differ.update({shape[0] for shape in before ^ after})
 changed_clocks = [name for name, _ in changed if name in clocks]
 print(f"untouched nets compared {compared} ({kinds['segment']} segments, {kinds['via']} vias, {kinds['patch']} "
       f"patches in the start database), without wires in both databases {unrouted}")
+print(f"displaced nets {len(displaced)} ({sum(name in clocks for name in displaced)} clock nets), of which "
+      f"{len(displaced_changed)} changed their wires "
+      f"({sum(name in clocks for name, _ in displaced_changed)} clock nets)")
+for name, text in displaced_changed:
+    print(f"changed displaced {'clock ' if name in clocks else ''}net {name}: {text}")
 print(f"changed nets {len(changed)} (differing in segments {differ['segment']}, in vias {differ['via']}, "
       f"in patches {differ['patch']}), changed clock nets {len(changed_clocks)}")
 for name, text in changed[:SHOWN]:
@@ -233,6 +275,7 @@ for name, text in [item for item in changed if item[0] in clocks and item[0] not
 print(f"run time {time.monotonic() - began:.0f} s")
 
 verdict = "FAIL" if changed else "PASS"
-print(f"{verdict}  {len(changed)} of {len(untouched)} untouched nets changed their wires "
-      f"({len(changed_clocks)} of {len(untouched_clocks)} clock nets)")
+print(f"{verdict}  {len(changed)} of {len(untouched) - len(displaced)} untouched nets changed their wires "
+      f"({len(changed_clocks)} of {len(set(untouched_clocks) - set(displaced))} clock nets); "
+      f"{len(displaced_changed)} of {len(displaced)} displaced nets changed")
 sys.exit(1 if changed else 0)

@@ -42,7 +42,7 @@ define top_hash
 	$(call flow_hash,$(1),$(2),$(3))
 endef
 
-.PHONY: top top-check-power top-check-power-bad top-check-gds-bad
+.PHONY: top top-check-power top-check-power-bad top-check-gds-bad top-picture
 
 # STAGE INPUTS
 $(TOP_STAMPS)/netlist.hash: $(TOP_LEF) FORCE
@@ -150,3 +150,9 @@ top-check-gds-bad: $(TOP_STAMPS)/route.done
 		> $(TOP_WORK)/bad/gds/check.log; test $$? -eq 1
 	grep '^FAIL  .*cell $(TOP_BLOCK) has no layout' $(TOP_WORK)/bad/gds/check.log
 	grep '^FAIL  .*0 fakeram instances in $(TOP_BLOCK), expected $(TOP_MACROS)' $(TOP_WORK)/bad/gds/check.log
+
+# PICTURE
+top-picture: $(TOP_STAMPS)/route.done
+	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(TOP_RESULTS)/4_route.odb LAYOUT_PNG=$(TOP_RESULTS)/$(TOP_DESIGN).png \
+		openroad -no_splash -exit scripts/layout_picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+	test -s $(TOP_RESULTS)/$(TOP_DESIGN).png
