@@ -82,3 +82,25 @@ views-correlate-bad: $(VIEWS_WORK)/$(VIEWS_DESIGN)/correlate/func_SS/report.txt
 	grep '^FAIL  bad func SS underated' $(CORRELATE_BAD)/report.txt
 	grep -F '  MISS  setup $(word 1,$(CORRELATE_BAD_ARC)) $(word 2,$(CORRELATE_BAD_ARC)) ' $(CORRELATE_BAD)/report.txt
 	@echo "the correlation failed on the scaled arc"
+
+# WRITE_TIMING_MODEL AFTER A TIMING UPDATE
+# One flop, one buffer and one output net with parasitics: once timing has run, write_timing_model puts the SDC's
+# port load into every clock-to-output table once more (17 ps at SS here). The model session reads the SPEF again
+# before it writes the model, and this case must give the same model that way as from a fresh session. The trap
+# must still show without the second read; once it no longer does, the second read can go.
+MODEL_TRAP := $(VIEWS_WORK)/model_trap
+MODEL_TRAP_CASE := tests/cases/views/model_trap
+
+.PHONY: views-model-trap
+
+views-model-trap:
+	rm -rf $(MODEL_TRAP)
+	mkdir -p $(MODEL_TRAP)
+	for sequence in fresh updated mended; do \
+		TRAP_CASE=$(MODEL_TRAP_CASE) TRAP_SEQUENCE=$$sequence TRAP_OUT=$(MODEL_TRAP) \
+			sta -no_splash -exit flow/scripts/views_model_trap.tcl > $(MODEL_TRAP)/$$sequence.log 2>&1 || exit 1; \
+	done
+	cmp $(MODEL_TRAP)/fresh.lib $(MODEL_TRAP)/mended.lib
+	! cmp -s $(MODEL_TRAP)/fresh.lib $(MODEL_TRAP)/updated.lib
+	diff $(MODEL_TRAP)/fresh.lib $(MODEL_TRAP)/updated.lib | grep values || true
+	@echo "PASS  the model after a timing update and a second SPEF read equals a fresh session's"

@@ -9,4 +9,9 @@ read_sdc $::env(VIEWS_SDC)
 report_worst_slack -max
 report_worst_slack -min
 
+# MODEL
+# Once timing has run with parasitics, write_timing_model puts the SDC's 5 fF port load into every clock-to-output
+# table on top of the load that the table is indexed by, and set_load 0 does not undo it. The SPEF is therefore read
+# again right before the model is written (see views-model-trap).
+read_spef $::env(VIEWS_SPEF)
 write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name [current_design] $::env(VIEWS_MODEL)
