@@ -1,8 +1,8 @@
 # MODEL CORRELATION
 # Every port arc of each timing model against flat timing of the revision's netlist and SPEF, per mode and corner.
 # The flat side reads the SDC that the model was written with. The model side is a wrapper with the model as its only
-# cell and the mode's clocks. Both get zero port delays against each clock in turn, the same input transition and the
-# same output load, the ones the model was written at.
+# cell and the mode's clocks, and takes its earliest arrivals from the hold model. Both get zero port delays against
+# each clock in turn, the same input transition and the same output load, the ones the model was written at.
 CORRELATE_LOAD := 5
 CORRELATE_SLEW := 0
 # The setup and hold constraints are scalars taken at the input transition used here, and the clock-to-output table is
@@ -20,10 +20,10 @@ $(VIEWS_ORFS) WORK_HOME=$(1)/correlate/work VIEWS_DIR=$(1) VIEWS_LIBERTY=$(VIEWS
 	{ echo "FAIL  $(2) $(3) $(4) session, see $(1)/correlate/work/logs/asap7/match_slice/base/$(2)_$(3)_$(4).log"; exit 1; }
 endef
 
-# $(1) label, $(2) model, $(3) flat table, $(4) model table, $(5) report
+# $(1) label, $(2) model, $(3) hold model, $(4) flat table, $(5) model table, $(6) report
 define correlate_compare
-python3 flow/scripts/views_correlate.py --label '$(1)' --model $(2) --flat $(3) --wrapper $(4) \
-	--tolerance $(CORRELATE_TOLERANCE) --report $(5) > /dev/null && head -1 $(5)
+python3 flow/scripts/views_correlate.py --label '$(1)' --model $(2) --hold-model $(3) --flat $(4) --wrapper $(5) \
+	--tolerance $(CORRELATE_TOLERANCE) --report $(6) > /dev/null && head -1 $(6)
 endef
 
 # $(1) revision, $(2) mode, $(3) corner, $(4) further SDC files, $(5) further library settings
@@ -36,11 +36,13 @@ $(VIEWS_WORK)/$(1)/correlate/$(2)_$(3)/report.txt: $(VIEWS_WORK)/$(1)/stamps/mod
 		CORRELATE_SDC=$(VIEWS_WORK)/$(1)/work/model_$(2)_$(3).sdc $(5))
 	$$(call correlate_session,$(VIEWS_WORK)/$(1),$(2),$(3),model,\
 		CORRELATE_MODEL=$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(2)_$(3).lib \
+		CORRELATE_HOLD_MODEL=$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(2)_$(3)_hold.lib \
 		CORRELATE_MODE_SDC='$(abspath flow/constraints/$(2).sdc $(4))')
 	$$(call correlate_compare,$(1) $(2) $(3) underated,$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(2)_$(3).lib,\
-		$$(@D)/flat_underated.tsv,$$(@D)/model.tsv,$$(@D)/report_underated.txt)
+		$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(2)_$(3)_hold.lib,$$(@D)/flat_underated.tsv,$$(@D)/model.tsv,\
+		$$(@D)/report_underated.txt)
 	$$(call correlate_compare,$(1) $(2) $(3),$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(2)_$(3).lib,\
-		$$(@D)/flat.tsv,$$(@D)/model.tsv,$$@.new)
+		$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(2)_$(3)_hold.lib,$$(@D)/flat.tsv,$$(@D)/model.tsv,$$@.new)
 	mv $$@.new $$@
 endef
 
@@ -75,8 +77,10 @@ views-correlate-bad: $(VIEWS_WORK)/$(VIEWS_DESIGN)/correlate/func_SS/report.txt
 		$(CORRELATE_BAD)/views/$(VIEWS_DESIGN)_func_SS.lib $(CORRELATE_BAD_ARC) 1.2
 	$(call correlate_session,$(CORRELATE_BAD)/views,func,SS,model,\
 		CORRELATE_MODEL=$(CORRELATE_BAD)/views/$(VIEWS_DESIGN)_func_SS.lib \
+		CORRELATE_HOLD_MODEL=$(VIEWS_WORK)/$(VIEWS_DESIGN)/$(VIEWS_DESIGN)_func_SS_hold.lib \
 		CORRELATE_MODE_SDC='$(abspath flow/constraints/func.sdc $(VIEWS_BASE_SDC))')
 	$(call correlate_compare,bad func SS underated,$(CORRELATE_BAD)/views/$(VIEWS_DESIGN)_func_SS.lib,\
+		$(VIEWS_WORK)/$(VIEWS_DESIGN)/$(VIEWS_DESIGN)_func_SS_hold.lib,\
 		$(VIEWS_WORK)/$(VIEWS_DESIGN)/correlate/func_SS/flat_underated.tsv,\
 		$(CORRELATE_BAD)/views/correlate/func_SS/model.tsv,$(CORRELATE_BAD)/report.txt)
 	grep '^FAIL  bad func SS underated' $(CORRELATE_BAD)/report.txt

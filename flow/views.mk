@@ -99,7 +99,8 @@ define views_session
 $(VIEWS_WORK)/$(1)/stamps/model_$(3)_$(4).hash: $(VIEWS_WORK)/$(1)/stamps/layout.done $(VIEWS_LIBERTY)/stamps/mend.done FORCE
 	$$(call views_hash,$(1) model $(3) $(4),$(VIEWS_WORK)/$(1)/stamps/layout.hash flow/constraints/$(3).sdc \
 		flow/constraints/common.sdc $(5) /opt/signoff/sdc.tcl flow/scripts/views_model.tcl \
-		flow/scripts/views_libraries.tcl $(VIEWS_LIBERTY)/stamps/mend.hash,$$(VIEWS_TOOLS) $(4) $(subst ',,$(6)))
+		flow/scripts/views_hold_model.py flow/scripts/views_libraries.tcl \
+		$(VIEWS_LIBERTY)/stamps/mend.hash,$$(VIEWS_TOOLS) $(4) $(subst ',,$(6)))
 
 $(VIEWS_WORK)/$(1)/stamps/model_$(3)_$(4).done: $(VIEWS_WORK)/$(1)/stamps/model_$(3)_$(4).hash
 	rm -f $$@
@@ -111,7 +112,11 @@ $(VIEWS_WORK)/$(1)/stamps/model_$(3)_$(4).done: $(VIEWS_WORK)/$(1)/stamps/model_
 	$$(VIEWS_ORFS) $(6) WORK_HOME=$(VIEWS_WORK)/$(1)/work RUN_SCRIPT=$(abspath flow/scripts/views_model.tcl) \
 		RUN_LOG_NAME_STEM=model_$(3)_$(4) CORNER=$(VIEWS_ORFS_CORNER.$(4)) VIEWS_DB=$(2) VIEWS_LIBERTY=$(VIEWS_LIBERTY) \
 		VIEWS_SPEF=$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(4).spef VIEWS_SDC=$(VIEWS_WORK)/$(1)/work/model_$(3)_$(4).sdc \
-		VIEWS_LIBRARY=$(1)_$(3)_$(4) VIEWS_MODEL=$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(3)_$(4).lib
+		VIEWS_LIBRARY=$(1)_$(3)_$(4) VIEWS_MODEL=$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(3)_$(4).lib \
+		VIEWS_ARRIVALS=$(VIEWS_WORK)/$(1)/work/arrivals_$(3)_$(4).tsv
+	python3 flow/scripts/views_hold_model.py $(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(3)_$(4).lib \
+		$(VIEWS_WORK)/$(1)/work/arrivals_$(3)_$(4).tsv $(1)_$(3)_$(4)_hold \
+		$(VIEWS_WORK)/$(1)/$(VIEWS_DESIGN)_$(3)_$(4)_hold.lib
 	cp $$< $$@
 
 # An SDC view for each corner, since a port delay refers to the register nearest the clock's mean arrival at that

@@ -17,6 +17,7 @@ IGNORED_TYPES = {"min_clock_tree_path", "max_clock_tree_path"}
 parser = argparse.ArgumentParser()
 parser.add_argument("--label", required=True)
 parser.add_argument("--model", type=pathlib.Path, required=True)
+parser.add_argument("--hold-model", type=pathlib.Path, required=True)
 parser.add_argument("--flat", type=pathlib.Path, required=True)
 parser.add_argument("--wrapper", type=pathlib.Path, required=True)
 parser.add_argument("--tolerance", type=float, required=True)
@@ -66,12 +67,14 @@ def model_arcs(path):
     return arcs
 
 
-for path in (args.model, args.flat, args.wrapper):
+for path in (args.model, args.hold_model, args.flat, args.wrapper):
     if not path.is_file():
         sys.exit(f"FAIL  {args.label}: {path} is missing")
 flat = measurements(args.flat)
 wrapper = measurements(args.wrapper)
 arcs = model_arcs(args.model)
+# The wrapper's earliest arrivals come from the hold model, which must have the same arcs.
+hold_arcs = model_arcs(args.hold_model)
 
 # COMPARISON
 # Each arc's difference is the model's value less the flat one, at the transition where the two differ most.
@@ -92,6 +95,7 @@ wrapper_only = sorted(set(wrapper) - set(flat))
 untimed_arcs = sorted(arcs - set(wrapper))
 unlisted = sorted(set(wrapper) - arcs)
 misses = [(key, worst) for key, worst in compared if not abs(worst[0]) <= args.tolerance]
+hold_differ = sorted(arcs ^ hold_arcs)
 
 lines = [f"{args.label}: {len(compared)} arcs compared, {len(arcs)} arcs in the model, tolerance {args.tolerance} ps", ""]
 lines.append(f"{'kind':<12} {'arcs':>5} {'worst ps':>10}  worst arc (transition, flat value, model value, flat path end)")
@@ -108,7 +112,8 @@ lines.append("")
 for title, keys in (("in flat timing, not in the model", flat_only),
                     ("timed with the model, not in flat timing", wrapper_only),
                     ("model arcs without a timed path", untimed_arcs),
-                    ("timed with the model, no arc listed in the Liberty file", unlisted)):
+                    ("timed with the model, no arc listed in the Liberty file", unlisted),
+                    ("arcs in one of the model and the hold model only", hold_differ)):
     lines.append(f"{title}: {len(keys)}")
     lines.extend(f"  {kind} {port} {clock}" for kind, port, clock in keys)
 lines.append(f"misses over {args.tolerance} ps: {len(misses)}")
@@ -116,10 +121,11 @@ for key, (difference, transition, (flat_value, flat_other), (model_value, _)) in
     lines.append(f"  MISS  {key[0]} {key[1]} {key[2]} {transition}: model {model_value} ps, flat {flat_value} ps, "
                  f"difference {difference:+.2f} ps, flat path end {flat_other}")
 
-clean = not misses and not flat_only and not wrapper_only and not untimed_arcs and not unlisted
+clean = not misses and not flat_only and not wrapper_only and not untimed_arcs and not unlisted and not hold_differ
 verdict = "PASS" if clean else "FAIL"
 summary = (f"{verdict}  {args.label}: {len(compared)} arcs compared, {len(misses)} misses over {args.tolerance} ps, "
-           f"{len(flat_only)} flat only, {len(wrapper_only) + len(untimed_arcs) + len(unlisted)} model only")
+           f"{len(flat_only)} flat only, {len(wrapper_only) + len(untimed_arcs) + len(unlisted)} model only, "
+           f"{len(hold_differ)} in one model only")
 lines.insert(0, summary)
 args.report.write_text("\n".join(lines) + "\n")
 print("\n".join(lines))

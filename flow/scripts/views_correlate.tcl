@@ -8,7 +8,8 @@ read_lef $::env(TECH_LEF)
 
 # FLAT NETLIST OR MODEL
 # The flat side is timed with the very SDC that the model was written with. The model side is a wrapper with the
-# model as its only cell and gets the mode's clocks alone, since the model holds the block's derates and exceptions.
+# model and its hold model as its only cell and gets the mode's clocks alone, since the models hold the block's
+# exceptions.
 if {$side eq "flat"} {
     source [file join [file dirname [info script]] views_libraries.tcl]
     read_lef $::env(SC_LEF)
@@ -33,6 +34,8 @@ if {$side eq "flat"} {
 } else {
     read_lef $dir/$design.lef
     read_liberty $::env(CORRELATE_MODEL)
+    # The hold model serves the earliest arrivals, as a top reads it for its hold analysis.
+    read_liberty -min $::env(CORRELATE_HOLD_MODEL)
     set channel [open $::env(CORRELATE_MODEL)]
     set text [read $channel]
     close $channel
