@@ -59,6 +59,11 @@ read_check.log, and a view that fails to read fails the target.
      - match_slice_MODE_CORNER.lib
      - SS and FF in func and shift
      - ``write_timing_model``, one session per corner
+   * - Hold timing models
+     - match_slice_MODE_CORNER_hold.lib
+     - SS and FF in func and shift
+     - The timing model with each clock-to-output table moved to the
+       earliest arrival (see Model correlation)
    * - Netlist
      - match_slice.v
      - n/a
@@ -99,6 +104,9 @@ Notes on the views:
   slews. Every arc includes the block's clock insertion delay, and the
   clock pins carry it as ``min_clock_tree_path`` and
   ``max_clock_tree_path``.
+* The model session times the design before it writes the model, and
+  then reads the SPEF again, because ``write_timing_model`` would
+  otherwise count the SDC's output load twice (see Model correlation).
 * ``write_timing_model`` gives ``VDD`` and ``VSS`` as plain input pins
   without arcs. They are supplies and take no signal.
 * The models are per mode, so the top times func and shift separately, as
@@ -146,7 +154,8 @@ under the same conditions:
   ports are timed as the plain clock checks that the model holds for them.
   The hold false paths on ports stay.
 * The model session times a wrapper whose only cell is the model, with
-  the mode's clocks, uncertainty and case analysis and no derate.
+  the mode's clocks, uncertainty and case analysis and no derate. The hold
+  model is read as the cell's min library, as a top would read it.
 * In both, each clock in turn gets zero input and output delays on every
   data port, the input transition is 0 ps (as when the model was written)
   and every output has a 5 fF load (common.sdc).
@@ -155,34 +164,173 @@ An input's setup or hold arc is compared as the worst setup or hold slack
 from the port into that clock's checks, for a rising and a falling input.
 A clock-to-output arc is compared as the latest and the earliest arrival at
 the output from the clock's edge at its port. The difference is the model's
-value less the flat one, at the transition where they differ most. An arc
-misses when the difference exceeds 1 ps. Arcs found on one side only are
-listed apart. The flat session is run a second time without the derates
-(report_underated.txt), which separates what the model leaves out from
-errors in its tables.
+value less the flat one, at the transition where they differ most, so a
+positive setup or hold difference and a negative latest arrival are
+optimistic. An arc misses when the difference exceeds 1 ps. Arcs found on
+one side only are listed apart. The flat session is run a second time
+without the derates (report_underated.txt), which separates what the model
+leaves out from errors in its tables.
 
-On the base's views, which we wrote from the final database of a build at
-the same code, the setup and hold arcs equal the flat timing without
-derates within 0.001 ps, at both corners and in both modes. Against the
-derated flat timing that sign-off uses, every arc misses:
+We ran it on the base views of development build b13 (a build of commit
+d5bd38c), first with that commit's scripts and then with those of commit
+ea63871, which read the SPEF again before the model is written and add the
+hold models. Only the clock-to-output delay tables changed between the two
+sets of models, each by a constant. Worst difference per arc kind, in ps:
 
-* ``write_timing_model`` leaves out the derates. The model's setup and
-  hold slacks are optimistic by up to 44.2 ps at SS and 23.8 ps at FF in
-  func mode.
-* A clock-to-output arc has one table, taken from the latest path, so the
-  model's earliest arrival equals its latest. Against the flat earliest
-  arrival it is up to 366 ps late at SS, which hides hold misses at the
-  top.
-* The clock-to-output tables lie above the flat latest arrival without
-  derates, by 10.8 to 18.1 ps at func SS and up to 7.9 ps at func FF. The
-  cause is open.
-* The hold false paths to the scan outputs in func mode have no
-  counterpart in the model, which keeps a clock-to-output arc for each.
+.. list-table:: Base views of b13, model less flat (underated flat / derated flat)
+   :header-rows: 1
 
-The top must therefore add the block's derates and its own hold margin on
-the outputs, or time the block flat. ``make views-correlate-bad`` scales
-one setup arc of the base's func SS model by 1.2 and must find it as a
-miss against the flat timing without derates.
+   * - Mode, corner
+     - Scripts
+     - Setup
+     - Hold
+     - Clock-to-output, latest
+     - Clock-to-output, earliest
+   * - func SS
+     - d5bd38c
+     - 0.00 / +44.25
+     - 0.00 / +40.62
+     - +18.14 / -37.96
+     - +326.50 / +364.68
+   * - func SS
+     - ea63871
+     - 0.00 / +44.25
+     - 0.00 / +40.62
+     - -2.86 / -53.97
+     - -1.41 / +41.33
+   * - func FF
+     - d5bd38c
+     - 0.00 / +23.72
+     - 0.00 / +21.77
+     - +7.88 / -20.11
+     - +165.77 / +185.50
+   * - func FF
+     - ea63871
+     - 0.00 / +23.72
+     - 0.00 / +21.77
+     - -2.65 / -27.98
+     - -1.17 / +21.69
+   * - shift SS
+     - d5bd38c
+     - -0.01 / +44.25
+     - 0.00 / +39.32
+     - +18.14 / -37.96
+     - +66.05 / +110.60
+   * - shift SS
+     - ea63871
+     - -0.01 / +44.25
+     - 0.00 / +39.32
+     - -2.86 / -53.97
+     - -2.86 / +44.31
+   * - shift FF
+     - d5bd38c
+     - 0.00 / +23.72
+     - 0.00 / +21.08
+     - +7.88 / -20.11
+     - +31.03 / +54.95
+   * - shift FF
+     - ea63871
+     - 0.00 / +23.72
+     - 0.00 / +21.08
+     - -2.65 / -27.98
+     - -2.65 / +23.70
+
+The earliest arrivals of d5bd38c come from the model itself, which has one
+clock-to-output table. With the hold model, 402 earliest arrivals are
+compared in func mode and 32 in shift mode.
+
+Clock-to-output offset
+^^^^^^^^^^^^^^^^^^^^^^
+
+With d5bd38c's scripts every clock-to-output table lay above the flat
+latest arrival without derates, by 8.2 to 18.1 ps at SS and 4.0 to 7.9 ps
+at FF. The cause is in ``write_timing_model``. Once the session has timed
+the design with its parasitics (the model session reports its worst
+slacks first), the tool puts the SDC's 5 fF port load into every
+clock-to-output table on top of the load that the table is indexed by.
+``set_load 0`` on the outputs before writing does not undo it, and reading
+the SPEF again does. The model session therefore reads the SPEF again right
+before it writes the model. On b13 this moved each table by a constant
+(rise tables by -12.6 to -18.5 ps at SS and -6.0 to -8.4 ps at FF) and
+changed no other arc.
+
+``make views-model-trap`` shows the trap on the smallest case we found: one
+flop, one BUFx2 and one output net with 2 fF in its SPEF, at SS. A model
+written after ``report_worst_slack`` has its rise table 17.2 ps late, and
+one written after a second ``read_spef`` equals the model of a fresh
+session byte for byte. Without a SPEF the tables do not move. The target
+fails if the mended model differs from the fresh one or if the trap no
+longer shows.
+
+The tables now lie 0.2 to 2.9 ps below the flat latest arrival without
+derates. The model holds each output net as a pin capacitance, so it keeps
+the wire's load but not its resistance. The worst arc, ``scan_out[8]``,
+has 8.7 fF of wire on its output net, and flat timing gives that wire
+11.5 ps of delay at func SS. These arcs miss the 1 ps tolerance: 19
+latest and 13 earliest arrivals at func SS, 16 at func FF, 25 at shift SS
+and 17 at shift FF, all on lane 0 ``out_record`` bits and on scan outputs.
+
+Hold models
+^^^^^^^^^^^
+
+``write_timing_model`` has no option for the earliest arrival, and its
+clock-to-output table comes from the latest path. Each model therefore
+comes with a hold model, match_slice_MODE_CORNER_hold.lib. It is the
+model with each clock-to-output delay table moved by its output's earliest
+arrival less its latest, per clock and output transition. Both arrivals
+are read at the output port, without derates, in the model session before
+the model is written. They include outputs whose hold the mode does not
+check. The transition tables and the setup and hold arcs are the model's.
+The top reads the model as the block's library for the corner and the hold
+model as its min library (``read_liberty -min``, or ``-liberty_min`` of
+``define_scene``).
+
+Against the flat earliest arrival without derates, the hold models are
+0.2 to 2.9 ps early, which is pessimistic for hold. They move the tables by
+up to 308.9 ps at SS and 158.2 ps at FF. Note that they share the model's
+load dependence, which follows the latest path's driver.
+
+Margins for the top
+^^^^^^^^^^^^^^^^^^^
+
+Neither model holds the sign-off derates (5% on cells and nets, 10% on the
+fakeram macros), and every arc misses against the derated flat timing. The
+top must add these margins at each corner, which are the derated column
+of the table above (ea63871) rounded up to 0.1 ps, or time the block flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc kind
+     - Margin at SS (ps)
+     - Margin at FF (ps)
+     - Applies to
+   * - Input setup
+     - 44.3
+     - 23.8
+     - the block's setup arcs
+   * - Input hold
+     - 40.7
+     - 21.8
+     - the block's hold arcs
+   * - Clock-to-output, latest
+     - 54.0
+     - 28.0
+     - the model's clock-to-output, for the top's setup
+   * - Clock-to-output, earliest
+     - 44.4
+     - 23.7
+     - the hold model's clock-to-output, for the top's hold
+
+The latest arrival's margin grew with the fix, from 38.0 to 54.0 ps at SS,
+because the tables' old offset had hidden part of the missing derate. The
+hold false paths to the scan outputs in func mode (16 arcs), and to the
+ingress and egress outputs in shift mode (201 arcs), have no counterpart
+in the models, which keep a clock-to-output arc for each.
+
+``make views-correlate-bad`` scales one setup arc of the base's func SS
+model by 1.2 and must find it as a miss against the flat timing without
+derates.
 
 Outline and pins
 ----------------
@@ -668,5 +816,9 @@ Open items
 * The ECO's route re-routes nets that the ECO did not touch, clock nets
   among them, and the change of the ``core_clk`` port-register offset
   under the ECO (40.6 to 38.1 ps in 1.0) is not traced.
-* The figures of these notes are 1.0's. Release 1.1's run of record has
-  not run.
+* The figures of these notes are 1.0's, but for the model correlation,
+  which is b13's. Release 1.1's run of record has not run.
+* The models hold no derate, and the top must add the margins of Model
+  correlation. Their clock-to-output tables leave out the output wires'
+  resistance (up to 2.9 ps early at SS). The ECO revision's models are
+  not correlated.

@@ -105,13 +105,17 @@ Open for 1.1:
   fails: 3,809 of 57,511 untouched nets changed, 711 of 1,833 clock nets
   (runs/dev_1.rst), so `make signoff` fails until the route holds them.
 - The models were correlated with flat timing (`make views-correlate`,
-  doc/integration.rst, Model correlation) only on the base views of a
-  1.0 base database, a development run. With sign-off's derates every
-  arc misses the 1 ps tolerance: the models leave out the derates (setup
-  and hold up to 44 ps optimistic at SS, and within 0.001 ps of flat
-  timing without derates), and each output has one clock-to-output
-  table, up to 366 ps late for hold. The ECO revision is not correlated,
-  and how the models should carry the derates is open.
+  doc/integration.rst, Model correlation) on the base views of
+  development build b13 only. The clock-to-output tables were 8 to 18 ps
+  late at SS, because `write_timing_model` counted the output load twice
+  after a timing update. The model session now reads the SPEF again
+  first (`make views-model-trap` shows the trap on one flop), and each
+  model has a hold model with the earliest arrivals. Without derates
+  every arc is then within 2.9 ps of flat timing, and 90 output arcs of
+  the four models still miss the 1 ps tolerance because the models leave
+  out the output wires' resistance. The models hold no derate, so the top must add the
+  margins listed there (up to 54 ps at SS). The ECO revision is not
+  correlated.
 - The trial top (`make top`, flow/top/: two slices stacked R0 with a
   4.32 um channel, power grid to both slices' M6 pins, every signal pin
   to a top pin, route, merged GDS read back in KLayout) routed with 0
