@@ -176,6 +176,8 @@ $(call views_read,$(1),read_netlist,read_netlist_pg,CORNER=WC VIEWS_NETLIST=$(VI
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 	$(call views_read,$(1),read_liberty,read_liberty_$(mode)_$(corner),VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) \
 		VIEWS_TIMED=$(1)/timed/$(mode)_$(corner).txt)
+	$(call views_read,$(1),read_liberty,read_liberty_$(mode)_$(corner)_hold,VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) \
+		VIEWS_MODEL=$(1)/$(VIEWS_DESIGN)_$(mode)_$(corner)_hold.lib VIEWS_TIMED=$(1)/timed/$(mode)_$(corner).txt)
 ))
 klayout -b -r flow/scripts/views_read_gds.py -rd gds=$(1)/$(VIEWS_DESIGN).gds -rd design=$(VIEWS_DESIGN) \
 	-rd log=$(1)/read_check.log || \
