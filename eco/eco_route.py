@@ -263,10 +263,45 @@ if restore(block) != restored:
     fail("the scratch session and the repair stage's database differ in the nets to restore")
 
 
+# NETS NEAR THE ECO'S CELLS
+# A held net may be released only where the ECO's cells stand close to its wires: when one of its shapes on M1 to M3
+# (or a via between them) lies within REACH of a signal pin of a cell that the ECO added, moved or resized. The
+# ECO's own wire check counts such nets as displaced by the same rule.
+REACH = 2000
+TILE = 1000
+LOW = ("M1", "M2", "M3")
+low_boxes = {}
+tiles = {}
+
+
+def low_shapes(segments, vias, patches):
+    found = [box for layer, *box in segments + patches if layer.getName() in LOW]
+    found += [(x, y, x, y) for via, x, y in vias if via.getBottomLayer().getName() in LOW[:2]]
+    return found
+
+
+def index(name, found):
+    low_boxes[name] = found
+    for x1, y1, x2, y2 in found:
+        for tx in range(x1 // TILE, x2 // TILE + 1):
+            for ty in range(y1 // TILE, y2 // TILE + 1):
+                tiles.setdefault((tx, ty), set()).add(name)
+
+
+def nets_near(x1, y1, x2, y2):
+    names = set()
+    for tx in range(x1 // TILE, x2 // TILE + 1):
+        for ty in range(y1 // TILE, y2 // TILE + 1):
+            names |= tiles.get((tx, ty), set())
+    return {name for name in names
+            if any(a <= x2 and x1 <= c and b <= y2 and y1 <= d for a, b, c, d in low_boxes[name])}
+
+
 def make_special(net):
     """The net's wires become special wires of the same shapes, which the router keeps as they are."""
     wire = net.getWire()
     segments, vias, patches = wire_shapes(wire)
+    index(net.getName(), low_shapes(segments, vias, patches))
     swire = odb.dbSWire_create(net, "ROUTED")
     for layer, x1, y1, x2, y2 in segments + patches:
         odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
@@ -294,6 +329,19 @@ for net in block.getNets():
     boxes += make_special(net)
     held[net.getName()] = net
 info(f"{len(touched)} touched nets to route; {len(held)} held nets made special with {boxes} shapes")
+
+pins = []
+for inst in block.getInsts():
+    if inst.getMaster().isFiller():
+        continue
+    old = start.findInst(inst.getName())
+    if old is None or tuple(old.getLocation()) != tuple(inst.getLocation()) or old.getOrient() != inst.getOrient() \
+            or old.getMaster().getWidth() != inst.getMaster().getWidth():
+        pins += [iterm.getBBox() for iterm in inst.getITerms() if iterm.getSigType() not in SUPPLY]
+displaced = set()
+for box in pins:
+    displaced |= nets_near(box.xMin() - REACH, box.yMin() - REACH, box.xMax() + REACH, box.yMax() + REACH)
+info(f"{len(pins)} signal pins of added, moved or resized cells; {len(displaced)} held nets within reach of them")
 
 for command in (f"read_guides {results / '6_1_eco_placed.guide'}",
                 "set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
@@ -329,11 +377,17 @@ def violations(path):
     if not path.is_file():
         return None
     found = []
+    unit = block.getDbUnitsPerMicron()
     for line in path.read_text().splitlines():
         if line.strip().startswith("violation type:"):
-            found.append([line.strip(), set()])
+            found.append([line.strip(), set(), None])
         elif line.strip().startswith("srcs:") and found:
             found[-1][1] |= names_in(line.replace("net:", " ").replace("iterm:", " "))
+        elif line.strip().startswith("bbox") and found:
+            numbers = [round(float(number) * unit) for number in re.findall(r"-?[0-9]+\.?[0-9]*", line)[:4]]
+            found[-1][2] = numbers if len(numbers) == 4 else None
+    if any(box is None for _, _, box in found):
+        raise SystemExit(f"[ERROR ECO-ROUTE] a violation in {path} has no box")
     return found
 
 
@@ -358,8 +412,17 @@ for attempt in range(1, args.attempts + 1):
         info(f"attempt {attempt}: {len(found)} violations after the last pass")
         if not found:
             break
-        names = set().union(*(sources for _, sources in found)) & set(held)
-        reason = "violation after the last pass"
+        # The held nets named by a violation, and those near it, within a window that grows with each attempt.
+        window = attempt * TILE
+        names = set().union(*(sources for _, sources, _ in found))
+        for _, _, (x1, y1, x2, y2) in found:
+            names |= nets_near(x1 - window, y1 - window, x2 + window, y2 + window)
+        outside = sorted((names & set(held)) - displaced)
+        if outside:
+            info(f"attempt {attempt}: {len(outside)} held nets by the violations lie out of reach of the ECO's "
+                 f"cells and stay, first {outside[0]}")
+        names &= set(held) & displaced
+        reason = f"near a violation after the last pass of attempt {attempt}"
     names -= set(routed)
     if attempt == args.attempts:
         fail(f"the last attempt ended with violations ({reason})")

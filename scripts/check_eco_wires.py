@@ -201,10 +201,12 @@ print(f"clock nets {len(clocks)} (marked CLOCK {len(marked_before)} in the start
       f"untouched clock nets {len(untouched_clocks)}")
 
 # DISPLACED NETS
-# A cell that the ECO added, moved or resized can stand under the wires of a net that it is not on, and a pin under
-# such a wire cannot always be reached. That net is displaced: it may take new wires, and it is listed when it does.
-# A net is displaced when one of its old shapes on M1, V1 or M2 overlaps a signal pin of such a cell.
-ROW = 270
+# A cell that the ECO added, moved or resized can stand under the wires of nets that it is not on, and its pins may
+# then be out of reach until some of those wires move. Such a net is displaced: it may take new wires, and it is
+# listed when it does. A net is displaced when one of its old shapes on M1 to M3, or a via between them, lies within
+# 2 um of a signal pin of such a cell.
+REACH = 2000
+ROW = 1000
 pin_boxes = {}
 for name, state in after_insts.items():
     if name in before_insts and before_insts[name][:3] == state[:3]:
@@ -213,16 +215,17 @@ for name, state in after_insts.items():
         if iterm.getSigType() in SUPPLY:
             continue
         box = iterm.getBBox()
-        for row in range(box.yMin() // ROW, box.yMax() // ROW + 1):
-            pin_boxes.setdefault(row, []).append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        near = (box.xMin() - REACH, box.yMin() - REACH, box.xMax() + REACH, box.yMax() + REACH)
+        for row in range(near[1] // ROW, near[3] // ROW + 1):
+            pin_boxes.setdefault(row, []).append(near)
 
 
-def over_pin(shape):
+def near_pin(shape):
     if shape[0] == "via":
-        if shape[2] != "M1":
+        if shape[2] not in ("M1", "M2"):
             return False
         x1, y1, x2, y2 = shape[4], shape[5], shape[4], shape[5]
-    elif shape[1] in ("M1", "M2"):
+    elif shape[1] in ("M1", "M2", "M3"):
         x1, y1, x2, y2 = shape[2:6]
     else:
         return False
@@ -249,7 +252,7 @@ for name in untouched:
         continue
     compared += 1
     kinds.update(shape[0] for shape in before)
-    if pin_boxes and any(over_pin(shape) for shape in before):
+    if pin_boxes and any(near_pin(shape) for shape in before):
         displaced.append(name)
         if before != after:
             displaced_changed.append((name, first_difference(before, after)))
