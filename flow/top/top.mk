@@ -152,7 +152,8 @@ top-check-gds-bad: $(TOP_STAMPS)/route.done
 	grep '^FAIL  .*0 fakeram instances in $(TOP_BLOCK), expected $(TOP_MACROS)' $(TOP_WORK)/bad/gds/check.log
 
 # PICTURE
-top-picture: $(TOP_STAMPS)/route.done
-	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(TOP_RESULTS)/4_route.odb LAYOUT_PNG=$(TOP_RESULTS)/$(TOP_DESIGN).png \
-		openroad -no_splash -exit scripts/layout_picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+# The merged GDS drawn with the kit's layer properties, routing layers only.
+top-picture: $(TOP_STAMPS)/gds.done
+	klayout -zz -r flow/top/picture.py -rd gds=$(TOP_RESULTS)/$(TOP_DESIGN).gds \
+		-rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(TOP_RESULTS)/$(TOP_DESIGN).png
 	test -s $(TOP_RESULTS)/$(TOP_DESIGN).png
