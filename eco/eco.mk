@@ -21,8 +21,9 @@ ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 0
 ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
-# The route's last pass, as in the flow's route step; the thread count does not enter the stamp, as for the base.
-ECO_ROUTE_END_ITERATION = 64
+# The last attempt of the route stops at pass 24, the others at pass 12: on b13 a pass took 1.5 min however few nets
+# were left, and the passes after the 12th changed nothing. The thread count does not enter the stamp, as for the base.
+ECO_ROUTE_END_ITERATION = 24
 
 # Fill after the route and after the second round. The placer fills a gap beside an SLVT cell only with SLVT
 # fillers, so every threshold voltage that the ECO may place has its fillers here.

@@ -29,7 +29,7 @@ parser.add_argument("--start", required=True, help="the database that the ECO st
 parser.add_argument("--reports", required=True)
 parser.add_argument("--threads", type=int, required=True)
 parser.add_argument("--end-iteration", type=int, default=64)
-parser.add_argument("--attempts", type=int, default=3)
+parser.add_argument("--attempts", type=int, default=4)
 parser.add_argument("--first-end-iteration", type=int, default=12,
                     help="last pass of every attempt but the last one")
 parser.add_argument("--spoil-copy", action="store_true",
