@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TRACE_DB)
+set ::clock_tree_built 1
 foreach sdc $::env(TRACE_SDC) {
     read_sdc $sdc
 }
@@ -11,15 +12,28 @@ set_propagated_clock [all_clocks]
 
 # PORT REGISTERS
 # Registers that an input port reaches, or that reach an output port, through logic alone.
-set clock_ports [get_ports [get_property [all_clocks] sources]]
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
 set inputs {}
 foreach port [all_inputs] {
-    if {[lsearch -exact $clock_ports $port] < 0} {
+    if {[get_full_name $port] ni $clock_ports} {
         lappend inputs $port
     }
 }
-set registers [concat [all_fanout -from $inputs -endpoints_only -only_cells] \
-    [all_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set registers {}
+foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property [get_property $path endpoint] full_name]
+    lappend registers [get_cells -of_objects [get_pins $pin]]
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100000] {
+    set start [get_property [get_property $path startpoint] full_name]
+    set pins [get_pins -quiet $start]
+    if {[llength $pins]} {
+        lappend registers [get_cells -of_objects $pins]
+    }
+}
 set seen {}
 set out [open $::env(TRACE_OUT) w]
 puts $out "# Written by scripts/trace_port_clock.tcl from $::env(TRACE_DB)"
