@@ -656,6 +656,38 @@ Packets lost to ``core_rst_n`` send no end record, because the core reset
 clears every queue and output slot. The rule evaluator must drop its open
 verdicts for this slice when ``core_rst_n`` is released.
 
+Trial top
+---------
+
+``make top`` places two slices in a trial top and routes every signal
+pin of both to a top pin, as the processor would stack them. It reads
+the ECO revision's abstract and GDS (build/views/match_slice_eco), or
+those that ``TOP_VIEWS`` names.
+
+* Both slices are placed R0, one above the other, with the same x origin
+  (8.64 um) and a 4.32 um channel between the lower slice's north edge and
+  the upper slice's south edge. The die is 333.504 x 185.760 um. Every
+  origin lies on the 8.64 um grid, the common multiple of the site and of
+  every layer's track pitch, so each slice's pins fall on the top's
+  tracks. The floorplan stage stops when a pin centre is off its track.
+* Ingress faces north towards the payload buffer, egress south towards
+  the rule evaluator, and clocks, resets and scan stay on the west edge,
+  as on the block. The top pins are placed on M4 and M5 in those regions.
+* The power grid has M7 straps (0.544 um at 10.8 um) across the slices'
+  M6 supply pins, and M8 and M9 straps across the top, whose M9 straps
+  are the top's supply pins. The floorplan stage checks that every supply
+  pin shape of both slices has vias from the grid
+  (``top-check-power``); a grid that leaves out u1 fails it on u1's 30
+  shapes (``top-check-power-bad``).
+* Signal routing uses M4 to M9. The route stage passes only with no
+  violation after the last pass, no pin without an access point, no
+  antenna violation and no signal net without wires.
+* The GDS stage streams the routed DEF with the block's GDS merged in and
+  reads it back in KLayout. It must hold one top cell, two ``match_slice``
+  instances and 13 fakeram instances under the block
+  (``top-check-gds-bad`` streams it without the block's GDS, which must
+  fail). ``make top-picture`` draws the merged GDS.
+
 The ECO revision
 ----------------
 
@@ -794,9 +826,27 @@ release-3, seconds).
 ``make eco`` builds the ECO revision from the base's final database and
 the base sign-off's extraction (build/signoff/match_slice/parasitics),
 so the base's sign-off run must come first. Its stages are
-``make eco-route`` (repairs and detailed route), ``make eco-fill``,
-``make eco-vt`` (the second round) and the final report and GDS; in run
-release-2 they took 2 h 10 min, 3 min, 3 min and 8 min.
+``make eco-repair`` (repairs, legalisation and incremental global route),
+``make eco-route`` (detailed route of the touched nets), ``make eco-fill``,
+``make eco-vt`` (the second round) and the final report and GDS.
+
+The detailed router has no incremental mode, so the route stage
+(eco/eco_route.py) works in a scratch session read from the repair
+stage's DEF. Every net that the ECO did not touch is made special there,
+its wires standing as special wires, which the router keeps as they are.
+The touched nets are routed on their global routes, and their new wires
+are copied into the repair stage's database and compared shape for shape
+with what the router drew. Two things come first:
+
+* The incremental global route drops the wires of every net on a cell
+  that took a threshold-voltage twin in place. Such a net gets its wires
+  back from the base's final database, since its pins are unchanged.
+* A new cell can stand under the M2 wires of held nets so that its pins
+  cannot be reached. After an attempt that ends with violations, the held
+  nets near each one are released and routed too, but only nets with
+  shapes on M1 to M3 within 2 um of a pin of an added, moved or resized
+  cell. check-eco-wires counts exactly those nets as displaced and lists
+  each one whose wires changed.
 
 ``make signoff`` rebuilds both revisions in this order: the base to GDS,
 the base sign-off, our checks of the base and their bad inputs,
@@ -810,12 +860,9 @@ took 1 h 27 min in release-2 and 59 min in release-3 (views up to date), and
 Open items
 ----------
 
-* The views have not been read by a top-level flow. No top has placed the
-  abstract, timed the models against flat timing, or run DRC and LVS with
-  the GDS.
-* The ECO's route re-routes nets that the ECO did not touch, clock nets
-  among them, and the change of the ``core_clk`` port-register offset
-  under the ECO (40.6 to 38.1 ps in 1.0) is not traced.
+* The trial top places and routes the abstract and merges the GDS, but
+  it does not time the slices in the top, and no DRC or LVS deck has run
+  on its GDS.
 * The figures of these notes are 1.0's, but for the model correlation,
   which is b13's. Release 1.1's run of record has not run.
 * The models hold no derate, and the top must add the margins of Model

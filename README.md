@@ -264,7 +264,7 @@ sign-off runs, our checks, the views) 1 h 27 min in release-2, where the ECO's v
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make cts`, `make grt`, `make route`, `make final`,
 `make gds` (each stage reruns only when its inputs' content changes),
-`make eco` (its stages `make eco-route`, `make eco-fill`, `make eco-vt`), `make eco-changes`, `make eco-trial`, `make views`, `make flow-report`, `make checks`, `make checks-bad`, `make checks-eco`, `make checks-eco-bad`,
+`make eco` (its stages `make eco-repair`, `make eco-route`, `make eco-fill`, `make eco-vt`), `make eco-changes`, `make eco-trial`, `make views`, `make views-correlate`, `make views-correlate-bad`, `make views-model-trap`, `make top`, `make top-picture`, `make top-check-power-bad`, `make top-check-gds-bad`, `make flow-report`, `make checks`, `make checks-bad`, `make checks-eco`, `make checks-eco-bad`,
 `make cases`, `make test-model`, `make bench`, `make mutants`.
 
 ## Layout of the repository
