@@ -171,13 +171,13 @@ one side only are listed apart. The flat session is run a second time
 without the derates (report_underated.txt), which separates what the model
 leaves out from errors in its tables.
 
-We ran it on the base views of development build b13 (a build of commit
+We ran it on the base views of run dev-2 (a build of commit
 d5bd38c), first with that commit's scripts and then with those of commit
 ea63871, which read the SPEF again before the model is written and add the
 hold models. Only the clock-to-output delay tables changed between the two
 sets of models, each by a constant. Worst difference per arc kind, in ps:
 
-.. list-table:: Base views of b13, model less flat (underated flat / derated flat)
+.. list-table:: Base views of dev-2, model less flat (underated flat / derated flat)
    :header-rows: 1
 
    * - Mode, corner
@@ -250,7 +250,7 @@ slacks first), the tool puts the SDC's 5 fF port load into every
 clock-to-output table on top of the load that the table is indexed by.
 ``set_load 0`` on the outputs before writing does not undo it, and reading
 the SPEF again does. The model session therefore reads the SPEF again right
-before it writes the model. On b13 this moved each table by a constant
+before it writes the model. On dev-2 this moved each table by a constant
 (rise tables by -12.6 to -18.5 ps at SS and -6.0 to -8.4 ps at FF) and
 changed no other arc.
 
@@ -864,7 +864,14 @@ Open items
   it does not time the slices in the top, and no DRC or LVS deck has run
   on its GDS.
 * The figures of these notes are 1.0's, but for the model correlation,
-  which is b13's. Release 1.1's run of record has not run.
+  which is run dev-2's. Release 1.1's run of
+  record (record-1) had not finished the ECO revision when these notes
+  were written.
+* The ECO's route releases the held nets near a new cell's pin that it
+  cannot reach, within a window of 1 um or more around each violation. In
+  record-1 its first attempt released 484 such nets, clock nets among
+  them, so those nets do not keep their wires. The ``core_clk``
+  port-register offset under the ECO (1.0: 40.6 to 38.1 ps) is not traced.
 * The models hold no derate, and the top must add the margins of Model
   correlation. Their clock-to-output tables leave out the output wires'
   resistance (up to 2.9 ps early at SS). The ECO revision's models are

@@ -285,3 +285,25 @@ cells with taps, without fill. DRC is the detailed router's count.
      - base 57,523; ECO 123 added, 1,533 resized, 0 moved
      - not kept
      - dev_1.rst
+   * - dev-2 (b13, release 1.1 development)
+     - base from empty at 130bdc7 (``make gds``, sign-off, checks): SIGNOFF PASS as dev-1; ECO route development (wires dropped by the incremental global route, scratch route stuck at 17 violations at new buffers' pins); trial top through ``make top`` on the base views; base views correlated
+     - 810858b
+     - base +12.3 at SS (func)
+     - 0
+     - base +1.6 at FF
+     - n/a
+     - base 0; ECO scratch route 17 (not finished)
+     - base 57,523; ECO 123 added
+     - base 8,783.2
+     - dev_2.rst
+   * - record-1 (run of record of release 1.1, in progress)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from empty at 249809a (pulled to 599acc5 before the ECO): base ``--release`` SIGNOFF PASS, checks pass; ECO route in progress when recorded
+     - 810858b
+     - base +12.3 at SS (func)
+     - 0
+     - base +1.6 at FF
+     - n/a
+     - base 0
+     - base 57,523
+     - base 8,783.2
+     - record_1.rst

@@ -1,0 +1,77 @@
+Run record-1: release 1.1's run of record, base part
+=====================================================
+
+Record-1 is ``make signoff SIGNOFF_FLAGS=--release`` as one command in a
+fresh clone with an empty build folder, started at 18:55 UTC at 249809a.
+The clone was pulled to 599acc5 before the command reached ``make eco``
+(the new commits changed the ECO's route, check-eco-wires, the trial top
+and one trace script, none of the base's stage inputs). For its first
+hour a development route of 14 threads ran beside it on the same
+machine, so its times are upper bounds.
+
+This record was written while the ECO's route was still running. What is
+below is what had finished.
+
+Base
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished (UTC)
+     - Time
+   * - Synthesis to placement
+     - 19:11
+     - 16 min
+   * - Clock tree
+     - 19:16
+     - 5 min
+   * - Global route
+     - 19:27
+     - 11 min
+   * - Detailed route (14 threads)
+     - 20:26
+     - 59 min
+   * - Route repair, final report, GDS
+     - 20:31
+     - 6 min
+   * - ``signoff run --release`` (12 threads)
+     - 20:40
+     - 9 min
+   * - ``make checks checks-bad``
+     - about 20:50
+     - about 10 min
+
+The route took the same violation counts in every pass as dev-1 and
+dev-2 (19,996 / 2,786 / 1,828 / 26 / 2 / 2 / 0), and the sign-off figures
+equal theirs:
+
+.. code-block:: text
+
+   figures: ... placed_cells=57523 cell_area_um2=8783.2 wire_length_um=4.0634e+05 power_mw=91.573 period_ns=0.8888 setup_slack_ns=0.012274 hold_slack_ns=0.001574 ...
+   SIGNOFF PASS match_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+report.json has ``"release": true``, IR drop 1.098% (VSS), 0 router
+violations, 0 DRC deck markers and port skew 40.0 ps for ``core_clk``.
+Our checks of the base passed and each failed on its bad input.
+
+ECO
+---
+
+``make eco-repair`` gave the same repair as dev-2: 123 instances added,
+221 nets to route again. The route stage gave 3,387 untouched nets their
+wires back from the base and held 57,511 nets as special wires. Its first
+attempt (12 passes, 16 min) ended with 17 violations at the pins of new
+buffers under held M2 wires:
+
+.. code-block:: text
+
+   [INFO ECO-ROUTE] attempt 1: 17 violations after the last pass (1061 s)
+   [INFO ECO-ROUTE] attempt 1: 90 held nets by the violations lie out of reach of the ECO's cells and stay, ...
+   [INFO ECO-ROUTE] attempt 1: 484 held nets released (near a violation after the last pass of attempt 1), ...
+
+The 1 um window around each violation holds about 30 nets on M1 to M3,
+so the release is far wider than the nets that block a pin. How the
+second attempt ended, the ECO's sign-off, its views and its checks were
+not finished when this was written.

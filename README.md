@@ -29,10 +29,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 **Both revisions are signed off. Release 1.0 is the commit tagged
 `v1.0`.** Its run of record is release-3 (runs/release_3.rst), and the
 figures below that name clean-1, release-2 or release-3 are 1.0's.
-Release 1.1 is not tagged yet: its fixes are in part on main, and its run
-of record, `make signoff` from an empty build folder in one go, has not
-run. The state of 1.1 is in "Release 1.1" below, with figures from run
-dev-1 (runs/dev_1.rst) on this branch.
+Release 1.1 is not tagged yet. Its fixes are on main, and its run of
+record (record-1, runs/record_1.rst), `make signoff
+SIGNOFF_FLAGS=--release` from an empty build folder, had signed off the
+base and was in the ECO's route when this was written. The state of 1.1
+is in "Release 1.1" below.
 
 - **Base `match_slice`: SIGNOFF PASS** (`match_slice: 29 passed`) and
   `signoff run --release` SIGNOFF PASS (release-1 at 6f3560c, and
@@ -62,70 +63,75 @@ dev-1 (runs/dev_1.rst) on this branch.
 
 ### Release 1.1
 
-Main holds these fixes since v1.0, each measured in run dev-1 (a build of
-main at 61f71c0 on the machine shared with other runs, not a run of
-record):
+Main holds these fixes since v1.0:
 
-- **Builds now repeat.** Two builds of the same commit went apart at the
+- **Builds repeat.** Two builds of the same commit went apart at the
   clock tree: the egress delay buffers were numbered in the order of the
   clock pins' object names, which are addresses. With the pins sorted by
-  name (61f71c0), two builds gave byte-identical databases through
-  placement, 4_1_cts.odb, 5_1_grt.odb and 5_2_route.odb (14 threads; one
-  build's route took 49 min, the other's 77 min on the loaded machine),
-  and the same violation counts in every router pass (19,996 / 2,786 /
-  1,828 / 26 / 2 / 2 / 0).
+  name (61f71c0), builds dev-1, dev-2 and record-1 took the same
+  violation counts in every pass of the base's route (19,996 / 2,786 /
+  1,828 / 26 / 2 / 2 / 0) and the same sign-off figures (setup +12.274 ps
+  at SS, hold +1.574 ps at FF, wire length 4.0634e+05 um). Two dev-1 builds were
+  byte-identical through 5_3_fillcell.odb.
 - **Shift views time the gated registers.** ASAP7's clock gate has a
   `when` arc that OpenSTA takes for the only rising arc once `SE` is held
   at 1, so in shift mode no rising edge passed any of the 216 gates. The
-  views' sessions now read mended copies of the sequential libraries
-  (doc/integration.rst, Clocks), and count 8,797 `core_clk` and 2,163
-  `pkt_clk` registers in both modes.
-- **An SDC view per mode and corner**, and a read check that times the
-  netlist with each at its corner and compares input and output setup
-  and hold with sign-off's within 0.5 ps, and counts each model's arcs
-  against the port checks its mode times (`make views`, `make views-bad`).
-- Each SDC view gave sign-off's worst input and output setup and hold at
-  its mode and corner within 0.5 ps in dev-1, and the shift models have
-  16 hold arcs (1.0: 2). `make views-bad` passed in dev-1: 1.0's shift model at FF and each revision's func SS SDC read at FF fail the read check.
-- Both revisions of dev-1 have SIGNOFF PASS (base: 29 passed, setup
-  +12.3 ps at SS, hold +1.6 ps at FF; ECO: 30 passed, 123 cells added,
-  1,533 resized, none moved, setup +16.0 ps, hold +4.4 ps at FF and
-  +9.2 ps at SS). Our checks pass and fail on their bad inputs.
+  views' sessions read mended copies of the sequential libraries
+  (doc/integration.rst, Clocks) and count 8,797 `core_clk` and 2,163
+  `pkt_clk` registers in both modes. The shift models have 16 hold arcs
+  (1.0: 2), and `make views-bad` fails 1.0's shift model.
+- **An SDC view per mode and corner.** The read check times the netlist
+  with each at its corner, compares input and output setup and hold with
+  sign-off's within 0.5 ps (met in dev-1 at SS and FF), and counts each
+  model's arcs against the port checks its mode times.
+- **Models against flat timing** (`make views-correlate`,
+  doc/integration.rst, Model correlation, on dev-2's base views).
+  `write_timing_model` counted the 5 fF output load twice after a timing
+  update, which put the clock-to-output tables 8 to 18 ps late at SS. The
+  model session now reads the SPEF again first (`make views-model-trap`
+  shows the trap on one flop). A hold model per mode and corner carries
+  the earliest clock-to-output arrival, which the single table of
+  `write_timing_model` cannot. Without derates every arc is then within
+  2.9 ps of flat timing. 90 output arcs still miss the 1 ps tolerance,
+  because a model leaves out the output wire's resistance. The models
+  hold no derate, so the top must add the margins listed there (up to
+  54 ps at SS).
+- **Trial top** (`make top`, flow/top/, doc/integration.rst, Trial top):
+  two slices stacked R0 with a 4.32 um channel, a grid to both slices' M6
+  supply pins, every signal pin to a top pin, routed, and the merged GDS
+  read back as two slices with 13 fakeram each. On dev-2's base views it
+  routed with 0 violations (139 after the first pass) and no pin without
+  an access point, in 23 min on 4 threads.
+- **ECO route.** The repair stage now stops after the incremental global
+  route, and eco/eco_route.py routes the touched nets in a scratch session
+  where every other net is special, its wires fixed, then copies the new
+  wires into the repair stage's database and compares them shape for
+  shape. Two causes of ripped nets were found on dev-2 (runs/dev_2.rst):
+  the incremental global route drops the wires of every net on a cell
+  swapped to a threshold-voltage twin (3,387 nets, which now get their
+  wires back from the base), and some new buffers stand under held M2
+  wires so that their pins cannot be reached. Nets near such a pin are
+  released and routed too, and `check-eco-wires` counts them apart as
+  displaced.
 
 Open for 1.1:
-- The ECO's route still re-routes the whole design. In dev-1 it touched
-  about 220 nets, but sign-off counts 4,059 nets rerouted, and the route
-  took its first pass to 15,245 violations and needed one DRT-1231
-  retry. A route that holds every untouched net (special wires in a
-  scratch session from the DEF, route the touched nets, splice back) is
-  designed but not written; the repair stage is unchanged on main.
-- `check-eco-wires` (in `checks-eco`) compares every untouched net's
-  wires between the base's and the ECO's final databases, and fails on
-  its bad input (one segment moved, seen on dev-1's base). On dev-1 it
-  fails: 3,809 of 57,511 untouched nets changed, 711 of 1,833 clock nets
-  (runs/dev_1.rst), so `make signoff` fails until the route holds them.
-- The models were correlated with flat timing (`make views-correlate`,
-  doc/integration.rst, Model correlation) on the base views of
-  development build b13 only. The clock-to-output tables were 8 to 18 ps
-  late at SS, because `write_timing_model` counted the output load twice
-  after a timing update. The model session now reads the SPEF again
-  first (`make views-model-trap` shows the trap on one flop), and each
-  model has a hold model with the earliest arrivals. Without derates
-  every arc is then within 2.9 ps of flat timing, and 90 output arcs of
-  the four models still miss the 1 ps tolerance because the models leave
-  out the output wires' resistance. The models hold no derate, so the top must add the
-  margins listed there (up to 54 ps at SS). The ECO revision is not
-  correlated.
-- The trial top (`make top`, flow/top/: two slices stacked R0 with a
-  4.32 um channel, power grid to both slices' M6 pins, every signal pin
-  to a top pin, route, merged GDS read back in KLayout) routed with 0
-  violations and no pin without access points on an abstract written
-  from a 1.0 base database, stage by stage. It has not run through
-  `make top` to the end, nor on the ECO revision's views.
-- The core_clk port-register offset change under the ECO (1.0: 40.6 to
-  38.1 ps) is not traced.
-- The run of record from an empty build folder, `--release` runs and the
-  tag.
+- The run of record is not finished (runs/record_1.rst): the base signed
+  off (`--release`, 29 passed, the figures above), and the ECO's route was
+  in its second attempt. Its first attempt ended with 17 violations at new
+  buffers' pins and released 484 held nets near them, clock nets among
+  them. So the route keeps about 57,000 nets as they were, where 1.0's
+  changed 3,809 untouched nets, but it still reroutes nets near the new
+  cells. Placing the new cells where their pins stay reachable would keep
+  those too; it has not been tried.
+- `check-eco-wires` passes only because the released nets are displaced
+  by the rule above (an old shape on M1 to M3 within 2 um of a pin of an
+  added, moved or resized cell, 10,919 nets in dev-2). It has not run on
+  an ECO built by the new route.
+- The ECO revision's views are not correlated, and the trial top has not
+  run on them. The `core_clk` port-register offset under the ECO (1.0:
+  40.6 to 38.1 ps) is not traced; scripts/trace_port_clock.tcl lists each
+  port register's clock path for that.
+- The `--release` runs of the ECO revision and the tag.
 
 The RTL changed once after its freeze, for the end-of-packet record
 (second review, R4; see RTL freeze in doc/plan.rst): every data packet now
@@ -156,24 +162,16 @@ Closed:
 - Hand-off views of both revisions and the integration notes.
 
 Open:
-- `make signoff` from an empty build folder has not run for both
-  revisions in one go. By its parts it takes about 7 h 40 min: 4 h 15 min
-  for the base's part (clean-1: RTL to GDS, sign-off, checks), 2 h 24 min
-  for `make eco` (release-2) and about 1 h for the ECO's sign-off, the
-  views of both (29 min on one thread) and the ECO's checks (release-2),
-  more than one working session. It ran in parts: the base from an empty
-  build/ in clean-1 (1e7328f), then `make eco` and `make signoff` on
-  clean-1's stages in release-2 (3495646) and release-3 (68fd01c). Each
-  stage is redone only when its inputs' content changes, so a stopped
-  run resumes from its last finished stage.
-- The views have not been read by a top-level flow: no top has placed
-  the abstract, timed the models against flat timing, or run DRC and LVS
-  with the GDS.
-- In 1.0 the SDC views are written at SS. At FF their port delays refer to
-  a register that arrives 26.9 ps before the FF mean (ECO revision), so
-  the views' read check read -0.8 ps of hold at FF from `out_ready[2]`,
-  where sign-off reads +3.8 ps worst. Main writes an SDC view per corner
-  (Release 1.1 above).
+- `make signoff` from an empty build folder has not finished for both
+  revisions in one go. In record-1 (runs/record_1.rst) it took the base
+  from an empty build/ to GDS in 1 h 36 min, its `--release` sign-off in
+  9 min and its checks in about 10 min, on a machine that ran a second
+  route beside it for part of that time. Each stage is redone only when
+  its inputs' content changes, so a stopped run resumes from its last
+  finished stage.
+- The trial top places, routes and merges the abstract, but times
+  nothing: no top has timed the slices with their models, or run DRC and
+  LVS on its GDS.
 - The route repair stage's DRT-1231 handling has not run.
 - Two mutants survive, each on an order or a cycle that the specification
   leaves free: the context store's grant order among the loads of
