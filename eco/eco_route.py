@@ -412,8 +412,9 @@ for attempt in range(1, args.attempts + 1):
         info(f"attempt {attempt}: {len(found)} violations after the last pass")
         if not found:
             break
-        # The held nets named by a violation, and those near it, within a window that grows with each attempt.
-        window = attempt * TILE
+        # The held nets named by a violation or overlapping it, then those near it, in a window that grows with each
+        # attempt.
+        window = (attempt - 1) * TILE
         names = set().union(*(sources for _, sources, _ in found))
         for _, _, (x1, y1, x2, y2) in found:
             names |= nets_near(x1 - window, y1 - window, x2 + window, y2 + window)
@@ -429,6 +430,12 @@ for attempt in range(1, args.attempts + 1):
     for name in sorted(names):
         release(held.pop(name))
         routed[name] = reason
+    # read_guides skips special nets, so the released nets get their global routes now. Without them, run
+    # record-1's released nets were routed off their guides and each attempt ended with more violations.
+    if names:
+        error = tcl(f"read_guides {results / '6_1_eco_placed.guide'}")
+        if error:
+            fail(f"read_guides after the release: {error}")
     if not names:
         info(f"attempt {attempt}: the violations are among the routed nets alone; the router goes on")
         continue
