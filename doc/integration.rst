@@ -864,13 +864,12 @@ Open items
   it does not time the slices in the top, and no DRC or LVS deck has run
   on its GDS.
 * The figures of these notes are 1.0's, but for the model correlation,
-  which is run dev-2's. Release 1.1's run of
-  record (record-1) had not finished the ECO revision when these notes
-  were written.
-* The ECO's route releases the held nets near a new cell's pin that it
-  cannot reach, within a window of 1 um or more around each violation. In
-  record-1 its first attempt released 484 such nets, clock nets among
-  them, so those nets do not keep their wires. The ``core_clk``
+  which is run dev-2's. Release 1.1's run of record (record-1) signed off
+  the base but not the ECO revision.
+* The ECO's route did not converge in record-1: the held nets that it
+  released near new cells' pins had no global routes. The route now reads
+  them again after each release; that version has not finished a run.
+  Released nets do not keep their wires, and the ``core_clk``
   port-register offset under the ECO (1.0: 40.6 to 38.1 ps) is not traced.
 * The models hold no derate, and the top must add the margins of Model
   correlation. Their clock-to-output tables leave out the output wires'

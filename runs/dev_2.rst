@@ -1,5 +1,5 @@
 Run dev-2: the ECO route that holds untouched nets, on build b13
-==================================================================
+================================================================
 
 Dev-2 is build b13, made from an empty build folder at 130bdc7 with
 ``make gds``, the base's sign-off and ``make checks checks-bad``, on a

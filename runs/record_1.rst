@@ -1,5 +1,5 @@
-Run record-1: release 1.1's run of record, base part
-=====================================================
+Run record-1: release 1.1's run of record, base signed off, ECO stopped
+=======================================================================
 
 Record-1 is ``make signoff SIGNOFF_FLAGS=--release`` as one command in a
 fresh clone with an empty build folder, started at 18:55 UTC at 249809a.
@@ -9,8 +9,8 @@ and one trace script, none of the base's stage inputs). For its first
 hour a development route of 14 threads ran beside it on the same
 machine, so its times are upper bounds.
 
-This record was written while the ECO's route was still running. What is
-below is what had finished.
+The ECO's route did not converge, and the run was stopped there. What is
+below is what finished.
 
 Base
 ----
@@ -71,7 +71,23 @@ buffers under held M2 wires:
    [INFO ECO-ROUTE] attempt 1: 90 held nets by the violations lie out of reach of the ECO's cells and stay, ...
    [INFO ECO-ROUTE] attempt 1: 484 held nets released (near a violation after the last pass of attempt 1), ...
 
-The 1 um window around each violation holds about 30 nets on M1 to M3,
-so the release is far wider than the nets that block a pin. How the
-second attempt ended, the ECO's sign-off, its views and its checks were
-not finished when this was written.
+The second and third attempts ended with more violations, not fewer:
+
+.. code-block:: text
+
+   [INFO ECO-ROUTE] attempt 2: 801 held nets released (near a violation after the last pass of attempt 2), ...
+   [INFO ECO-ROUTE] attempt 3: 31 violations after the last pass (2018 s)
+   [INFO ECO-ROUTE] attempt 3: 438 held nets released (near a violation after the last pass of attempt 3), ...
+
+The cause is in the route stage: ``read_guides`` skips special nets
+(GRT-0250, "has guides but is not routed by the global router and will be
+skipped"), so every released net was routed without its global route. On
+the small example design, a net made special before ``read_guides`` had 0
+guides and 2 after it was made regular and the guides were read again.
+The fourth attempt was stopped by hand at 21:34, and ``make signoff``
+went on with the views and checks, so record-1 cannot sign off the ECO
+revision. 58543b4 reads the guides again after each release, and the
+first release takes only the nets that a violation names or overlaps.
+
+The ECO revision was therefore not signed off in record-1, and its views,
+its checks, the trial top on its views and its correlation did not run.

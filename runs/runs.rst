@@ -296,14 +296,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - base 57,523; ECO 123 added
      - base 8,783.2
      - dev_2.rst
-   * - record-1 (run of record of release 1.1, in progress)
-     - ``make signoff SIGNOFF_FLAGS=--release`` from empty at 249809a (pulled to 599acc5 before the ECO): base ``--release`` SIGNOFF PASS, checks pass; ECO route in progress when recorded
+   * - record-1 (run of record of release 1.1, base only)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from empty at 249809a (pulled to 599acc5 before the ECO): base ``--release`` SIGNOFF PASS, checks pass; ECO route did not converge (released nets had no guides), stopped; ECO not signed off
      - 810858b
      - base +12.3 at SS (func)
      - 0
      - base +1.6 at FF
      - n/a
-     - base 0
+     - base 0; ECO scratch route 31 after attempt 3
      - base 57,523
      - base 8,783.2
      - record_1.rst

@@ -29,10 +29,10 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 **Both revisions are signed off. Release 1.0 is the commit tagged
 `v1.0`.** Its run of record is release-3 (runs/release_3.rst), and the
 figures below that name clean-1, release-2 or release-3 are 1.0's.
-Release 1.1 is not tagged yet. Its fixes are on main, and its run of
-record (record-1, runs/record_1.rst), `make signoff
-SIGNOFF_FLAGS=--release` from an empty build folder, had signed off the
-base and was in the ECO's route when this was written. The state of 1.1
+Release 1.1 is not tagged. Its run of record (record-1,
+runs/record_1.rst), `make signoff SIGNOFF_FLAGS=--release` from an empty
+build folder, signed off the base, but the ECO's new route did not
+converge there and the ECO revision was not signed off. The state of 1.1
 is in "Release 1.1" below.
 
 - **Base `match_slice`: SIGNOFF PASS** (`match_slice: 29 passed`) and
@@ -115,23 +115,28 @@ Main holds these fixes since v1.0:
   displaced.
 
 Open for 1.1:
-- The run of record is not finished (runs/record_1.rst): the base signed
-  off (`--release`, 29 passed, the figures above), and the ECO's route was
-  in its second attempt. Its first attempt ended with 17 violations at new
-  buffers' pins and released 484 held nets near them, clock nets among
-  them. So the route keeps about 57,000 nets as they were, where 1.0's
-  changed 3,809 untouched nets, but it still reroutes nets near the new
-  cells. Placing the new cells where their pins stay reachable would keep
-  those too; it has not been tried.
-- `check-eco-wires` passes only because the released nets are displaced
-  by the rule above (an old shape on M1 to M3 within 2 um of a pin of an
-  added, moved or resized cell, 10,919 nets in dev-2). It has not run on
+- The ECO revision of 1.1 is not signed off. In record-1
+  (runs/record_1.rst) the new route's first attempt ended with 17
+  violations at new buffers' pins under held M2 wires, and its releases
+  of held nets near them made things worse (31 violations after the third
+  attempt, 1,723 nets released), because `read_guides` skips special
+  nets and the released nets were routed without their global routes.
+  The route now reads the guides again after each release and first
+  releases only the nets that a violation names or overlaps (58543b4);
+  that version had not finished a run when this was written. Placing the
+  new cells where their pins stay reachable would keep those nets too; it
+  has not been tried.
+- `check-eco-wires` lets the released nets change only because they are
+  displaced by the rule above (an old shape on M1 to M3 within 2 um of a
+  pin of an added, moved or resized cell, 10,919 nets in dev-2), which is
+  wider than the issue's own test of untouched nets. It has not run on
   an ECO built by the new route.
 - The ECO revision's views are not correlated, and the trial top has not
   run on them. The `core_clk` port-register offset under the ECO (1.0:
   40.6 to 38.1 ps) is not traced; scripts/trace_port_clock.tcl lists each
   port register's clock path for that.
-- The `--release` runs of the ECO revision and the tag.
+- The ECO revision's sign-off, `--release` run and checks, `make
+  signoff` from empty in one go for both revisions, and the tag.
 
 The RTL changed once after its freeze, for the end-of-packet record
 (second review, R4; see RTL freeze in doc/plan.rst): every data packet now
