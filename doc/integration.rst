@@ -867,8 +867,10 @@ Open items
   which is run dev-2's. Release 1.1's run of record (record-1) signed off
   the base but not the ECO revision.
 * The ECO's route did not converge in record-1: the held nets that it
-  released near new cells' pins had no global routes. The route now reads
-  them again after each release; that version has not finished a run.
+  released near new cells' pins had no global routes. Read again after
+  each release, the repair stage's global routes of those nets did not
+  reach their pins (DRT-0218 in run dev-2), so released nets need guides
+  built from their old wires.
   Released nets do not keep their wires, and the ``core_clk``
   port-register offset under the ECO (1.0: 40.6 to 38.1 ps) is not traced.
 * The models hold no derate, and the top must add the margins of Model

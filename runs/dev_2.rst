@@ -66,6 +66,12 @@ resized cell, which check-eco-wires counts as displaced. That version did
 not finish on b13: the kernel stopped it (out of memory) while another
 14-thread route ran beside it. The scratch route peaked at 29.7 GB.
 
+The version of 58543b4 (guides read again after a release, first release
+only of the nets that a violation names or overlaps) released 15 nets
+after its first attempt and stopped with DRT-0218 on 14 of them, whose
+global routes from the repair stage do not reach their pins
+(runs/record_1.rst).
+
 A pass of the scratch route took about 1.5 min however few nets were
 left, because the router visits every tile of the die in each pass.
 

@@ -88,6 +88,19 @@ The fourth attempt was stopped by hand at 21:34, and ``make signoff``
 went on with the views and checks, so record-1 cannot sign off the ECO
 revision. 58543b4 reads the guides again after each release, and the
 first release takes only the nets that a violation names or overlaps.
+Run on dev-2's repair, it released 15 nets after a first attempt that
+again ended at 17 violations, and its second attempt stopped at once:
+
+.. code-block:: text
+
+   [INFO ECO-ROUTE] attempt 1: 15 held nets released (near a violation after the last pass of attempt 1), ...
+   [ERROR DRT-0218] Guide is not connected to design for net clknet_leaf_2_core_clk_tap_north_net
+   [ERROR ECO-ROUTE] detailed route stopped: DRT-0218
+
+14 of the 15 released nets failed so. The repair stage's global routes of
+nets that it did not touch do not reach their pins (DRT-0215 "not covered
+by guide" on their pins), so a released net needs guides built from its
+own old wires.
 
 The ECO revision was therefore not signed off in record-1, and its views,
 its checks, the trial top on its views and its correlation did not run.

@@ -122,8 +122,12 @@ Open for 1.1:
   attempt, 1,723 nets released), because `read_guides` skips special
   nets and the released nets were routed without their global routes.
   The route now reads the guides again after each release and first
-  releases only the nets that a violation names or overlaps (58543b4);
-  that version had not finished a run when this was written. Placing the
+  releases only the nets that a violation names or overlaps (58543b4).
+  On dev-2 that version released 15 nets after its first attempt (17
+  violations) and then stopped with DRT-0218 ("Guide is not connected to
+  design") on 14 of them: the global routes that the repair stage writes
+  for nets it did not touch do not reach their pins. Released nets need
+  guides built from their own old wires; that is not written. Placing the
   new cells where their pins stay reachable would keep those nets too; it
   has not been tried.
 - `check-eco-wires` lets the released nets change only because they are
