@@ -88,6 +88,12 @@ violation, no signal net without wires, and the merged GDS read back:
 
    PASS  .../trial_top.gds: 1 top cell trial_top (333.504 x 185.760 um), 2 x match_slice, 13 fakeram instances under each
 
+The merged GDS, M2 to M9, drawn by flow/top/picture.py (the picture was
+drawn by hand with the same script and layer properties that
+``make top-picture`` uses, before that target called it):
+
+.. image:: images/dev_2_trial_top.png
+
 Model correlation
 -----------------
 
