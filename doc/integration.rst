@@ -842,11 +842,32 @@ with what the router drew. Two things come first:
   that took a threshold-voltage twin in place. Such a net gets its wires
   back from the base's final database, since its pins are unchanged.
 * A new cell can stand under the M2 wires of held nets so that its pins
-  cannot be reached. After an attempt that ends with violations, the held
-  nets near each one are released and routed too, but only nets with
-  shapes on M1 to M3 within 2 um of a pin of an added, moved or resized
-  cell. check-eco-wires counts exactly those nets as displaced and lists
-  each one whose wires changed.
+  cannot be reached without a short against metal that the router may
+  not move. In runs dev-2 and dev-3 the first attempt ended with 17
+  violations: ten on the output pins of new buffers, and two where a new
+  net met a held one at the pins of an unchanged cell that the ECO had
+  moved to the new net.
+
+The route therefore runs in attempts, each in a session of its own. The
+router keeps its view of the design from one ``detailed_route`` to the
+next in one session: in run dev-3 a second route in the same session
+analysed the same 4,932 pins as the first, and stopped with DRT-0218
+("Guide is not connected to design") on every net released from special
+between them. An attempt that ends with violations writes what to change
+into a plan (6_1_eco_route_plan.json), which the next attempt applies to
+a fresh session:
+
+* a violation at a pin of a cell that the ECO added, moved or resized
+  moves that cell to the nearest free site, at most four rows and 8 um
+  away, over whose pins no held M1 or M2 wire or V1 via passes; its nets
+  get guides over the span from the old site to the new one;
+  6_1_eco_route_moves.tsv lists each move;
+* any other violation releases the held nets that it names or overlaps,
+  but only displaced nets: nets with shapes on M1 to M3 within 2 um of a
+  signal pin of an added, moved or resized cell, or of a pin of an
+  unchanged cell that the ECO moved to another net. A released net starts
+  from its old wires, with guides over them. check-eco-wires counts
+  exactly those nets as displaced and lists each one whose wires changed.
 
 ``make signoff`` rebuilds both revisions in this order: the base to GDS,
 the base sign-off, our checks of the base and their bad inputs,

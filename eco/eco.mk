@@ -21,8 +21,8 @@ ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 0
 ECO_SETTINGS = ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
-# The last attempt of the route stops at pass 24, the others at pass 12: on b13 a pass took 1.5 min however few nets
-# were left, and the passes after the 12th changed nothing. The thread count does not enter the stamp, as for the base.
+# The last attempt of the route stops at pass 24, the others at pass 8 (eco_route.py's default): on b13 the count of
+# violations reached 17 at pass 7 and stayed there to pass 64, and some passes took 1.5 min however few nets were left. The thread count does not enter the stamp, as for the base.
 ECO_ROUTE_END_ITERATION = 24
 
 # Fill after the route and after the second round. The placer fills a gap beside an SLVT cell only with SLVT

@@ -7,15 +7,25 @@
 # wires are copied, opcode for opcode, into the repair stage's database, whose other wires were never read or written,
 # and each copy is compared with its source shape for shape.
 #
-# A pin that the new cells leave without an access point stops the router (DRT-1231). The nets named there, and the
-# held nets that a violation left after the router's last pass names, are released: their special wires go, they are
-# routed too, and the stage says which. The stage fails when the route ends with violations or unrouted nets.
+# Where the router cannot finish, the stage acts on each violation that its last pass leaves, in this order (at most
+# --attempts routes):
+# - at a pin of a cell that the ECO added, moved or resized: the cell moves to a free site nearby whose pins no held
+#   wire crosses (MOVING AN ECO CELL below);
+# - elsewhere: the held nets named by the violation or overlapping it are released, but only those that the ECO
+#   displaced (NETS NEAR THE ECO'S CELLS below); a released net keeps its old wires as a start and gets guides
+#   over them.
+# A pin without an access point (DRT-1231) moves its cell, where the ECO placed it, or releases its net. The stage
+# says what it moved and released, and fails when the last route ends with violations or unrouted nets.
 #
 # Run as: openroad -python -no_splash -exit eco/eco_route.py --results DIR --reports DIR --threads N
 # It reads DIR/6_1_eco_placed.{odb,def,guide}, DIR/6_1_eco_touched.txt and DIR/6_1_eco_session.tcl, which
-# eco/eco.tcl writes, and writes DIR/6_1_eco_route.odb and DIR/6_1_eco_route_nets.tsv (each routed net and why).
+# eco/eco.tcl writes, and writes DIR/6_1_eco_route.odb, DIR/6_1_eco_route_nets.tsv (each routed net and why) and
+# DIR/6_1_eco_route_moves.tsv (each ECO cell that it moved).
 import argparse
+import bisect
+import json
 import re
+import subprocess
 import sys
 import time
 from pathlib import Path
@@ -30,8 +40,10 @@ parser.add_argument("--reports", required=True)
 parser.add_argument("--threads", type=int, required=True)
 parser.add_argument("--end-iteration", type=int, default=64)
 parser.add_argument("--attempts", type=int, default=4)
-parser.add_argument("--first-end-iteration", type=int, default=12,
+parser.add_argument("--first-end-iteration", type=int, default=8,
                     help="last pass of every attempt but the last one")
+parser.add_argument("--attempt", type=int, help="run this attempt alone (the stage runs each in a session of its own)")
+parser.add_argument("--plan", help="the moves and releases that the earlier attempts decided (JSON)")
 parser.add_argument("--spoil-copy", action="store_true",
                     help="move one point of the first copied wire, to see the copy's comparison fail")
 args = parser.parse_args()
@@ -49,6 +61,31 @@ def fail(message):
 def info(message):
     print(f"[INFO ECO-ROUTE] {message} ({time.monotonic() - began:.0f} s)", flush=True)
 
+
+# ATTEMPTS
+# The router keeps its view of the design from one detailed_route to the next in a session and takes in only some
+# changes: in a second route in the same session it analysed the same 4,932 pins as in the first, and stopped with
+# DRT-0218 on every net released from special in between. So each attempt runs in a session of its own, which reads
+# the DEF again and applies what the attempts before it decided, kept in a plan file. An attempt that ends with
+# violations writes its decisions there and exits with AGAIN.
+AGAIN = 3
+if args.attempt is None:
+    plan_path = reports / "6_1_eco_route_plan.json"
+    reports.mkdir(parents=True, exist_ok=True)
+    plan_path.unlink(missing_ok=True)
+    for attempt in range(1, args.attempts + 1):
+        info(f"attempt {attempt} of at most {args.attempts}, in a session of its own")
+        status = subprocess.run(["openroad", "-python", "-no_splash", "-exit", str(Path(sys.argv[0]).resolve()),
+                                 *sys.argv[1:], "--attempt", str(attempt), "--plan", str(plan_path)]).returncode
+        if status == 0:
+            info(f"attempt {attempt} routed the design clean")
+            sys.exit(0)
+        if status != AGAIN:
+            fail(f"attempt {attempt} failed (exit status {status})")
+    fail(f"no attempt of {args.attempts} routed the design clean")
+attempt = args.attempt
+plan_path = Path(args.plan)
+plan = json.loads(plan_path.read_text()) if plan_path.is_file() else {"moves": {}, "release": {}}
 
 for name in ("6_1_eco_placed.odb", "6_1_eco_placed.def", "6_1_eco_placed.guide", "6_1_eco_touched.txt",
              "6_1_eco_session.tcl"):
@@ -264,9 +301,10 @@ if restore(block) != restored:
 
 
 # NETS NEAR THE ECO'S CELLS
-# A held net may be released only where the ECO's cells stand close to its wires: when one of its shapes on M1 to M3
-# (or a via between them) lies within REACH of a signal pin of a cell that the ECO added, moved or resized. The
-# ECO's own wire check counts such nets as displaced by the same rule.
+# A held net may be released only where the ECO changed something close to its wires: when one of its shapes on M1
+# to M3 (or a via between them) lies within REACH of a signal pin of a cell that the ECO added, moved or resized, or
+# of a pin of an unchanged cell that the ECO gave another net. The ECO's own wire check counts such nets as displaced
+# by the same rule.
 REACH = 2000
 TILE = 1000
 LOW = ("M1", "M2", "M3")
@@ -275,14 +313,17 @@ tiles = {}
 
 
 def low_shapes(segments, vias, patches):
-    found = [box for layer, *box in segments + patches if layer.getName() in LOW]
-    found += [(x, y, x, y) for via, x, y in vias if via.getBottomLayer().getName() in LOW[:2]]
+    """A held net's shapes on M1 to M3, each with its layer's name, and its vias between them as points on the
+    cut layer."""
+    found = [(layer.getName(), *box) for layer, *box in segments + patches if layer.getName() in LOW]
+    found += [(via.getBottomLayer().getUpperLayer().getName(), x, y, x, y) for via, x, y in vias
+              if via.getBottomLayer().getName() in LOW[:2]]
     return found
 
 
 def index(name, found):
     low_boxes[name] = found
-    for x1, y1, x2, y2 in found:
+    for _, x1, y1, x2, y2 in found:
         for tx in range(x1 // TILE, x2 // TILE + 1):
             for ty in range(y1 // TILE, y2 // TILE + 1):
                 tiles.setdefault((tx, ty), set()).add(name)
@@ -294,7 +335,18 @@ def nets_near(x1, y1, x2, y2):
         for ty in range(y1 // TILE, y2 // TILE + 1):
             names |= tiles.get((tx, ty), set())
     return {name for name in names
-            if any(a <= x2 and x1 <= c and b <= y2 and y1 <= d for a, b, c, d in low_boxes[name])}
+            if any(a <= x2 and x1 <= c and b <= y2 and y1 <= d for _, a, b, c, d in low_boxes[name])}
+
+
+def held_shapes_in(x1, y1, x2, y2, layers):
+    """The held nets' shapes on the given layers that overlap a box."""
+    found = []
+    for name in nets_near(x1, y1, x2, y2):
+        if name not in held:
+            continue
+        found += [shape for shape in low_boxes[name] if shape[0] in layers
+                  and shape[1] <= x2 and x1 <= shape[3] and shape[2] <= y2 and y1 <= shape[4]]
+    return found
 
 
 def make_special(net):
@@ -330,7 +382,17 @@ for net in block.getNets():
     held[net.getName()] = net
 info(f"{len(touched)} touched nets to route; {len(held)} held nets made special with {boxes} shapes")
 
+# The cells that earlier attempts moved stand at their new sites, here and in the repair stage's database.
+for name, entry in plan["moves"].items():
+    x, y, orient = entry["to"]
+    for receiver in (block.findInst(name), target.findInst(name)):
+        # The orientation first: setOrient keeps the origin, so that after setLocation it would shift the cell.
+        receiver.setOrient(orient)
+        receiver.setLocation(x, y)
+        receiver.setPlacementStatus("PLACED")
+
 pins = []
+changed_cells = set()
 for inst in block.getInsts():
     if inst.getMaster().isFiller():
         continue
@@ -338,10 +400,21 @@ for inst in block.getInsts():
     if old is None or tuple(old.getLocation()) != tuple(inst.getLocation()) or old.getOrient() != inst.getOrient() \
             or old.getMaster().getWidth() != inst.getMaster().getWidth():
         pins += [iterm.getBBox() for iterm in inst.getITerms() if iterm.getSigType() not in SUPPLY]
+        changed_cells.add(inst.getName())
+        continue
+    # A pin of an unchanged cell that the ECO gave another net: the new net may need another access to it.
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in SUPPLY:
+            continue
+        before = old.findITerm(iterm.getMTerm().getName()).getNet()
+        after = iterm.getNet()
+        if (before.getName() if before else None) != (after.getName() if after else None):
+            pins.append(iterm.getBBox())
 displaced = set()
 for box in pins:
     displaced |= nets_near(box.xMin() - REACH, box.yMin() - REACH, box.xMax() + REACH, box.yMax() + REACH)
-info(f"{len(pins)} signal pins of added, moved or resized cells; {len(displaced)} held nets within reach of them")
+info(f"{len(pins)} signal pins of added, moved or resized cells or moved to another net; {len(displaced)} held nets "
+     f"within reach of them")
 
 for command in (f"read_guides {results / '6_1_eco_placed.guide'}",
                 "set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
@@ -350,6 +423,187 @@ for command in (f"read_guides {results / '6_1_eco_placed.guide'}",
     error = tcl(command)
     if error:
         fail(f"{command}: {error}")
+
+# MOVING AN ECO CELL
+# Where a new, moved or resized cell stands under held wires, the router cannot reach its pins without a short or a
+# spacing error against metal that it may not move (run dev-2: ten of its twelve last violations were on the output
+# pins of new buffers). Such a cell moves to the nearest free site, up to MOVE_ROWS rows and MOVE_REACH away, whose
+# pins no held M1 or M2 wire or V1 via crosses (failing that, fewer than cross them where the cell stands), in this
+# session and in the repair stage's database alike. Its nets, all of them touched, lose the wires of the last attempt
+# and get guides over the span from the old site to the new one on M1 to M4, beside the global routes that they
+# had. Only cells that the ECO placed or changed move, each at most MAX_MOVES times.
+MOVE_ROWS = 4
+MOVE_REACH = 8000
+MOVE_LAYERS = ("M1", "M2", "V1")
+GUIDE_LAYERS = ("M1", "M2", "M3", "M4")
+rows = sorted(block.getRows(), key=lambda row: row.getBBox().yMin())
+row_height = rows[0].getSite().getHeight()
+site_width = rows[0].getSite().getWidth()
+# Rows stop at the macros' halos, so several rows may stand at one height.
+row_at = {}
+for row in rows:
+    row_at.setdefault(row.getBBox().yMin(), []).append(row)
+occupied = {}
+
+
+row_ys = sorted(row_at)
+
+
+def occupy(x1, y1, x2, y2, add=True):
+    for y in row_ys[max(bisect.bisect_right(row_ys, y1 - row_height), 0):bisect.bisect_left(row_ys, y2)]:
+        if y < y2 and y1 < y + row_height:
+            spans = occupied.setdefault(y, [])
+            if add:
+                spans.append((x1, x2))
+            else:
+                spans.remove((x1, x2))
+
+
+for inst in block.getInsts():
+    if not inst.getMaster().isFiller():
+        box = inst.getBBox()
+        occupy(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+for blockage in block.getBlockages():
+    box = blockage.getBBox()
+    occupy(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def free(y, x1, x2):
+    return all(x2 <= a or b <= x1 for a, b in occupied.get(y, []))
+
+
+def pin_boxes(master, x, y, orient):
+    """The M1 shapes of a master's signal pins placed at (x, y) with an orientation."""
+    width, height = master.getWidth(), master.getHeight()
+    boxes = []
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in SUPPLY:
+            continue
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                if shape.getTechLayer() is None or shape.getTechLayer().getName() != "M1":
+                    continue
+                a, b, c, d = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+                if orient in ("MY", "R180"):
+                    a, c = width - c, width - a
+                if orient in ("MX", "R180"):
+                    b, d = height - d, height - b
+                boxes.append((x + a, y + b, x + c, y + d))
+    return boxes
+
+
+def crossings(master, x, y, orient):
+    """Held M1 and M2 wires and V1 vias over a master's signal pins at a site, within one M2 pitch on each side."""
+    return sum(len(held_shapes_in(a - 2 * site_width // 3, b, c + 2 * site_width // 3, d, MOVE_LAYERS))
+               for a, b, c, d in pin_boxes(master, x, y, orient))
+
+
+def gcell_box(x1, y1, x2, y2, margin=1):
+    grid_x, grid_y = gcells
+    i1 = max(bisect.bisect_right(grid_x, x1) - 1 - margin, 0)
+    i2 = min(bisect.bisect_left(grid_x, x2) + margin, len(grid_x) - 1)
+    j1 = max(bisect.bisect_right(grid_y, y1) - 1 - margin, 0)
+    j2 = min(bisect.bisect_left(grid_y, y2) + margin, len(grid_y) - 1)
+    return grid_x[i1], grid_y[j1], max(grid_x[i2], grid_x[i1] + 1), max(grid_y[j2], grid_y[j1] + 1)
+
+
+grid = block.getGCellGrid()
+gcells = (sorted(grid.getGridX()) + [block.getDieArea().xMax()], sorted(grid.getGridY()) + [block.getDieArea().yMax()])
+tech = block.getDataBase().getTech()
+
+
+def add_guides(net, boxes):
+    """Guides as the global router writes them: a box on a layer, the layer that it reaches by a via (its own where
+    it reaches none), and whether it holds a pin."""
+    for layer_name, via_name, box, term in boxes:
+        guide = odb.dbGuide_create(net, tech.findLayer(layer_name), tech.findLayer(via_name), odb.Rect(*box), False)
+        guide.setIsConnectedToTerm(term)
+
+
+def span_guides(box, margin=1):
+    """Guides over a box on M1 to M4, each reaching the layer above, M1's holding the pins in it."""
+    cells = gcell_box(*box, margin)
+    return [(layer, GUIDE_LAYERS[min(index + 1, len(GUIDE_LAYERS) - 1)], cells, layer == "M1")
+            for index, layer in enumerate(GUIDE_LAYERS)]
+
+
+def move(inst, reason):
+    """Moves an ECO cell off held wires; returns False where no site within reach is free of them."""
+    master = inst.getMaster()
+    if master.getHeight() != row_height:
+        return False
+    nets = [iterm.getNet() for iterm in inst.getITerms()
+            if iterm.getSigType() not in SUPPLY and iterm.getNet() is not None]
+    if any(net.getName() not in touched for net in nets):
+        return False
+    x0, y0 = inst.getLocation()
+    width = master.getWidth()
+    flipped = inst.getOrient() in ("MY", "R180")
+    old = inst.getBBox()
+    occupy(old.xMin(), old.yMin(), old.xMax(), old.yMax(), add=False)
+    best = None
+    for y in row_ys[bisect.bisect_left(row_ys, y0 - MOVE_ROWS * row_height):
+                    bisect.bisect_right(row_ys, y0 + MOVE_ROWS * row_height)]:
+        for row in row_at[y]:
+            orient = {("R0", False): "R0", ("R0", True): "MY", ("MX", False): "MX", ("MX", True): "R180"}[
+                (row.getOrient(), flipped)]
+            origin = row.getBBox().xMin()
+            first = max(origin, x0 - MOVE_REACH)
+            first = origin + -(-(first - origin) // site_width) * site_width
+            for x in range(first, min(row.getBBox().xMax() - width, x0 + MOVE_REACH) + 1, site_width):
+                if (x, y) == (x0, y0) or not free(y, x, x + width):
+                    continue
+                key = (crossings(master, x, y, orient), abs(x - x0) + abs(y - y0))
+                if best is None or key < best[0]:
+                    best = (key, x, y, orient)
+    # A site that no held wire crosses is best; failing one within reach, a site that fewer cross than the cell's own.
+    if best is None or (best[0][0] > 0 and best[0][0] >= crossings(master, x0, y0, inst.getOrient())):
+        occupy(old.xMin(), old.yMin(), old.xMax(), old.yMax())
+        return False
+    _, x, y, orient = best
+    occupy(x, y, x + width, y + master.getHeight())
+    entry = plan["moves"].setdefault(inst.getName(), {"from": [x0, y0, inst.getOrient()], "count": 0,
+                                                       "master": master.getName(), "reasons": []})
+    entry["to"] = [x, y, orient]
+    entry["count"] += 1
+    entry["reasons"].append(reason)
+    info(f"moved {inst.getName()} ({master.getName()}) from ({x0 / 1000:.3f}, {y0 / 1000:.3f}) to "
+         f"({x / 1000:.3f}, {y / 1000:.3f}) {orient}: {reason}")
+    return True
+
+
+def guides_from_wire(net, wire):
+    """A released net's guides: the global-routing cells of its old wires and their neighbours, layer by layer."""
+    segments, vias, patches = wire_shapes(wire)
+    boxes = set()
+    for layer, *box in segments + patches:
+        boxes.add((layer.getName(), layer.getName(), gcell_box(*box), False))
+    for via, x, y in vias:
+        bottom, top = via.getBottomLayer().getName(), via.getTopLayer().getName()
+        boxes.add((bottom, top, gcell_box(x, y, x, y), False))
+        boxes.add((top, top, gcell_box(x, y, x, y), False))
+    for iterm in net.getITerms():
+        if iterm.getInst().getMaster().isBlock():
+            continue
+        box = iterm.getBBox()
+        boxes.add(("M1", "M2", gcell_box(box.xMin(), box.yMin(), box.xMax(), box.yMax()), True))
+    net.clearGuides()
+    add_guides(net, sorted(boxes))
+
+
+# THE PLAN'S GUIDES AND RELEASES
+# A moved cell's nets get guides over the span from its site in the DEF to its new one; a released net, guides over
+# its old wires.
+for name, entry in plan["moves"].items():
+    inst = block.findInst(name)
+    x, y, _ = entry["from"]
+    width, height = inst.getMaster().getWidth(), inst.getMaster().getHeight()
+    new = inst.getBBox()
+    span = (min(x, new.xMin()), min(y, new.yMin()), max(x + width, new.xMax()), max(y + height, new.yMax()))
+    for iterm in inst.getITerms():
+        if iterm.getSigType() not in SUPPLY and iterm.getNet() is not None:
+            add_guides(iterm.getNet(), span_guides(span))
+
 
 # ROUTE
 # The router's options are those of the flow's route step for this platform.
@@ -391,57 +645,123 @@ def violations(path):
     return found
 
 
-for attempt in range(1, args.attempts + 1):
-    drc_report.unlink(missing_ok=True)
-    end_iteration = args.end_iteration if attempt == args.attempts else args.first_end_iteration
-    command = (f"tee -file {route_log}.{attempt} {{detailed_route -output_drc {drc_report} "
-               f"-droute_end_iter {end_iteration} -verbose 1 -drc_report_iter_step 5}}")
-    info(f"detailed route, attempt {attempt}")
-    error = tcl(command)
-    log = Path(f"{route_log}.{attempt}").read_text() if Path(f"{route_log}.{attempt}").is_file() else ""
-    if error:
-        lines = [line for line in log.splitlines() + error.splitlines() if "DRT-1231" in line]
-        names = set().union(*(names_in(line) for line in lines)) if lines else set()
-        if not names:
-            fail(f"detailed route stopped: {error}")
-        reason = "pin without access point (DRT-1231)"
-    else:
-        found = violations(drc_report)
-        if found is None:
-            fail(f"the router wrote no report {drc_report}")
-        info(f"attempt {attempt}: {len(found)} violations after the last pass")
-        if not found:
-            break
-        # The held nets named by a violation or overlapping it, then those near it, in a window that grows with each
-        # attempt.
-        window = (attempt - 1) * TILE
-        names = set().union(*(sources for _, sources, _ in found))
-        for _, _, (x1, y1, x2, y2) in found:
-            names |= nets_near(x1 - window, y1 - window, x2 + window, y2 + window)
+NEAR = 100
+MAX_MOVES = 2
+move_count = {name: entry["count"] for name, entry in plan["moves"].items()}
+
+
+def within(box, x1, y1, x2, y2, reach):
+    return (box.xMin() - reach <= x2 and x1 <= box.xMax() + reach
+            and box.yMin() - reach <= y2 and y1 <= box.yMax() + reach)
+
+
+def culprits(sources, box):
+    """The ECO's cells with a pin on one of a violation's routed nets within NEAR of it."""
+    found = {}
+    for name in sources:
+        if name not in routed:
+            continue
+        for iterm in block.findNet(name).getITerms():
+            inst = iterm.getInst()
+            if inst.getName() in changed_cells and within(iterm.getBBox(), *box, NEAR):
+                found[inst.getName()] = inst
+    return [found[name] for name in sorted(found)]
+
+
+moved_in = set()
+
+
+def release_held(names, reason):
+    """Released nets become regular again with their old wires, which the router may keep or change, and guides
+    over the cells of those wires: the repair stage's global routes of untouched nets need not reach their pins
+    (run dev-2 stopped on 14 of 15 released nets with DRT-0218)."""
+    for name in sorted(names):
+        net = held.pop(name)
+        release(net)
+        try:
+            copy_wire(start.findNet(name).getWire(), net)
+        except ValueError as why:
+            fail(f"giving released net {name} its wires back: {why}")
+        guides_from_wire(net, net.getWire())
+        routed[name] = reason
+
+
+release_held(set(plan["release"]) & set(held), "")
+routed.update(plan["release"])
+
+
+drc_report.unlink(missing_ok=True)
+end_iteration = args.end_iteration if attempt == args.attempts else args.first_end_iteration
+command = (f"tee -file {route_log}.{attempt} {{detailed_route -output_drc {drc_report} "
+           f"-droute_end_iter {end_iteration} -verbose 1 -drc_report_iter_step 5}}")
+info(f"detailed route, attempt {attempt}: {len(plan['moves'])} ECO cells moved and {len(plan['release'])} held nets "
+     f"released by earlier attempts")
+error = tcl(command)
+log = Path(f"{route_log}.{attempt}").read_text() if Path(f"{route_log}.{attempt}").is_file() else ""
+moved = 0
+names = set()
+found = []
+if error:
+    lines = [line for line in log.splitlines() + error.splitlines() if "DRT-1231" in line]
+    names = set().union(*(names_in(line) for line in lines)) if lines else set()
+    if not names:
+        fail(f"detailed route stopped: {error}")
+    reason = f"pin without access point (DRT-1231) in attempt {attempt}"
+    for line in lines:
+        for word in re.findall(r"[^\s(),:]+", line):
+            iterm = block.findITerm(word.strip("'\""))
+            inst = iterm.getInst() if iterm is not None else None
+            if inst is not None and inst.getName() in changed_cells \
+                    and move_count.get(inst.getName(), 0) < MAX_MOVES and move(inst, reason):
+                move_count[inst.getName()] = move_count.get(inst.getName(), 0) + 1
+                moved += 1
+                names -= {it.getNet().getName() for it in inst.getITerms() if it.getNet() is not None}
+else:
+    found = violations(drc_report)
+    if found is None:
+        fail(f"the router wrote no report {drc_report}")
+    info(f"attempt {attempt}: {len(found)} violations after the last pass")
+    if found:
+        drc_report.rename(f"{drc_report}.{attempt}")
+        reason = f"violation after the last pass of attempt {attempt}"
+        # A violation at a pin of the ECO's cells moves that cell. The others release the held nets that they name
+        # or overlap. (Run dev-3 widened the guides of a new net at the pin of an unchanged cell instead, in two
+        # attempts, and the violation stayed; releasing within a window of 1 um took 42 nets at two violations.)
+        for kind, sources, box in found:
+            kind = kind.split(":", 1)[1].strip()
+            cells = [inst for inst in culprits(sources, box) if move_count.get(inst.getName(), 0) < MAX_MOVES]
+            done = False
+            for inst in cells:
+                if inst.getName() in moved_in:
+                    done = True
+                elif move(inst, f"{kind} at its pin, {reason}"):
+                    move_count[inst.getName()] = move_count.get(inst.getName(), 0) + 1
+                    moved_in.add(inst.getName())
+                    moved += 1
+                    done = True
+            if done:
+                continue
+            x1, y1, x2, y2 = box
+            names |= sources | nets_near(x1, y1, x2, y2)
         outside = sorted((names & set(held)) - displaced)
         if outside:
             info(f"attempt {attempt}: {len(outside)} held nets by the violations lie out of reach of the ECO's "
                  f"cells and stay, first {outside[0]}")
         names &= set(held) & displaced
         reason = f"near a violation after the last pass of attempt {attempt}"
+if error or found:
     names -= set(routed)
+    for name in names:
+        plan["release"][name] = reason
+    info(f"attempt {attempt}: {moved} ECO cells to move, {len(names)} held nets to release"
+         + (f": {', '.join(sorted(names))}" if names else ""))
     if attempt == args.attempts:
         fail(f"the last attempt ended with violations ({reason})")
-    for name in sorted(names):
-        release(held.pop(name))
-        routed[name] = reason
-    # read_guides skips special nets, so the released nets get their global routes now. Without them, run
-    # record-1's released nets were routed off their guides and each attempt ended with more violations.
-    if names:
-        error = tcl(f"read_guides {results / '6_1_eco_placed.guide'}")
-        if error:
-            fail(f"read_guides after the release: {error}")
-    if not names:
-        info(f"attempt {attempt}: the violations are among the routed nets alone; the router goes on")
-        continue
-    info(f"attempt {attempt}: {len(names)} held nets released ({reason}), first {sorted(names)[0]}")
-else:
-    fail("no attempt routed the design clean")
+    if not names and not moved:
+        fail(f"attempt {attempt}: nothing to change for the violations left, and a route with the same inputs would "
+             f"end as this one did")
+    plan_path.write_text(json.dumps(plan, indent=1, sort_keys=True))
+    sys.exit(AGAIN)
 
 unrouted = [name for name in routed if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
@@ -473,7 +793,14 @@ with open(results / "6_1_eco_route_nets.tsv", "w") as table:
     table.write("# Written by eco/eco_route.py: each net that the ECO's route routed, and why.\n")
     for name in sorted(routed):
         table.write(f"{name}\t{routed[name]}\n")
+with open(results / "6_1_eco_route_moves.tsv", "w") as table:
+    table.write("# Written by eco/eco_route.py: each ECO cell that the route moved off held wires (um), and why.\n")
+    table.write("instance\tmaster\tfrom_x\tfrom_y\tto_x\tto_y\torient\treason\n")
+    for name, entry in sorted(plan["moves"].items()):
+        (x0, y0, _), (x, y, orient) = entry["from"], entry["to"]
+        table.write(f"{name}\t{entry['master']}\t{x0 / 1000:.3f}\t{y0 / 1000:.3f}\t{x / 1000:.3f}\t{y / 1000:.3f}\t"
+                    f"{orient}\t{'; '.join(entry['reasons'])}\n")
 released = sum(reason != "touched" for reason in routed.values())
 odb.write_db(target_db, str(results / "6_1_eco_route.odb"))
 info(f"wrote {results / '6_1_eco_route.odb'}: {changed} nets with new wires ({len(touched)} touched, "
-     f"{released} released), {len(held)} nets held, {restored} of them restored")
+     f"{released} released), {len(held)} nets held, {restored} of them restored; {len(plan['moves'])} ECO cells moved")

@@ -203,16 +203,25 @@ print(f"clock nets {len(clocks)} (marked CLOCK {len(marked_before)} in the start
 # DISPLACED NETS
 # A cell that the ECO added, moved or resized can stand under the wires of nets that it is not on, and its pins may
 # then be out of reach until some of those wires move. Such a net is displaced: it may take new wires, and it is
-# listed when it does. A net is displaced when one of its old shapes on M1 to M3, or a via between them, lies within
-# 2 um of a signal pin of such a cell.
+# listed when it does. A pin of an unchanged cell that the ECO moved to another net is such a place too: the new net
+# may reach it only by another access than the old one's. A net is displaced when one of its old shapes on M1 to M3,
+# or a via between them, lies within 2 um of a signal pin of such a cell or of such a pin.
 REACH = 2000
 ROW = 1000
 pin_boxes = {}
+
+
+def net_name(iterm):
+    return iterm.getNet().getName() if iterm.getNet() is not None else None
+
+
 for name, state in after_insts.items():
-    if name in before_insts and before_insts[name][:3] == state[:3]:
-        continue
+    changed_cell = not (name in before_insts and before_insts[name][:3] == state[:3])
+    old_inst = None if changed_cell else start.findInst(name)
     for iterm in block.findInst(name).getITerms():
         if iterm.getSigType() in SUPPLY:
+            continue
+        if not changed_cell and net_name(old_inst.findITerm(iterm.getMTerm().getName())) == net_name(iterm):
             continue
         box = iterm.getBBox()
         near = (box.xMin() - REACH, box.yMin() - REACH, box.xMax() + REACH, box.yMax() + REACH)
