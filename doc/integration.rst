@@ -887,13 +887,12 @@ Open items
 * The figures of these notes are 1.0's, but for the model correlation,
   which is run dev-2's. Release 1.1's run of record (record-1) signed off
   the base but not the ECO revision.
-* The ECO's route did not converge in record-1: the held nets that it
-  released near new cells' pins had no global routes. Read again after
-  each release, the repair stage's global routes of those nets did not
-  reach their pins (DRT-0218 in run dev-2), so released nets need guides
-  built from their old wires.
-  Released nets do not keep their wires, and the ``core_clk``
-  port-register offset under the ECO (1.0: 40.6 to 38.1 ps) is not traced.
+* The ECO's route did not converge in record-1. The route of 307d173,
+  with its attempts in sessions of their own and its moves of ECO cells,
+  routed dev-2's repair stage clean (run dev-3), where every untouched
+  net kept its wires; it has not yet built a signed-off ECO revision.
+  The ``core_clk`` port-register offset under the ECO (1.0: 40.6 to
+  38.1 ps) is not traced.
 * The models hold no derate, and the top must add the margins of Model
   correlation. Their clock-to-output tables leave out the output wires'
   resistance (up to 2.9 ps early at SS). The ECO revision's models are

@@ -307,3 +307,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - base 57,523
      - base 8,783.2
      - record_1.rst
+   * - dev-3 (b13's repair stage, ECO route development)
+     - ``eco/eco_route.py`` by hand in three tries on dev-2's repair stage: attempts in one session stop with DRT-0218 (the router keeps its view of the design); attempts in sessions of their own, ten new buffers moved off held wires and two held nets released: 0 violations; ``make eco`` and check-eco-wires: 0 of 57,511 untouched nets changed
+     - 810858b
+     - not run
+     - not run
+     - not run
+     - n/a
+     - ECO scratch route 0 (try 3, attempt 2)
+     - ECO 123 added, 10 of them moved by the route
+     - not kept
+     - dev_3.rst

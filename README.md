@@ -106,35 +106,26 @@ Main holds these fixes since v1.0:
   route, and eco/eco_route.py routes the touched nets in a scratch session
   where every other net is special, its wires fixed, then copies the new
   wires into the repair stage's database and compares them shape for
-  shape. Two causes of ripped nets were found on dev-2 (runs/dev_2.rst):
-  the incremental global route drops the wires of every net on a cell
-  swapped to a threshold-voltage twin (3,387 nets, which now get their
-  wires back from the base), and some new buffers stand under held M2
-  wires so that their pins cannot be reached. Nets near such a pin are
-  released and routed too, and `check-eco-wires` counts them apart as
-  displaced.
+  shape. Causes of ripped nets found on dev-2 and dev-3 (runs/dev_2.rst,
+  runs/dev_3.rst): the incremental global route drops the wires of every
+  net on a cell swapped to a threshold-voltage twin (3,387 nets, which now
+  get their wires back from the base); some new buffers stand under held
+  M2 wires so that their pins cannot be reached (the route now moves such
+  a cell to a nearby free site that no held wire crosses); and the router
+  keeps its view of the design between calls in one session, so each
+  attempt now runs in a session of its own. On dev-2's repair stage
+  (dev-3) the route ended clean in its second attempt, with ten buffers
+  moved and two held nets released, and `check-eco-wires` found 0 of
+  57,511 untouched nets changed, 1,833 clock nets among them.
 
 Open for 1.1:
-- The ECO revision of 1.1 is not signed off. In record-1
-  (runs/record_1.rst) the new route's first attempt ended with 17
-  violations at new buffers' pins under held M2 wires, and its releases
-  of held nets near them made things worse (31 violations after the third
-  attempt, 1,723 nets released), because `read_guides` skips special
-  nets and the released nets were routed without their global routes.
-  The route now reads the guides again after each release and first
-  releases only the nets that a violation names or overlaps (58543b4).
-  On dev-2 that version released 15 nets after its first attempt (17
-  violations) and then stopped with DRT-0218 ("Guide is not connected to
-  design") on 14 of them: the global routes that the repair stage writes
-  for nets it did not touch do not reach their pins. Released nets need
-  guides built from their own old wires; that is not written. Placing the
-  new cells where their pins stay reachable would keep those nets too; it
-  has not been tried.
-- `check-eco-wires` lets the released nets change only because they are
-  displaced by the rule above (an old shape on M1 to M3 within 2 um of a
-  pin of an added, moved or resized cell, 10,919 nets in dev-2), which is
-  wider than the issue's own test of untouched nets. It has not run on
-  an ECO built by the new route.
+- The ECO revision of 1.1 is not signed off. Record-1's route did not
+  converge (runs/record_1.rst); the fixed route (307d173) has run on
+  dev-2's repair stage only (dev-3), without the ECO's sign-off.
+- `check-eco-wires` lets a displaced net change (an old shape on M1 to M3
+  within 2 um of a pin of an added, moved or resized cell, or of a pin
+  that the ECO moved to another net: 21,208 nets in dev-3), which is wider
+  than the issue's own test of untouched nets; in dev-3 none changed.
 - The ECO revision's views are not correlated, and the trial top has not
   run on them. The `core_clk` port-register offset under the ECO (1.0:
   40.6 to 38.1 ps) is not traced; scripts/trace_port_clock.tcl lists each
