@@ -149,7 +149,7 @@ checks-eco-bad: $(CHECKS_ECO_DB)
 	# The moved segment is judged against the ECO's own database, so that it is the only difference there
 	# whatever the ECO's route did to the other nets.
 	$(call checks_expect_fail,$(CHECKS_PYTHON) scripts/check_eco_wires.py $(CHECKS_BAD)/eco_wire.odb \
-		--start $(CHECKS_ECO_DB),eco_wire,^FAIL  1 of [0-9]* untouched nets changed their wires (0 of)
+		--start $(CHECKS_ECO_DB),eco_wire,^FAIL  1 of [0-9]* untouched nets changed their wires .0 of [0-9]* clock nets)
 	$(call checks_expect_fail,$(CHECKS_PYTHON) scripts/check_eco_wires.py $(CHECKS_ECO_DB) \
 		--start $(CHECKS_CASES)/not_a_database.odb,eco_wire_start,^FAIL .* is not an OpenROAD database)
 	@echo "every ECO check failed on its bad input"
