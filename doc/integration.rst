@@ -736,6 +736,16 @@ database). It differs in cells and timing only:
      - 91.6 mW
      - 91.6 mW
 
+In release 1.1's run of record (record-2, runs/record_2.rst) the ECO
+added 123 cells and moved ten of them off held wires in its route; every
+untouched net but one displaced net kept its wires. Its sign-off read
+setup +15.8 ps at SS, hold +4.3 ps at FF (func) and +9.6 ps at SS, worst
+data transition 97.2 ps, ``core_clk`` port skew 39.1 ps and IR drop
+1.09%, but failed on corner spacing (routing and drc: 62 router and 23
+deck markers between the route's new wires and held wires), so the 1.1
+ECO revision is not signed off. Its views read back within 0.01 ps of
+that sign-off run at SS and FF in both modes.
+
 Its clocks, read on its views (clocks_func_SS.txt, clocks_func_FF.txt):
 
 .. list-table:: Func mode, ECO revision
@@ -851,9 +861,8 @@ with what the router drew. Two things come first:
 The route therefore runs in attempts, each in a session of its own. The
 router keeps its view of the design from one ``detailed_route`` to the
 next in one session: in run dev-3 a second route in the same session
-analysed the same 4,932 pins as the first, and stopped with DRT-0218
-("Guide is not connected to design") on every net released from special
-between them. An attempt that ends with violations writes what to change
+did not read the design again, and stopped with DRT-0218 ("Guide is not
+connected to design") on every net released from special between them. An attempt that ends with violations writes what to change
 into a plan (6_1_eco_route_plan.json), which the next attempt applies to
 a fresh session:
 
@@ -884,15 +893,18 @@ Open items
 * The trial top places and routes the abstract and merges the GDS, but
   it does not time the slices in the top, and no DRC or LVS deck has run
   on its GDS.
-* The figures of these notes are 1.0's, but for the model correlation,
-  which is run dev-2's. Release 1.1's run of record (record-1) signed off
-  the base but not the ECO revision.
-* The ECO's route did not converge in record-1. The route of 307d173,
-  with its attempts in sessions of their own and its moves of ECO cells,
-  routed dev-2's repair stage clean (run dev-3), where every untouched
-  net kept its wires; it has not yet built a signed-off ECO revision.
-  The ``core_clk`` port-register offset under the ECO (1.0: 40.6 to
-  38.1 ps) is not traced.
+* The figures of these notes are 1.0's, but for the model correlation
+  (run dev-2's, and record-2's where the Model correlation section says
+  so) and the paragraph on record-2 under "The ECO revision". Release
+  1.1's run of record (record-2) signed off the base but not the ECO
+  revision.
+* The ECO revision of 1.1 is not signed off: in record-2 its route
+  ended with 0 router violations in the scratch session, where held nets
+  are special, but the router does not check corner-to-corner spacing
+  against a special net's shapes, and sign-off found 62 such pairs on M2
+  and M3 between new and held wires (23 deck markers). The fix under
+  test measures that spacing after the route and guards the held corners
+  in a further attempt (see the README's Open list).
 * The models hold no derate, and the top must add the margins of Model
   correlation. Their clock-to-output tables leave out the output wires'
   resistance (up to 2.9 ps early at SS). The ECO revision's models are

@@ -29,10 +29,10 @@ Tries
        first pass, 30 after its eighth; 505 held nets released. Attempt 3
        stopped with DRT-0218 ("Guide is not connected to design") on 282
        of them.
-     - Stopped. Attempts 2 and 3 analysed the same 4,932 pins as attempt
-       1 and did not read the design again: the router keeps its view of
-       the design between calls in one session, so it never saw the
-       released nets' pins. An earlier version of this try had stopped
+     - Stopped. Attempts 2 and 3 did not read the design again (no
+       "Reading design" message, where attempt 1 had one): the router
+       keeps its view of the design between calls in one session, and
+       the nets released from special in between had no pins in it. An earlier version of this try had stopped
        the same way on its one released net, with guides built from the
        net's old wires.
    * - 2 (6 threads)

@@ -26,14 +26,18 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 
 ## Status
 
-**Both revisions are signed off. Release 1.0 is the commit tagged
+**Both revisions are signed off in release 1.0, the commit tagged
 `v1.0`.** Its run of record is release-3 (runs/release_3.rst), and the
 figures below that name clean-1, release-2 or release-3 are 1.0's.
-Release 1.1 is not tagged. Its run of record (record-1,
-runs/record_1.rst), `make signoff SIGNOFF_FLAGS=--release` from an empty
-build folder, signed off the base, but the ECO's new route did not
-converge there and the ECO revision was not signed off. The state of 1.1
-is in "Release 1.1" below.
+Release 1.1 is not tagged. Its run of record is record-2
+(runs/record_2.rst): `make signoff SIGNOFF_FLAGS=--release` from an
+empty build folder, 3 h 8 min, at 7ce53a4 pulled to f79c466 before the
+ECO. It signed off the base (`--release` SIGNOFF PASS, setup +12.274 ps
+at SS and hold +1.574 ps at FF, as in dev-1, dev-2 and record-1), and
+built, viewed and checked the ECO revision
+with the new route, but the ECO revision's sign-off failed on corner
+spacing: 62 router markers and 23 deck markers, each between a wire that
+the ECO's route drew and a wire that it held (see "Release 1.1" below).
 
 - **Base `match_slice`: SIGNOFF PASS** (`match_slice: 29 passed`) and
   `signoff run --release` SIGNOFF PASS (release-1 at 6f3560c, and
