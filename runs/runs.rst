@@ -318,3 +318,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - ECO 123 added, 10 of them moved by the route
      - not kept
      - dev_3.rst
+   * - record-2 (run of record of release 1.1)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from empty at 7ce53a4 (pulled to f79c466 before the ECO), 3 h 8 min: base ``--release`` SIGNOFF PASS, checks pass; ECO route clean in 2 attempts (15 min), views and ECO checks pass, 1 of 57,511 untouched nets changed; ECO sign-off FAIL on corner spacing (routing 62, drc 23)
+     - 810858b
+     - base +12.3, ECO +15.8 at SS (func)
+     - 0
+     - base +1.6 at FF; ECO +4.3 at FF, +9.6 at SS
+     - n/a
+     - base 0; ECO 62 corner-spacing markers (sign-off), 0 in the route's own session
+     - base 57,523; ECO 57,646 (123 added, 10 moved by the route)
+     - base 8,783.2; ECO 8,795.7
+     - record_2.rst

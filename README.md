@@ -117,25 +117,38 @@ Main holds these fixes since v1.0:
   M2 wires so that their pins cannot be reached (the route now moves such
   a cell to a nearby free site that no held wire crosses); and the router
   keeps its view of the design between calls in one session, so each
-  attempt now runs in a session of its own. On dev-2's repair stage
-  (dev-3) the route ended clean in its second attempt, with ten buffers
-  moved and two held nets released, and `check-eco-wires` found 0 of
-  57,511 untouched nets changed, 1,833 clock nets among them.
+  attempt now runs in a session of its own. In record-2 the route took
+  15 min in two attempts (ten buffers moved, three held nets released)
+  and `check-eco-wires` found 1 of 57,511 untouched nets changed, a
+  released net within 2 um of a changed pin, and no clock net changed.
+- **Port-register offset traced** (runs/record_2.rst): the `core_clk`
+  port skew went from 40.0 to 39.1 ps; lane 1's 107 queue port
+  registers came 2.8 to 3.3 ps earlier because the ECO rerouted
+  `g_lane[1].u_lane/table_data[45]` away from the clock arm net that
+  feeds lane 1's tap (2.40 fF of coupling gone), with every clock wire
+  unchanged (`scripts/compare_port_clock.py`).
 
 Open for 1.1:
-- The ECO revision of 1.1 is not signed off. Record-1's route did not
-  converge (runs/record_1.rst); the fixed route (307d173) has run on
-  dev-2's repair stage only (dev-3), without the ECO's sign-off.
+- The ECO revision of 1.1 is not signed off. In record-2 its route
+  reported 0 violations, but the detailed router does not check
+  corner-to-corner spacing against a special net's shapes, and the held
+  nets are special in its session: sign-off failed routing (62 markers,
+  M2 16 and M3 46) and drc (M2.S.6 5, M3.S.6 18), every marker between a
+  new wire and a held one. A fix measures that spacing after a clean
+  attempt and guards the held corners in the next one; its own
+  measurement finds all 62 of sign-off's pairs on record-2's route (and
+  154 more pairs under its stricter square test). It is not on main and
+  has not routed a design yet.
 - `check-eco-wires` lets a displaced net change (an old shape on M1 to M3
   within 2 um of a pin of an added, moved or resized cell, or of a pin
-  that the ECO moved to another net: 21,208 nets in dev-3), which is wider
-  than the issue's own test of untouched nets; in dev-3 none changed.
-- The ECO revision's views are not correlated, and the trial top has not
-  run on them. The `core_clk` port-register offset under the ECO (1.0:
-  40.6 to 38.1 ps) is not traced; scripts/trace_port_clock.tcl lists each
-  port register's clock path for that.
-- The ECO revision's sign-off, `--release` run and checks, `make
-  signoff` from empty in one go for both revisions, and the tag.
+  that the ECO moved to another net: 21,208 nets), which is wider than
+  the issue's own test of untouched nets; in record-2 one such net
+  changed.
+- The ECO revision's models are correlated and the trial top has run on
+  its views only in record-2's post steps (runs/record_2.rst); 1.1's ECO
+  revision must be rebuilt once the route is fixed.
+- The ECO revision's sign-off, `make signoff` from empty in one go
+  passing for both revisions, and the tag v1.1.
 
 The RTL changed once after its freeze, for the end-of-packet record
 (second review, R4; see RTL freeze in doc/plan.rst): every data packet now
@@ -166,13 +179,11 @@ Closed:
 - Hand-off views of both revisions and the integration notes.
 
 Open:
-- `make signoff` from an empty build folder has not finished for both
-  revisions in one go. In record-1 (runs/record_1.rst) it took the base
-  from an empty build/ to GDS in 1 h 36 min, its `--release` sign-off in
-  9 min and its checks in about 10 min, on a machine that ran a second
-  route beside it for part of that time. Each stage is redone only when
-  its inputs' content changes, so a stopped run resumes from its last
-  finished stage.
+- `make signoff` from an empty build folder ran for both revisions in one
+  go in record-2 (runs/record_2.rst, 3 h 8 min), and exited 2 because the
+  ECO revision's sign-off failed (see Open for 1.1). Each stage is redone
+  only when its inputs' content changes, so a stopped run resumes from
+  its last finished stage.
 - The trial top places, routes and merges the abstract, but times
   nothing: no top has timed the slices with their models, or run DRC and
   LVS on its GDS.
