@@ -64,8 +64,8 @@ def info(message):
 
 # ATTEMPTS
 # The router keeps its view of the design from one detailed_route to the next in a session and takes in only some
-# changes: in a second route in the same session it analysed the same 4,932 pins as in the first, and stopped with
-# DRT-0218 on every net released from special in between. So each attempt runs in a session of its own, which reads
+# changes: a second route in the same session did not read the design again, and stopped with DRT-0218 on every
+# net released from special in between. So each attempt runs in a session of its own, which reads
 # the DEF again and applies what the attempts before it decided, kept in a plan file. An attempt that ends with
 # violations writes its decisions there and exits with AGAIN.
 AGAIN = 3
