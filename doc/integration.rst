@@ -332,6 +332,16 @@ in the models, which keep a clock-to-output arc for each.
 model by 1.2 and must find it as a miss against the flat timing without
 derates.
 
+Record-2 (runs/record_2.rst) correlated both revisions' views. The base's
+figures repeat dev-2's within 1.4 ps; the ECO revision's models are
+within 2.9 ps of flat timing without derates at every arc (latest output
+-2.85 ps at SS, earliest -1.41 ps; setup and hold arcs 0.00 ps), and with
+derates its worst differences are +44.3 / +23.8 ps (input setup, SS /
+FF), +40.5 / +21.8 ps (input hold), -52.6 / -27.4 ps (latest output) and
++41.1 / +21.6 ps (earliest output). The ECO revision is not signed off in
+1.1, so these are the views of a revision that failed sign-off on corner
+spacing (see The ECO revision).
+
 Outline and pins
 ----------------
 
@@ -687,6 +697,13 @@ those that ``TOP_VIEWS`` names.
   instances and 13 fakeram instances under the block
   (``top-check-gds-bad`` streams it without the block's GDS, which must
   fail). ``make top-picture`` draws the merged GDS.
+
+On the ECO revision's views of record-2 (runs/record_2.rst) the route
+ended with 0 violations (139 after the first pass) in 1,280 s on 8
+threads, with no pin or macro pin without an access point and no antenna
+violation, and the merged GDS read back as two slices with 13 fakeram
+each. The trial top times nothing: no session has yet timed the two
+slices with their models in it.
 
 The ECO revision
 ----------------
