@@ -391,7 +391,8 @@ three releases), 8 threads, beside record-2's post steps. Attempt 2
 routed clean (passes 561 / 50 / 11 / 2 / 2 / 0), then measured 581 corner
 pairs under the rule and set 383 guards (20 nm squares on the held nets
 at the facing corners). Attempt 3, with the guards, went 661 / 152 / 124
-/ 58 / 55 / 55 DEV4END. The guards leave the router less room than the
+/ 58 / 55 / 55 / 51 / 51 violations, and was stopped by hand in its last
+pass. The guards leave the router less room than the
 rule asks for, and the square test counts pairs that sign-off does not;
 guards only at pairs that are closer than the rule in the Euclidean
 sense, or releasing the held net of each pair, are the next things to
