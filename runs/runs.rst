@@ -329,3 +329,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - base 57,523; ECO 57,646 (123 added, 10 moved by the route)
      - base 8,783.2; ECO 8,795.7
      - record_2.rst
+   * - dev-4 (b13's repair stage, corner guards)
+     - ``eco/eco_route.py`` with a corner-spacing measurement after a clean attempt and guards at held corners (kept off main), by hand from record-2's plan: attempt 2 clean with 581 pairs under the square test, attempt 3 with 383 guards stopped at 51 violations
+     - 810858b
+     - not run
+     - not run
+     - not run
+     - n/a
+     - ECO scratch route 51 (attempt 3, stopped)
+     - ECO 123 added, 10 moved
+     - not kept
+     - record_2.rst
