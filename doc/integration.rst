@@ -919,9 +919,9 @@ Open items
   ended with 0 router violations in the scratch session, where held nets
   are special, but the router does not check corner-to-corner spacing
   against a special net's shapes, and sign-off found 62 such pairs on M2
-  and M3 between new and held wires (23 deck markers). The fix under
-  test measures that spacing after the route and guards the held corners
-  in a further attempt (see the README's Open list).
+  and M3 between new and held wires (23 deck markers). Guarding the held
+  corners in a further attempt did not route clean (run dev-4, in
+  runs/record_2.rst); the fix is open.
 * The models hold no derate, and the top must add the margins of Model
   correlation. Their clock-to-output tables leave out the output wires'
   resistance (up to 2.9 ps early at SS). The ECO revision's models are

@@ -134,11 +134,12 @@ Open for 1.1:
   corner-to-corner spacing against a special net's shapes, and the held
   nets are special in its session: sign-off failed routing (62 markers,
   M2 16 and M3 46) and drc (M2.S.6 5, M3.S.6 18), every marker between a
-  new wire and a held one. A fix measures that spacing after a clean
-  attempt and guards the held corners in the next one; its own
-  measurement finds all 62 of sign-off's pairs on record-2's route (and
-  154 more pairs under its stricter square test). It is not on main and
-  has not routed a design yet.
+  new wire and a held one. A trial fix (run dev-4, kept off main)
+  measures that spacing after a clean attempt, which finds all 62 of
+  sign-off's pairs on record-2's route (and 154 more under its stricter
+  square test), and guards the held corners in the next attempt; with
+  383 guards that attempt stopped at 51 violations, so the fix is not
+  found yet.
 - `check-eco-wires` lets a displaced net change (an old shape on M1 to M3
   within 2 um of a pin of an added, moved or resized cell, or of a pin
   that the ECO moved to another net: 21,208 nets), which is wider than
