@@ -86,7 +86,7 @@ Main holds these fixes since v1.0:
   (1.0: 2), and `make views-bad` fails 1.0's shift model.
 - **An SDC view per mode and corner.** The read check times the netlist
   with each at its corner, compares input and output setup and hold with
-  sign-off's within 0.5 ps (met in dev-1 at SS and FF), and counts each
+  sign-off's within 0.5 ps (met in dev-1, and in record-2 within 0.01 ps for both revisions at SS and FF), and counts each
   model's arcs against the port checks its mode times.
 - **Models against flat timing** (`make views-correlate`,
   doc/integration.rst, Model correlation, on dev-2's base views).
@@ -105,7 +105,8 @@ Main holds these fixes since v1.0:
   supply pins, every signal pin to a top pin, routed, and the merged GDS
   read back as two slices with 13 fakeram each. On dev-2's base views it
   routed with 0 violations (139 after the first pass) and no pin without
-  an access point, in 23 min on 4 threads.
+  an access point, in 23 min on 4 threads; on record-2's ECO views the
+  same, in 21 min on 8 threads (runs/record_2.rst).
 - **ECO route.** The repair stage now stops after the incremental global
   route, and eco/eco_route.py routes the touched nets in a scratch session
   where every other net is special, its wires fixed, then copies the new
