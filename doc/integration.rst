@@ -895,6 +895,36 @@ a fresh session:
   from its old wires, with guides over them. check-eco-wires counts
   exactly those nets as displaced and lists each one whose wires changed.
 
+The router does not check corner-to-corner spacing, nor some end-of-line
+rules, against a special net's shapes: record-2's route ended with 0
+violations and sign-off found 62 corner-spacing pairs between new and
+held wires. On a small block the router's own check
+(``drt::check_drc``) finds such a corner against a regular wire, a FIXED
+wire or an obstruction, but not against a special wire (run dev-5).
+Holding the untouched nets as FIXED regular nets instead stopped the
+router with DRT-1231 on a held net's pin. So the route now does two
+things more:
+
+* Every held shape on M2 and M3 (wires, patches and via enclosures)
+  within one global-routing cell of a guide of a net to route is drawn
+  again, in the scratch session only, as an obstruction of its layer,
+  and the router checks every rule against it (about 480,000 shapes in
+  dev-5). The first attempt ends at pass 4, since in dev-5 the fifth pass
+  grew to 48 GB on the first attempt's 84 violations at the new buffers'
+  pins; later attempts run to pass 8, the last to pass 24.
+* Obstructions are rectangles, not the held net's merged shape, so a
+  rectangle's corner inside that shape can raise a false marker (dev-5
+  held one such at 1 violation for ten passes). An attempt that ends
+  clean, or with violations only against mirrored metal, writes its
+  database, and the router's own check then reads that database, where
+  every net is regular, in strips of 40 um in a session of its own. The
+  route is done when the check finds no marker between a routed net and
+  another net; otherwise the next attempt acts on its markers as on the
+  router's. Markers of one net alone are not counted: on record-2's ECO
+  database the check found exactly sign-off's 62 pairs and 12 one-net
+  markers on four new nets, which the router had not reported and
+  sign-off did not fail.
+
 ``make signoff`` rebuilds both revisions in this order: the base to GDS,
 the base sign-off, our checks of the base and their bad inputs,
 ``make eco``, the ECO sign-off, ``make views``, and our checks of the ECO
@@ -919,9 +949,10 @@ Open items
   ended with 0 router violations in the scratch session, where held nets
   are special, but the router does not check corner-to-corner spacing
   against a special net's shapes, and sign-off found 62 such pairs on M2
-  and M3 between new and held wires (23 deck markers). Guarding the held
-  corners in a further attempt did not route clean (run dev-4, in
-  runs/record_2.rst); the fix is open.
+  and M3 between new and held wires (23 deck markers). The route now
+  mirrors held metal as obstructions and checks its database with the
+  router's own check (run dev-5); its sign-off is the open item of
+  record-3.
 * The models hold no derate, and the top must add the margins of Model
   correlation. Their clock-to-output tables leave out the output wires'
   resistance (up to 2.9 ps early at SS). The ECO revision's models are

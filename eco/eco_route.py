@@ -7,6 +7,15 @@
 # wires are copied, opcode for opcode, into the repair stage's database, whose other wires were never read or written,
 # and each copy is compared with its source shape for shape.
 #
+# The router does not check corner spacing against a special net's shapes: release 1.1's first ECO route ended with 0
+# violations, and sign-off found 62 corner-spacing pairs on M2 and M3, each between a new wire and a held one (run
+# record-2). The router's own check (drt::check_drc), on a small block with a wire placed 8 nm past another's line end
+# on the next track, finds that corner against a regular wire, a FIXED wire and an obstruction, but not against a
+# special wire. So every held shape on M2 and M3 (wires, patches and via enclosures) near the nets to route is also
+# drawn as an obstruction of its own layer in the scratch session (MIRRORED HELD METAL below), against which the router
+# checks every rule. Held nets as FIXED regular nets instead (run dev-5) stopped the router with DRT-1231 on a pin of a
+# held net.
+#
 # Where the router cannot finish, the stage acts on each violation that its last pass leaves, in this order (at most
 # --attempts routes):
 # - at a pin of a cell that the ECO added, moved or resized: the cell moves to a free site nearby whose pins no held
@@ -40,10 +49,14 @@ parser.add_argument("--reports", required=True)
 parser.add_argument("--threads", type=int, required=True)
 parser.add_argument("--end-iteration", type=int, default=64)
 parser.add_argument("--attempts", type=int, default=4)
-parser.add_argument("--first-end-iteration", type=int, default=8,
-                    help="last pass of every attempt but the last one")
+parser.add_argument("--first-end-iteration", type=int, default=4, help="last pass of the first attempt")
+parser.add_argument("--middle-end-iteration", type=int, default=8,
+                    help="last pass of every attempt after the first but the last one")
 parser.add_argument("--attempt", type=int, help="run this attempt alone (the stage runs each in a session of its own)")
 parser.add_argument("--plan", help="the moves and releases that the earlier attempts decided (JSON)")
+parser.add_argument("--check-only", action="store_true",
+                    help="run the check of an earlier route's database (RESULTS/6_1_eco_route.odb) alone, to see it find "
+                         "the markers of a bad one")
 parser.add_argument("--spoil-copy", action="store_true",
                     help="move one point of the first copied wire, to see the copy's comparison fail")
 args = parser.parse_args()
@@ -68,7 +81,84 @@ def info(message):
 # net released from special in between. So each attempt runs in a session of its own, which reads
 # the DEF again and applies what the attempts before it decided, kept in a plan file. An attempt that ends with
 # violations writes its decisions there and exits with AGAIN.
+#
+# VERIFYING
+# An attempt that the router ends clean, or whose last violations lie only against mirrored held metal (see MIRRORED
+# HELD METAL), writes 6_1_eco_route.odb and exits with VERIFY. The router's own check (drt::check_drc) then reads that
+# database, in which every net is a regular net with its own merged shapes, in a session of its own, strip by strip
+# (on the whole die at once it held 33.5 GB in run dev-5; a window of 20 x 10 um took 2.4 GB), and the route is done
+# when it finds no marker between a routed net and another net.
+# Its markers go to the next attempt, which acts on them as on the router's. Markers of one net alone are not counted:
+# in record-2's ECO revision and in dev-5 the check found the same 12 such markers on four new nets (Lef58EolKeepOut,
+# Metal Spacing, Lef58SpacingEndOfLine), where the router had ended with 0 violations and sign-off found none.
 AGAIN = 3
+VERIFY = 4
+STRIP = 40
+
+
+def unescaped(name):
+    return name.replace("\\", "")
+
+
+def verify(attempt, routed_names):
+    """The router's own check on the written database: its markers between a routed net and another net, kept in
+    a report of the router's format, or an empty list."""
+    script = reports / "6_1_eco_route_verify.tcl"
+    full = reports / f"6_1_eco_route_verify_all.rpt.{attempt}"
+    kept = reports / f"6_1_eco_route_verify.rpt.{attempt}"
+    full.unlink(missing_ok=True)
+    strips = reports / f"6_1_eco_route_verify_strip.rpt.{attempt}"
+    script.write_text("# Written by eco/eco_route.py: the router's own check of the ECO's routed database, in strips\n"
+                      f"# of {STRIP} um that overlap by 1 um.\n"
+                      f"set_thread_count {args.threads}\n"
+                      f"read_db {results / '6_1_eco_route.odb'}\n"
+                      "set block [ord::get_db_block]\n"
+                      "set die [$block getDieArea]\n"
+                      f"set step [expr {{{STRIP} * [$block getDbUnitsPerMicron]}}]\n"
+                      "set margin [$block getDbUnitsPerMicron]\n"
+                      "set out [open " + str(full) + " w]\n"
+                      "for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {\n"
+                      "    set box [list [expr {max($x - $margin, [$die xMin])}] [$die yMin] "
+                      "[expr {min($x + $step + $margin, [$die xMax])}] [$die yMax]]\n"
+                      f"    drt::check_drc -box $box -output_file {strips}\n"
+                      f"    set in [open {strips}]\n"
+                      "    puts -nonewline $out [read $in]\n"
+                      "    close $in\n"
+                      "    puts \"strip $box done\"\n"
+                      "}\n"
+                      "close $out\n"
+                      "puts \"CHECK FINISHED\"\n")
+    with open(reports / f"6_1_eco_route_verify.log.{attempt}", "w") as log:
+        status = subprocess.run(["openroad", "-no_splash", "-exit", str(script)], stdout=log,
+                                stderr=subprocess.STDOUT).returncode
+    finished = "CHECK FINISHED" in (reports / f"6_1_eco_route_verify.log.{attempt}").read_text()
+    if status != 0 or not full.is_file() or not finished:
+        fail(f"the check of {results / '6_1_eco_route.odb'} did not finish (exit status {status}, report "
+             f"{'written' if full.is_file() else 'missing'})")
+    markers, count = [], 0
+    # A marker near the edge of a strip may be found in both strips beside it: each is counted once.
+    for text in dict.fromkeys(full.read_text().split("violation type:")[1:]):
+        count += 1
+        sources = {unescaped(name) for name in re.findall(r"net:(\S+)", text)}
+        if len(sources) >= 2 and sources & routed_names:
+            markers.append("violation type:" + text.rstrip("\n") + "\n")
+    kept.write_text("".join(markers))
+    info(f"attempt {attempt}: the router's check of the routed database found {count} markers, {len(markers)} of them "
+         f"between a routed net and another net ({kept})")
+    return kept if markers else None
+
+
+def routed_by_route():
+    return {unescaped(line.split("\t")[0]) for line in (results / "6_1_eco_route_nets.tsv").read_text().splitlines()
+            if not line.startswith("#")}
+
+
+if args.check_only:
+    reports.mkdir(parents=True, exist_ok=True)
+    found = verify(0, routed_by_route())
+    if found is not None:
+        fail(f"the check found markers between a routed net and another net ({found})")
+    sys.exit(0)
 if args.attempt is None:
     plan_path = reports / "6_1_eco_route_plan.json"
     reports.mkdir(parents=True, exist_ok=True)
@@ -77,9 +167,18 @@ if args.attempt is None:
         info(f"attempt {attempt} of at most {args.attempts}, in a session of its own")
         status = subprocess.run(["openroad", "-python", "-no_splash", "-exit", str(Path(sys.argv[0]).resolve()),
                                  *sys.argv[1:], "--attempt", str(attempt), "--plan", str(plan_path)]).returncode
-        if status == 0:
-            info(f"attempt {attempt} routed the design clean")
-            sys.exit(0)
+        if status == VERIFY:
+            found = verify(attempt, routed_by_route())
+            if found is None:
+                info(f"attempt {attempt} routed the design clean")
+                sys.exit(0)
+            (results / "6_1_eco_route.odb").unlink()
+            if attempt == args.attempts:
+                fail(f"the check of the last attempt's database found markers ({found})")
+            plan = json.loads(plan_path.read_text())
+            plan["verify"] = str(found)
+            plan_path.write_text(json.dumps(plan, indent=1, sort_keys=True))
+            continue
         if status != AGAIN:
             fail(f"attempt {attempt} failed (exit status {status})")
     fail(f"no attempt of {args.attempts} routed the design clean")
@@ -349,11 +448,28 @@ def held_shapes_in(x1, y1, x2, y2, layers):
     return found
 
 
+MIRROR_LAYERS = ("M2", "M3")
+mirror_boxes = {}
+
+
+def mirror_shapes(segments, vias, patches):
+    """A wire's metal on the mirrored layers: segments, patches and the enclosures of its vias."""
+    found = [(layer, x1, y1, x2, y2) for layer, x1, y1, x2, y2 in segments + patches
+             if layer.getName() in MIRROR_LAYERS]
+    for via, x, y in vias:
+        for box in via.getBoxes():
+            layer = box.getTechLayer()
+            if layer is not None and layer.getName() in MIRROR_LAYERS:
+                found.append((layer, x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    return found
+
+
 def make_special(net):
     """The net's wires become special wires of the same shapes, which the router keeps as they are."""
     wire = net.getWire()
     segments, vias, patches = wire_shapes(wire)
     index(net.getName(), low_shapes(segments, vias, patches))
+    mirror_boxes[net.getName()] = mirror_shapes(segments, vias, patches)
     swire = odb.dbSWire_create(net, "ROUTED")
     for layer, x1, y1, x2, y2 in segments + patches:
         odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
@@ -591,20 +707,6 @@ def guides_from_wire(net, wire):
     add_guides(net, sorted(boxes))
 
 
-# THE PLAN'S GUIDES AND RELEASES
-# A moved cell's nets get guides over the span from its site in the DEF to its new one; a released net, guides over
-# its old wires.
-for name, entry in plan["moves"].items():
-    inst = block.findInst(name)
-    x, y, _ = entry["from"]
-    width, height = inst.getMaster().getWidth(), inst.getMaster().getHeight()
-    new = inst.getBBox()
-    span = (min(x, new.xMin()), min(y, new.yMin()), max(x + width, new.xMax()), max(y + height, new.yMax()))
-    for iterm in inst.getITerms():
-        if iterm.getSigType() not in SUPPLY and iterm.getNet() is not None:
-            add_guides(iterm.getNet(), span_guides(span))
-
-
 # ROUTE
 # The router's options are those of the flow's route step for this platform.
 drc_report = reports / "6_1_eco_route_drc.rpt"
@@ -634,13 +736,16 @@ def violations(path):
     unit = block.getDbUnitsPerMicron()
     for line in path.read_text().splitlines():
         if line.strip().startswith("violation type:"):
-            found.append([line.strip(), set(), None])
+            found.append([line.strip(), set(), None, False, None])
         elif line.strip().startswith("srcs:") and found:
             found[-1][1] |= names_in(line.replace("net:", " ").replace("iterm:", " "))
+            found[-1][3] |= "obstruction:" in line
         elif line.strip().startswith("bbox") and found:
             numbers = [round(float(number) * unit) for number in re.findall(r"-?[0-9]+\.?[0-9]*", line)[:4]]
             found[-1][2] = numbers if len(numbers) == 4 else None
-    if any(box is None for _, _, box in found):
+            layer = re.search(r"on Layer (\S+)", line)
+            found[-1][4] = layer.group(1) if layer else None
+    if any(box is None for _, _, box, _, _ in found):
         raise SystemExit(f"[ERROR ECO-ROUTE] a violation in {path} has no box")
     return found
 
@@ -686,12 +791,147 @@ def release_held(names, reason):
         routed[name] = reason
 
 
+def decide(found, reason):
+    """Acts on violations: one at a pin of the ECO's cells moves that cell; the others release the held nets that they
+    name or overlap, where the ECO displaced them. Returns the count of cells moved and the nets to release. (Run
+    dev-3 widened the guides of a new net at the pin of an unchanged cell instead, in two attempts, and the violation
+    stayed; releasing within a window of 1 um took 42 nets at two violations.)"""
+    moved, names = 0, set()
+    for kind, sources, box, _, _ in found:
+        kind = kind.split(":", 1)[1].strip()
+        cells = [inst for inst in culprits(sources, box) if move_count.get(inst.getName(), 0) < MAX_MOVES]
+        done = False
+        for inst in cells:
+            if inst.getName() in moved_in:
+                done = True
+            elif move(inst, f"{kind} at its pin, {reason}"):
+                move_count[inst.getName()] = move_count.get(inst.getName(), 0) + 1
+                moved_in.add(inst.getName())
+                moved += 1
+                done = True
+        if done:
+            continue
+        x1, y1, x2, y2 = box
+        names |= sources | nets_near(x1, y1, x2, y2)
+    outside = sorted((names & set(held)) - displaced)
+    if outside:
+        info(f"attempt {attempt}: {len(outside)} held nets by the violations lie out of reach of the ECO's cells and "
+             f"stay, first {outside[0]}")
+    return moved, (names & set(held) & displaced) - set(routed)
+
+
+def place_moved(name, entry):
+    x, y, orient = entry["to"]
+    for receiver in (block.findInst(name), target.findInst(name)):
+        # The orientation first: setOrient keeps the origin, so that after setLocation it would shift the cell.
+        receiver.setOrient(orient)
+        receiver.setLocation(x, y)
+        receiver.setPlacementStatus("PLACED")
+
+
+# KEEP-OFF BOXES
+# Where neither a move nor a release is left for a violation or a marker, the next attempts draw an obstruction over
+# it, KEEP_OFF beyond its box on its layer, so that the new wire must route clear of that spot, and the held wire
+# stays as it is. (Run dev-5: the check's last marker lay between a new net and a held one out of reach of the ECO's
+# cells.)
+KEEP_OFF = 30
+plan.setdefault("keepoff", [])
+
+
+def keep_off(found, reason):
+    """Adds a keep-off box for each violation on a routed net; returns how many are new."""
+    added = 0
+    for kind, sources, box, _, layer in found:
+        if layer is None or tech.findLayer(layer) is None or not sources & set(routed):
+            continue
+        x1, y1, x2, y2 = box
+        entry = [layer, x1 - KEEP_OFF, y1 - KEEP_OFF, x2 + KEEP_OFF, y2 + KEEP_OFF]
+        if entry not in plan["keepoff"]:
+            plan["keepoff"].append(entry)
+            added += 1
+            info(f"keep-off box on {layer} at ({x1 / 1000:.3f}, {y1 / 1000:.3f}): "
+                 f"{kind.split(':', 1)[1].strip()}, {reason}")
+    return added
+
+
+# THE CHECK'S MARKERS
+# Markers that the check of the last attempt's database found (VERIFYING above) are acted on as the router's own.
+if plan.get("verify"):
+    report = Path(plan.pop("verify"))
+    found = violations(report)
+    if found is None:
+        fail(f"no report {report} of the check of the last attempt")
+    before = {name: tuple(entry["to"]) for name, entry in plan["moves"].items()}
+    moved, names = decide(found, f"marker of the check after attempt {attempt - 1}")
+    for name in names:
+        plan["release"][name] = f"near a marker of the check after attempt {attempt - 1}"
+    info(f"attempt {attempt}: the check's {len(found)} markers moved {moved} ECO cells and release {len(names)} held "
+         f"nets" + (f": {', '.join(sorted(names))}" if names else ""))
+    if not moved and not names and not keep_off(found, f"marker of the check after attempt {attempt - 1}"):
+        fail(f"attempt {attempt}: nothing to change for the {len(found)} markers of the check ({report})")
+    for name, entry in plan["moves"].items():
+        if before.get(name) != tuple(entry["to"]):
+            place_moved(name, entry)
+    plan_path.write_text(json.dumps(plan, indent=1, sort_keys=True))
+
+# THE PLAN'S GUIDES AND RELEASES
+# A moved cell's nets get guides over the span from its site in the DEF to its new one; a released net, guides over
+# its old wires.
+for name, entry in plan["moves"].items():
+    inst = block.findInst(name)
+    x, y, _ = entry["from"]
+    width, height = inst.getMaster().getWidth(), inst.getMaster().getHeight()
+    new = inst.getBBox()
+    span = (min(x, new.xMin()), min(y, new.yMin()), max(x + width, new.xMax()), max(y + height, new.yMax()))
+    for iterm in inst.getITerms():
+        if iterm.getSigType() not in SUPPLY and iterm.getNet() is not None:
+            add_guides(iterm.getNet(), span_guides(span))
+
+
 release_held(set(plan["release"]) & set(held), "")
 routed.update(plan["release"])
 
 
+# MIRRORED HELD METAL
+# Every held shape on M2 and M3 within one global-routing cell of a guide (on any layer) of a net to route becomes an
+# obstruction of its layer as well, so that the router checks corner spacing against it (see the top of this file).
+# The obstructions stand in the scratch session only. (Run dev-5 mirrored only near guides on the shape's own layer:
+# the check of its database found 8 corner-spacing pairs, each where the new net ran on M3 two to 23 cells from its
+# M3 guides.) Obstructions are rectangles, not the held net's merged shape, so a rectangle's corner inside that shape
+# can raise a false marker; the check of the routed database judges those (VERIFYING above).
+near_cells = set()
+grid_x, grid_y = gcells
+for name in routed:
+    for guide in block.findNet(name).getGuides():
+        box = guide.getBox()
+        i1 = max(bisect.bisect_right(grid_x, box.xMin()) - 2, 0)
+        i2 = min(bisect.bisect_left(grid_x, box.xMax()) + 1, len(grid_x) - 1)
+        j1 = max(bisect.bisect_right(grid_y, box.yMin()) - 2, 0)
+        j2 = min(bisect.bisect_left(grid_y, box.yMax()) + 1, len(grid_y) - 1)
+        near_cells.update((i, j) for i in range(i1, i2 + 1) for j in range(j1, j2 + 1))
+mirrored = 0
+for name in held:
+    for layer, x1, y1, x2, y2 in mirror_boxes[name]:
+        i1, i2 = bisect.bisect_right(grid_x, x1) - 1, bisect.bisect_right(grid_x, x2) - 1
+        j1, j2 = bisect.bisect_right(grid_y, y1) - 1, bisect.bisect_right(grid_y, y2) - 1
+        if any((i, j) in near_cells for i in range(i1, i2 + 1) for j in range(j1, j2 + 1)):
+            odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
+            mirrored += 1
+info(f"{mirrored} held shapes on {' and '.join(MIRROR_LAYERS)} in {len(near_cells)} global-routing cells near the "
+     f"nets to route drawn as obstructions as well")
+for layer, x1, y1, x2, y2 in plan["keepoff"]:
+    odb.dbObstruction_create(block, tech.findLayer(layer), x1, y1, x2, y2)
+if plan["keepoff"]:
+    info(f"{len(plan['keepoff'])} keep-off boxes drawn as obstructions")
+
+
 drc_report.unlink(missing_ok=True)
-end_iteration = args.end_iteration if attempt == args.attempts else args.first_end_iteration
+# The first attempt ends at pass 4: its violations at the pins of new cells under held wires stay until the cells
+# move, and in run dev-5 the fifth pass (the first of stubborn tiles) grew from 22 to 48 GB on 84 of them and was
+# killed. Later attempts run to pass 8 (in dev-5 the violations went from 15 at pass 4 to 1 at pass 5), the last to
+# --end-iteration.
+end_iteration = (args.end_iteration if attempt == args.attempts
+                 else args.first_end_iteration if attempt == 1 else args.middle_end_iteration)
 command = (f"tee -file {route_log}.{attempt} {{detailed_route -output_drc {drc_report} "
            f"-droute_end_iter {end_iteration} -verbose 1 -drc_report_iter_step 5}}")
 info(f"detailed route, attempt {attempt}: {len(plan['moves'])} ECO cells moved and {len(plan['release'])} held nets "
@@ -716,6 +956,7 @@ if error:
                 move_count[inst.getName()] = move_count.get(inst.getName(), 0) + 1
                 moved += 1
                 names -= {it.getNet().getName() for it in inst.getITerms() if it.getNet() is not None}
+    names -= set(routed)
 else:
     found = violations(drc_report)
     if found is None:
@@ -723,41 +964,23 @@ else:
     info(f"attempt {attempt}: {len(found)} violations after the last pass")
     if found:
         drc_report.rename(f"{drc_report}.{attempt}")
-        reason = f"violation after the last pass of attempt {attempt}"
-        # A violation at a pin of the ECO's cells moves that cell. The others release the held nets that they name
-        # or overlap. (Run dev-3 widened the guides of a new net at the pin of an unchanged cell instead, in two
-        # attempts, and the violation stayed; releasing within a window of 1 um took 42 nets at two violations.)
-        for kind, sources, box in found:
-            kind = kind.split(":", 1)[1].strip()
-            cells = [inst for inst in culprits(sources, box) if move_count.get(inst.getName(), 0) < MAX_MOVES]
-            done = False
-            for inst in cells:
-                if inst.getName() in moved_in:
-                    done = True
-                elif move(inst, f"{kind} at its pin, {reason}"):
-                    move_count[inst.getName()] = move_count.get(inst.getName(), 0) + 1
-                    moved_in.add(inst.getName())
-                    moved += 1
-                    done = True
-            if done:
-                continue
-            x1, y1, x2, y2 = box
-            names |= sources | nets_near(x1, y1, x2, y2)
-        outside = sorted((names & set(held)) - displaced)
-        if outside:
-            info(f"attempt {attempt}: {len(outside)} held nets by the violations lie out of reach of the ECO's "
-                 f"cells and stay, first {outside[0]}")
-        names &= set(held) & displaced
+    # Violations against mirrored held metal alone may be false (see MIRRORED HELD METAL): where only those are left,
+    # the check of the routed database judges them before anything moves.
+    if found and all(mirror and not (sources & set(held)) for _, sources, _, mirror, _ in found):
+        info(f"attempt {attempt}: each violation left lies against mirrored held metal alone; the check of the routed "
+             f"database judges them")
+        found = []
+    elif found:
+        moved, names = decide(found, f"violation after the last pass of attempt {attempt}")
         reason = f"near a violation after the last pass of attempt {attempt}"
 if error or found:
-    names -= set(routed)
     for name in names:
         plan["release"][name] = reason
     info(f"attempt {attempt}: {moved} ECO cells to move, {len(names)} held nets to release"
          + (f": {', '.join(sorted(names))}" if names else ""))
     if attempt == args.attempts:
         fail(f"the last attempt ended with violations ({reason})")
-    if not names and not moved:
+    if not names and not moved and (error or not keep_off(found, f"violation after attempt {attempt}")):
         fail(f"attempt {attempt}: nothing to change for the violations left, and a route with the same inputs would "
              f"end as this one did")
     plan_path.write_text(json.dumps(plan, indent=1, sort_keys=True))
@@ -804,3 +1027,4 @@ released = sum(reason != "touched" for reason in routed.values())
 odb.write_db(target_db, str(results / "6_1_eco_route.odb"))
 info(f"wrote {results / '6_1_eco_route.odb'}: {changed} nets with new wires ({len(touched)} touched, "
      f"{released} released), {len(held)} nets held, {restored} of them restored; {len(plan['moves'])} ECO cells moved")
+sys.exit(VERIFY)

@@ -340,3 +340,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - ECO 123 added, 10 moved
      - not kept
      - record_2.rst
+   * - dev-5 (b13's repair stage, corner spacing)
+     - ``eco/eco_route.py`` by hand: held nets as FIXED wires stopped with DRT-1231; held M2 and M3 metal mirrored as obstructions near the nets to route, with the router's own check of the routed database after the route, found 8 markers (try 4), then 1 (try 6); a further attempt released the held net of that marker and its check found 0 (try 7)
+     - 810858b
+     - not run
+     - not run
+     - not run
+     - n/a
+     - ECO check of the routed database, markers between a routed net and another: 8 (try 4), 1 (try 6), 0 (try 7)
+     - ECO 123 added, 10 moved
+     - not kept
+     - dev_5.rst
