@@ -122,6 +122,19 @@ Main holds these fixes since v1.0:
   15 min in two attempts (ten buffers moved, three held nets released)
   and `check-eco-wires` found 1 of 57,511 untouched nets changed, a
   released net within 2 um of a changed pin, and no clock net changed.
+- **Corner spacing in the ECO route** (0124061, run dev-5,
+  runs/dev_5.rst). The detailed router does not check corner-to-corner
+  spacing, nor some end-of-line rules, against a special net's shapes, so
+  record-2's route ended clean while sign-off found 62 corner pairs
+  between new and held wires. On a small block the router's own check
+  (`drt::check_drc`) finds such a corner against a regular wire, a FIXED
+  wire or an obstruction, but not a special wire. The route now draws
+  the held nets' M2 and M3 metal near the nets to route again as
+  obstructions in its scratch session, and checks the database that it
+  writes with the router's own check, in strips, where every net is
+  regular; a marker between a routed net and another sends the stage to
+  a further attempt. On record-2's ECO database that check finds exactly
+  sign-off's 62 pairs. On b13 it found 8, then 1, then 0.
 - **Port-register offset traced** (runs/record_2.rst): the `core_clk`
   port skew went from 40.0 to 39.1 ps; lane 1's 107 queue port
   registers came 2.8 to 3.3 ps earlier because the ECO rerouted
