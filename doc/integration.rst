@@ -332,15 +332,14 @@ in the models, which keep a clock-to-output arc for each.
 model by 1.2 and must find it as a miss against the flat timing without
 derates.
 
-Record-2 (runs/record_2.rst) correlated both revisions' views. The base's
-figures repeat dev-2's within 1.4 ps; the ECO revision's models are
+Record-3 (runs/record_3.rst), release 1.1's run of record, correlated
+both revisions' views after its ``make signoff``. The base's figures
+repeat record-2's and dev-2's to 0.01 ps; the ECO revision's models are
 within 2.9 ps of flat timing without derates at every arc (latest output
 -2.85 ps at SS, earliest -1.41 ps; setup and hold arcs 0.00 ps), and with
 derates its worst differences are +44.3 / +23.8 ps (input setup, SS /
 FF), +40.5 / +21.8 ps (input hold), -52.6 / -27.4 ps (latest output) and
-+41.1 / +21.6 ps (earliest output). The ECO revision is not signed off in
-1.1, so these are the views of a revision that failed sign-off on corner
-spacing (see The ECO revision).
++41.1 / +21.6 ps (earliest output), as in record-2.
 
 Outline and pins
 ----------------
@@ -698,11 +697,14 @@ those that ``TOP_VIEWS`` names.
   (``top-check-gds-bad`` streams it without the block's GDS, which must
   fail). ``make top-picture`` draws the merged GDS.
 
-On the ECO revision's views of record-2 (runs/record_2.rst) the route
-ended with 0 violations (139 after the first pass) in 1,280 s on 8
-threads, with no pin or macro pin without an access point and no antenna
-violation, and the merged GDS read back as two slices with 13 fakeram
-each. The trial top times nothing: no session has yet timed the two
+On the ECO revision's views of record-3 (runs/record_3.rst), release
+1.1's run of record, the route ended with 0 violations (139 after the
+first pass, then 110, 108, 0) in 802 s on 8 threads, with no pin or macro
+pin without an access point (#stdCellPinNoAp 0, #macroNoAp 0) and no
+antenna violation, every supply pin shape of both instances joined to the
+top's grid (26 to 29 via arrays a shape), and the merged GDS read back as
+two slices with 13 fakeram each. Record-2 gave the same on its ECO views
+(1,280 s beside other runs). The trial top times nothing: no session has yet timed the two
 slices with their models in it.
 
 The ECO revision
@@ -753,17 +755,18 @@ database). It differs in cells and timing only:
      - 91.6 mW
      - 91.6 mW
 
-In release 1.1's run of record (record-2, runs/record_2.rst) the ECO
-added 123 cells and moved ten of them off held wires in its route; every
-untouched net but one displaced net kept its wires. Its sign-off read
-setup +15.8 ps at SS, hold +4.3 ps at FF (func) and +9.6 ps at SS, worst
-data transition 97.2 ps, ``core_clk`` port skew 39.1 ps and IR drop
-1.09%, but failed on corner spacing (routing and drc: 62 router and 23
-deck markers between the route's new wires and held wires), so the 1.1
-ECO revision is not signed off. Its views read back within 0.01 ps of
-that sign-off run at SS and FF in both modes.
+In release 1.1's run of record (record-3, runs/record_3.rst) the ECO
+added 123 cells and moved ten of them off held wires in its route; of the
+57,511 nets that it did not touch, four changed their wires, each a
+displaced net that the route released, and no clock net. Its sign-off
+(``--release`` SIGNOFF PASS, 30 passed) read setup +17.0 ps at SS, hold
++3.9 ps at FF (func) and +9.9 ps at SS, worst data transition 97.2 ps,
+``core_clk`` port skew 39.0 ps and IR drop 1.09%. (Record-2 built the
+same repair and failed on corner spacing: 62 router and 23 deck markers
+between the route's new wires and held wires; see Rebuilding.)
 
-Its clocks, read on its views (clocks_func_SS.txt, clocks_func_FF.txt):
+Its clocks, read on its views (clocks_func_SS.txt, clocks_func_FF.txt,
+record-3):
 
 .. list-table:: Func mode, ECO revision
    :header-rows: 1
@@ -776,47 +779,40 @@ Its clocks, read on its views (clocks_func_SS.txt, clocks_func_FF.txt):
      - Furthest from mean (ps)
    * - ``core_clk``, SS
      - 8,797
-     - 607.8
-     - 539.3 to 688.9
-     - 606.2 to 645.8
-     - 38.0
+     - 607.3
+     - 539.1 to 689.8
+     - 605.8 to 646.3
+     - 39.0
    * - ``core_clk``, FF
      - 8,797
-     - 334.4
-     - 298.4 to 385.2
-     - 336.0 to 354.3
-     - 19.9
+     - 333.8
+     - 298.2 to 383.1
+     - 335.9 to 354.5
+     - 20.7
    * - ``pkt_clk``, SS
      - 2,163
-     - 512.5
-     - 462.2 to 562.5
-     - 493.8 to 529.3
-     - 18.7
+     - 512.0
+     - 462.0 to 561.8
+     - 493.6 to 528.6
+     - 18.3
    * - ``pkt_clk``, FF
      - 2,163
-     - 281.4
-     - 250.2 to 311.0
-     - 267.0 to 291.1
-     - 14.4
+     - 281.2
+     - 250.2 to 311.4
+     - 267.1 to 291.2
+     - 14.1
 
-The tree is the base's. The means differ from the base's by at most
-1.0 ps and the port registers' range by at most 3.6 ps; the ECO gave 457
-flops their LVT twin, whose clock pins load the tree otherwise (the
-cause was not traced further).
+The tree is the base's.
 
-Hold at its ports, from its views' read check (read_check.log, release-2),
-at 10 ps hold uncertainty: in func the worst input path is +18.4 ps at SS
-from ``out_ready[2]`` into the lane 2 queue, and the outputs hold by
-134.4 ps and more at SS and 66.2 ps at FF; in shift the worst input path
-is +10.1 ps at FF (``scan_in[15]``). At FF in func the read check gives
--0.8 ps from ``out_ready[2]`` into ``slot_q[0][43]`` of the lane 2 queue,
-where sign-off reads no hold path under +3.8 ps. The difference is the
-SDC view's reference register (see the notes under Revisions and views): at FF it arrives
-26.9 ps before the FF mean to which sign-off refers the port budgets
-(path report of a separate session on the ECO revision's views, netlist
-and FF SPEF with the func SDC view). The top should time the ports with
-its own clock arrivals. The base's SDC view has the same property, with
-its own reference register.
+Hold at its ports, from its views' read check (read_check.log, record-3),
+at 10 ps hold uncertainty, each equal to sign-off's within 0.01 ps: in
+func the worst input path is +11.9 ps at SS and +3.9 ps at FF, from
+``out_ready[2]`` into the lane 2 queue, and the outputs hold by 138.1 ps
+at SS and 61.7 ps at FF; in shift the worst input path is +48.2 ps at SS
+and +4.2 ps at FF (``scan_in[10]``), and the outputs hold by 106.6 ps and
+48.5 ps. (1.0's single SDC view, written at SS, read -0.8 ps at FF from
+``out_ready[2]``; each corner now has its own view, see the notes under
+Revisions and views.)
 
 Rebuilding
 ----------
@@ -941,19 +937,14 @@ Open items
   it does not time the slices in the top, and no DRC or LVS deck has run
   on its GDS.
 * The figures of these notes are 1.0's, but for the model correlation
-  (run dev-2's, and record-2's where the Model correlation section says
-  so) and the paragraph on record-2 under "The ECO revision". Release
-  1.1's run of record (record-2) signed off the base but not the ECO
-  revision.
-* The ECO revision of 1.1 is not signed off: in record-2 its route
-  ended with 0 router violations in the scratch session, where held nets
-  are special, but the router does not check corner-to-corner spacing
-  against a special net's shapes, and sign-off found 62 such pairs on M2
-  and M3 between new and held wires (23 deck markers). The route now
-  mirrors held metal as obstructions and checks its database with the
-  router's own check (run dev-5); its sign-off is the open item of
-  record-3.
+  (record-3's and dev-2's, where the Model correlation section says so),
+  the paragraphs on record-3 under "The ECO revision" and the trial top
+  where it names record-2 or record-3.
+* The ECO's route holds the untouched nets as special nets and mirrors
+  their M2 and M3 metal as obstructions; obstructions are rectangles, so
+  the router can raise false markers against them, which the check of
+  the routed database judges (record-3: each attempt ended on one such).
+  Merging each held net's shapes before mirroring them is not done.
 * The models hold no derate, and the top must add the margins of Model
   correlation. Their clock-to-output tables leave out the output wires'
-  resistance (up to 2.9 ps early at SS). The ECO revision's models are
-  not correlated.
+  resistance (up to 2.9 ps early at SS).

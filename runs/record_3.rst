@@ -184,3 +184,154 @@ The cause is record-2's: lane 1's 107 queue port registers come about
 ``core_clk_arm_lane1_1_net`` has 8.34 fF in the base's extraction and
 6.79 fF in the ECO's, the coupling to ``g_lane[1].u_lane/table_data[45]``
 (a touched net, routed elsewhere) being gone.
+
+Views and the ECO's checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished (UTC)
+     - Time
+   * - ``make views views-bad`` (both revisions, one thread)
+     - about 08:31
+     - about 39 min
+   * - ``make checks-eco checks-eco-bad``
+     - 08:35
+     - about 4 min
+
+``make signoff`` exited 0 at 08:35:01 after 3 h 55 min (``/usr/bin/time``:
+3:54:49, 24.5 GB peak).
+
+The read check passed on every view of both revisions and failed on each
+bad input (the 1.0 shift model: input hold 2 of 16 arcs; each revision's
+SS SDC view timed at FF). Arcs of every model, in both revisions and in
+the ``_hold`` models: func 109/109 setup, 89/89 hold, 217/217
+clock-to-output; shift 109/109, 16/16, 217/217. Each SDC view, timed
+with the netlist and SPEF at its corner, against sign-off (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - base func FF
+     - 170.12 (170.12)
+     - 9.01 (9.01)
+     - 328.98 (328.98)
+     - 66.74 (66.75)
+   * - ECO func SS
+     - 17.01 (17.01)
+     - 11.94 (11.94)
+     - 198.55 (198.55)
+     - 138.09 (138.09)
+   * - ECO func FF
+     - 170.94 (170.94)
+     - 3.92 (3.92)
+     - 333.69 (333.69)
+     - 61.66 (61.66)
+   * - ECO shift SS
+     - 420.43 (420.43)
+     - 48.21 (48.21)
+     - 318.30 (318.31)
+     - 106.57 (106.57)
+   * - ECO shift FF
+     - 662.37 (662.37)
+     - 4.20 (4.20)
+     - 601.53 (601.53)
+     - 48.46 (48.46)
+
+The bad inputs: the base's func SS view timed at FF read input hold
+4.29 ps against 9.01, the ECO's 5.52 against 3.92.
+
+``check-eco-wires``:
+
+.. code-block:: text
+
+   changed displaced net drop_total_q\[11\]: 31 shapes before, 34 after, 20 gone, 23 new, ...
+   changed displaced net g_lane\[0\].u_lane/u_queue/net9262: 37 shapes before, 36 after, 21 gone, 20 new, ...
+   changed displaced net g_lane\[2\].u_lane/u_feeder/net8732: 95 shapes before, 120 after, 16 gone, 41 new, ...
+   changed displaced net net12218: 95 shapes before, 88 after, 70 gone, 63 new, ...
+   PASS  0 of 36303 untouched nets changed their wires (0 of 785 clock nets); 4 of 21208 displaced nets changed
+
+Of the 57,511 nets that the ECO did not touch, four changed their wires,
+each one of the six held nets that the route released, all displaced
+(within 2 um of a pin that the ECO changed); the other two released nets
+(``_01842_``, ``_2375_``) kept theirs, and so did every clock net. Each
+ECO check failed on its bad input.
+
+Post steps
+~~~~~~~~~~
+
+After ``make signoff`` the script of the run started, in the same
+clone, ``make -j 4 views-correlate views-correlate-bad
+views-model-trap`` and ``make top top-picture top-check-power-bad
+top-check-gds-bad TOP_THREADS=8`` side by side (08:35). The correlation
+ended with exit 0 (its misses are listed, not a failure of make).
+Worst model-against-flat difference by arc kind (ps; model less flat),
+func mode, SS / FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc kind
+     - Base, no derates
+     - ECO, no derates
+     - Base, derated
+     - ECO, derated
+   * - Input setup
+     - +0.00 / -0.00
+     - -0.00 / +0.00
+     - +44.25 / +23.72
+     - +44.26 / +23.82
+   * - Input hold
+     - -0.00 / +0.00
+     - -0.00 / +0.00
+     - +40.62 / +21.77
+     - +40.46 / +21.78
+   * - Latest output
+     - -2.86 / -2.65
+     - -2.85 / -2.70
+     - -53.97 / -27.98
+     - -52.58 / -27.44
+   * - Earliest output
+     - -1.41 / -1.17
+     - -1.41 / -1.17
+     - +41.33 / +21.69
+     - +41.14 / +21.61
+
+Shift mode gives the same setup and latest-output figures, input hold
+within 0.01 ps of 0 without derates (+39.37 / +21.11 ps derated in the
+ECO revision) and earliest output -2.85 / -2.70 ps. 32 func SS output
+arcs miss the 1 ps tolerance without derates (the output wire's
+resistance, which the models leave out), as in record-2; they are
+listed, not widened. ``views-correlate-bad`` found its scaled arc
+(setup ``in_data[0]``: model 1,617.94 ps, flat 1,550.78 ps, +67.16 ps),
+and ``views-model-trap`` passed.
+
+The trial top (``make top``, on the ECO revision's views) ended with
+exit 0 at 08:48:50: the route took 802 s on 8 threads, with 139 / 110 /
+108 / 0 violations, ``#stdCellPinNoAp = 0`` and ``#macroNoAp = 0``, and
+0 antenna violations; the top's checks:
+
+.. code-block:: text
+
+   PASS  60 supply pin shapes of 2 instances, each joined to the top's grid: 26 to 29 via arrays a shape, 1688 in all
+   PASS  .../top/results/trial_top.gds: 1 top cell trial_top (333.504 x 185.760 um), 2 x match_slice, 13 fakeram instances under each
+
+``top-check-power-bad`` (a grid without the lower instance's vias) and
+``top-check-gds-bad`` (the GDS without the block's) failed as they
+should. The merged GDS (``make top-picture``):
+
+.. image:: images/record_3_trial_top.png
+
+CI
+--
+
+.ci/run with an empty HOME on a clone of bd9a188 (this record's first
+commit; the later ones change only documents and run records) passed in
+542 s.

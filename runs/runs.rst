@@ -351,3 +351,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - ECO 123 added, 10 moved
      - not kept
      - dev_5.rst
+   * - record-3 (run of record of release 1.1)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from empty at 8527fd9 (pulled to 0124061 before the ECO), 3 h 55 min, exit 0: base and ECO revision ``--release`` SIGNOFF PASS, views and every check pass; ECO route 41 min in 3 attempts, 4 of 57,511 untouched nets changed (all displaced and released), no clock net
+     - 810858b
+     - base +12.3, ECO +17.0 at SS (func)
+     - 0
+     - base +1.6 at FF; ECO +3.9 at FF, +9.9 at SS
+     - n/a
+     - base 0; ECO 0 (sign-off routing and drc pass; check of the routed database 0 markers between a routed net and another)
+     - base 57,523; ECO 57,646 (123 added, 10 moved by the route)
+     - base 8,783.2; ECO 8,795.7
+     - record_3.rst

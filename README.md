@@ -26,48 +26,50 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 
 ## Status
 
-**Both revisions are signed off in release 1.0, the commit tagged
-`v1.0`.** Its run of record is release-3 (runs/release_3.rst), and the
-figures below that name clean-1, release-2 or release-3 are 1.0's.
-Release 1.1 is not tagged. Its run of record is record-2
-(runs/record_2.rst): `make signoff SIGNOFF_FLAGS=--release` from an
-empty build folder, 3 h 8 min, at 7ce53a4 pulled to f79c466 before the
-ECO. It signed off the base (`--release` SIGNOFF PASS, setup +12.274 ps
-at SS and hold +1.574 ps at FF, as in dev-1, dev-2 and record-1), and
-built, viewed and checked the ECO revision
-with the new route, but the ECO revision's sign-off failed on corner
-spacing: 62 router markers and 23 deck markers, each between a wire that
-the ECO's route drew and a wire that it held (see "Release 1.1" below).
+**Both revisions are signed off in release 1.1, the commit tagged
+`v1.1`.** Its run of record is record-3 (runs/record_3.rst): `make signoff
+SIGNOFF_FLAGS=--release` as one command in a fresh clone with an empty
+build folder, started at 8527fd9 and pulled to 0124061 (the ECO route's
+corner-spacing fix; no base input changed) before it reached the ECO. It
+exited 0 after 3 h 55 min: base `--release` SIGNOFF PASS (29 passed;
+setup +12.274 ps at SS, hold +1.574 ps at FF, as in dev-1, dev-2,
+record-1 and record-2), ECO revision `--release` SIGNOFF PASS (30 passed;
+setup +17.0 ps at SS, hold +3.9 ps at FF and +9.9 ps at SS), both
+revisions' views written and read back, and `checks checks-bad
+checks-eco checks-eco-bad` passing, each bad input failing. The tree at
+`v1.1` differs from 0124061 only in documents, run records and
+eco/changes.csv, which this run's database regenerated. Release 1.0 (the
+commit tagged `v1.0`, run of record release-3, runs/release_3.rst) signed
+off both revisions as well; the figures below that name clean-1,
+release-2 or release-3 are 1.0's.
 
 - **Base `match_slice`: SIGNOFF PASS** (`match_slice: 29 passed`) and
-  `signoff run --release` SIGNOFF PASS (release-1 at 6f3560c, and
-  release-3). Its database was built from the
-  RTL by run clean-1, `make signoff` on a fresh clone of 1e7328f with an
-  empty build/ (RTL of 810858b), in 3 h 54 min to SIGNOFF PASS (record
-  runs/clean_1.rst). Runs release-1 (6f3560c), release-2 (3495646) and
-  release-3 (68fd01c) ran its whole sign-off again on that database, each
-  with clean-1's figures to the last digit in report.json.
+  `signoff run --release` SIGNOFF PASS, in 1.1 by record-3 from the RTL
+  (57,523 cells, 8,783.2 um2, wire 406,341 um, IR drop 1.098%,
+  `core_clk` port skew 40.0 ps). In 1.0 its database was built by run
+  clean-1 (runs/clean_1.rst) and signed off again by release-1, release-2
+  and release-3 with clean-1's figures to the last digit.
 - **ECO revision `match_slice_eco`: SIGNOFF PASS** (`match_slice_eco: 30
-  passed` in release-3, the record check included) and `signoff run
-  --release` SIGNOFF PASS (release-3), at the ECO's targets: 10 ps hold
-  uncertainty and 100 ps transition. `make eco` built it in run release-2
-  (runs/release_2.rst) from the base's routed database in 2 h 24 min: 82
-  transition buffers and 48 hold buffers, 1,551 cells given another
-  threshold voltage in place (1,547 for transition, 4 for setup; 8 of
-  them by the second round on the routed database), a detailed route
-  (1 h 59 min on 14 threads, 0 violations) and fill. It added 130 cells,
-  resized 1,551 and moved none.
+  passed`, the record check included) and `signoff run --release`
+  SIGNOFF PASS, in 1.1 by record-3, at the ECO's targets: 10 ps hold
+  uncertainty and 100 ps transition (worst 97.2 ps at SS). `make eco`
+  added 123 cells (42 hold, 81 transition buffers, ten of them moved off
+  held wires by the route), gave 1,537 cells another threshold voltage in
+  place and routed 221 touched nets and six released ones in 41 min,
+  keeping every other net's wires (eco/changes.csv; picture
+  runs/images/record_3_eco.png). In 1.0 the same ECO (release-2, 130
+  added) rerouted the whole design in 1 h 59 min.
 - Our own checks pass on both final databases, and each fails on its bad
-  input (`make checks checks-bad checks-eco checks-eco-bad`, release-3).
+  input (`make checks checks-bad checks-eco checks-eco-bad`, record-3).
 - The hand-off views of both revisions are built by `make views` and each
-  is read back in a fresh session (release-2; up to date in release-3);
-  doc/integration.rst gives what chip integration needs, with the
-  figures of both revisions.
+  is read back in a fresh session (record-3: every SDC view within
+  0.01 ps of sign-off at SS and FF in both modes); doc/integration.rst
+  gives what chip integration needs, with the figures of both revisions.
 - signoff/pending is empty: no target was given up.
 
 ### Release 1.1
 
-Main holds these fixes since v1.0:
+Release 1.1 (`v1.1`) holds these fixes since v1.0:
 
 - **Builds repeat.** Two builds of the same commit went apart at the
   clock tree: the egress delay buffers were numbered in the order of the
@@ -96,7 +98,9 @@ Main holds these fixes since v1.0:
   shows the trap on one flop). A hold model per mode and corner carries
   the earliest clock-to-output arrival, which the single table of
   `write_timing_model` cannot. Without derates every arc is then within
-  2.9 ps of flat timing. 90 output arcs still miss the 1 ps tolerance,
+  2.9 ps of flat timing (record-3, both revisions; ECO revision derated
+  SS / FF: input setup +44.3 / +23.8, input hold +40.5 / +21.8, latest
+  output -52.6 / -27.4, earliest output +41.1 / +21.6 ps). 90 output arcs still miss the 1 ps tolerance,
   because a model leaves out the output wire's resistance. The models
   hold no derate, so the top must add the margins listed there (up to
   54 ps at SS).
@@ -105,8 +109,9 @@ Main holds these fixes since v1.0:
   supply pins, every signal pin to a top pin, routed, and the merged GDS
   read back as two slices with 13 fakeram each. On dev-2's base views it
   routed with 0 violations (139 after the first pass) and no pin without
-  an access point, in 23 min on 4 threads; on record-2's ECO views the
-  same, in 21 min on 8 threads (runs/record_2.rst).
+  an access point, in 23 min on 4 threads; on 1.1's ECO views (record-3)
+  the same, the route in 13 min on 8 threads (runs/record_3.rst,
+  picture runs/images/record_3_trial_top.png).
 - **ECO route.** The repair stage now stops after the incremental global
   route, and eco/eco_route.py routes the touched nets in a scratch session
   where every other net is special, its wires fixed, then copies the new
@@ -134,36 +139,36 @@ Main holds these fixes since v1.0:
   writes with the router's own check, in strips, where every net is
   regular; a marker between a routed net and another sends the stage to
   a further attempt. On record-2's ECO database that check finds exactly
-  sign-off's 62 pairs. On b13 it found 8, then 1, then 0.
-- **Port-register offset traced** (runs/record_2.rst): the `core_clk`
-  port skew went from 40.0 to 39.1 ps; lane 1's 107 queue port
+  sign-off's 62 pairs. In dev-5 it found 8, then 1, then 0; in record-3
+  1, then 0, and the ECO revision's sign-off passed routing and drc.
+- **Port-register offset traced** (runs/record_2.rst, and again in
+  runs/record_3.rst with the same result): the `core_clk`
+  port skew went from 40.0 to 39.1 ps (record-3: 39.0); lane 1's 107 queue port
   registers came 2.8 to 3.3 ps earlier because the ECO rerouted
   `g_lane[1].u_lane/table_data[45]` away from the clock arm net that
   feeds lane 1's tap (2.40 fF of coupling gone), with every clock wire
   unchanged (`scripts/compare_port_clock.py`).
 
-Open for 1.1:
-- The ECO revision of 1.1 is not signed off. In record-2 its route
-  reported 0 violations, but the detailed router does not check
-  corner-to-corner spacing against a special net's shapes, and the held
-  nets are special in its session: sign-off failed routing (62 markers,
-  M2 16 and M3 46) and drc (M2.S.6 5, M3.S.6 18), every marker between a
-  new wire and a held one. A trial fix (run dev-4, kept off main)
-  measures that spacing after a clean attempt, which finds all 62 of
-  sign-off's pairs on record-2's route (and 154 more under its stricter
-  square test), and guards the held corners in the next attempt; with
-  383 guards that attempt stopped at 51 violations, so the fix is not
-  found yet.
+Open after 1.1:
 - `check-eco-wires` lets a displaced net change (an old shape on M1 to M3
   within 2 um of a pin of an added, moved or resized cell, or of a pin
   that the ECO moved to another net: 21,208 nets), which is wider than
-  the issue's own test of untouched nets; in record-2 one such net
-  changed.
-- The ECO revision's models are correlated and the trial top has run on
-  its views only in record-2's post steps (runs/record_2.rst); 1.1's ECO
-  revision must be rebuilt once the route is fixed.
-- The ECO revision's sign-off, `make signoff` from empty in one go
-  passing for both revisions, and the tag v1.1.
+  the issue's own test of untouched nets. In record-3 four such nets
+  changed, each one that the route released; 0 of the other 36,303
+  untouched nets changed, and no clock net.
+- The ECO route took 41 min in record-3 (15 min in record-2, before the
+  corner-spacing fix): three attempts of about 13 min, most of each in
+  the router's passes over the whole die, and two checks of the routed
+  database. Each attempt's last router violation was a false one against
+  the mirrored obstructions, which the check judged. Merging each held
+  net's mirrored shapes would remove that cause; it is not done.
+- The check of the routed database leaves out markers of one net alone
+  (12 on four new nets in record-2 and record-3, which sign-off did not
+  report).
+- Record-3's base stages ran beside development runs up to the middle
+  of its detailed route (runs/record_3.rst), so its stage times there
+  are upper bounds; the clean 1.0 rebuild took 3 h 29 min on a quiet
+  machine.
 
 The RTL changed once after its freeze, for the end-of-packet record
 (second review, R4; see RTL freeze in doc/plan.rst): every data packet now
@@ -195,10 +200,9 @@ Closed:
 
 Open:
 - `make signoff` from an empty build folder ran for both revisions in one
-  go in record-2 (runs/record_2.rst, 3 h 8 min), and exited 2 because the
-  ECO revision's sign-off failed (see Open for 1.1). Each stage is redone
-  only when its inputs' content changes, so a stopped run resumes from
-  its last finished stage.
+  go in record-3 (runs/record_3.rst, 3 h 55 min, exit 0). Each stage is
+  redone only when its inputs' content changes, so a stopped run resumes
+  from its last finished stage.
 - The trial top places, routes and merges the abstract, but times
   nothing: no top has timed the slices with their models, or run DRC and
   LVS on its GDS.
