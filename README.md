@@ -88,7 +88,7 @@ Release 1.1 (`v1.1`) holds these fixes since v1.0:
   (1.0: 2), and `make views-bad` fails 1.0's shift model.
 - **An SDC view per mode and corner.** The read check times the netlist
   with each at its corner, compares input and output setup and hold with
-  sign-off's within 0.5 ps (met in dev-1, and in record-2 within 0.01 ps for both revisions at SS and FF), and counts each
+  sign-off's within 0.5 ps (met in dev-1, and in record-2 and record-3 within 0.01 ps for both revisions at SS and FF), and counts each
   model's arcs against the port checks its mode times.
 - **Models against flat timing** (`make views-correlate`,
   doc/integration.rst, Model correlation, on dev-2's base views).
