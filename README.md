@@ -152,8 +152,8 @@ Release 1.1 (`v1.1`) holds these fixes since v1.0:
 Open after 1.1:
 - `check-eco-wires` lets a displaced net change (an old shape on M1 to M3
   within 2 um of a pin of an added, moved or resized cell, or of a pin
-  that the ECO moved to another net: 21,208 nets), which is wider than
-  a test of every untouched net. In record-3 four such nets
+  that the ECO moved to another net: 21,208 nets), which is looser than
+  requiring every untouched net to keep its wires. In record-3 four such nets
   changed, each one that the route released; 0 of the other 36,303
   untouched nets changed, and no clock net.
 - The ECO route took 41 min in record-3 (15 min in record-2, before the
