@@ -3,7 +3,8 @@ module ingress_demux #(
   parameter int LANES = 3
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             rst_n,        // either reset, in clk
+  input  logic             count_rst_n,  // core reset alone, in clk
 
   input  logic             in_valid,
   output logic [LANES-1:0] in_ready,
@@ -147,6 +148,9 @@ module ingress_demux #(
   assign write_entry = write_entry_q;
 
   // DROP COUNTER
+  // The Gray count is cleared by the core reset alone, as is the register
+  // in the core domain that takes its steps, so a drop that moves before or
+  // during a packet reset is still counted.
   logic [3:0] drop_gray_q;
   logic [3:0] drop_count;
   logic [3:0] drop_count_next;
@@ -158,7 +162,7 @@ module ingress_demux #(
   assign drop_count_next = drop_count + 4'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!count_rst_n) begin
       drop_gray_q <= '0;
     end else if (count_drop) begin
       drop_gray_q <= drop_count_next ^ (drop_count_next >> 1);

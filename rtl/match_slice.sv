@@ -63,7 +63,7 @@ module match_slice #(
     .rst_n_out (pkt_reset_core_n)
   );
 
-  // Either reset flushes the lane buffers and the drop counter crossing.
+  // Either reset flushes the lane buffers.
   assign either_reset_core_n = core_reset_core_n & pkt_reset_core_n;
   assign either_reset_pkt_n  = core_reset_pkt_n & pkt_reset_pkt_n;
 
@@ -76,6 +76,7 @@ module match_slice #(
   ingress_demux #(.LANES(LANES)) u_demux (
     .clk         (pkt_clk),
     .rst_n       (either_reset_pkt_n),
+    .count_rst_n (core_reset_pkt_n),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
     .in_data     (in_data),
@@ -112,11 +113,14 @@ module match_slice #(
   assign drop_level[1] = drop_sync_gray[1] ^ drop_level[2];
   assign drop_level[0] = drop_sync_gray[0] ^ drop_level[1];
 
-  // The step since the last cycle is registered before it is added. It is
-  // held at zero while the Gray counter and its copy are being flushed, so
-  // the total survives a packet reset alone but counts nothing during it.
+  // The step since the last cycle is registered before it is added. The
+  // Gray count and these registers are cleared by the core reset alone, each
+  // in its own domain, so a packet reset neither clears a step that is still
+  // crossing nor zeroes the count that it came from: every drop is added.
+  // While the core reset holds them the total is held at zero too, and no
+  // beat moves until the core reset has released in pkt_clk.
   always_ff @(posedge core_clk) begin
-    if (!either_reset_core_n) begin
+    if (!core_reset_core_n) begin
       drop_prev_q <= '0;
       drop_step_q <= '0;
     end else begin

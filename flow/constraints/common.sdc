@@ -51,7 +51,8 @@ if {"egress" in $::timed_ports} {
 }
 
 # scan, chains 0 to 12 on core_clk and 13 to 15 on pkt_clk
-# The scan ports get half their clock's period, which is 5 ns in shift mode. scan_en reaches both domains.
+# The scan ports get half their clock's period, which is 5 ns in shift mode. scan_en reaches both domains, so its
+# budget is given against both clocks.
 if {"scan" in $::timed_ports} {
     foreach {clock first last} {core_clk 0 12 pkt_clk 13 15} {
         set outside [expr {$clock eq "core_clk" ? $core_outside : $pkt_outside}]

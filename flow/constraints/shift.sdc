@@ -11,8 +11,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # SCAN ENABLE
-# Shift mode holds scan_en high, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths from the scan input budget (common.sdc) to every scan-enable pin, the
+# scan flops' muxes and the clock gates' test enables, are timed for setup and hold against both shift clocks.
+# With scan_en free, the functional paths are timed at the shift period too.
 
 # PORTS
 # common.sdc budgets these port groups in this mode.

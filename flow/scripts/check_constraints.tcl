@@ -27,8 +27,7 @@ switch $mode {
 }
 
 # CONSTRAINED ENDPOINTS
-# In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the gated registers
-# count as unclocked there. The flow's own SDC leaves scan_en free and is held to every item.
+# Every mode is held to every item.
 utl::redirectStringBegin
 check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
 set setup_report [utl::redirectStringEnd]
@@ -37,7 +36,7 @@ check_setup -verbose -unconstrained_endpoints
 set endpoint_report [utl::redirectStringEnd]
 puts $setup_report
 puts $endpoint_report
-if {$mode ne "shift" && [string trim $setup_report] ne ""} {
+if {[string trim $setup_report] ne ""} {
     utl::error FLW 941 "check_setup is not clean in $mode mode"
 }
 
@@ -46,7 +45,7 @@ if {$mode ne "shift" && [string trim $setup_report] ne ""} {
 set unconstrained {}
 foreach line [lrange [split $endpoint_report \n] 1 end] {
     set name [string trim $line]
-    if {$name eq "" || $mode eq "shift"} {
+    if {$name eq ""} {
         continue
     }
     set endpoint [get_pins -quiet $name]
@@ -61,8 +60,4 @@ foreach line [lrange [split $endpoint_report \n] 1 end] {
 if {[llength $unconstrained]} {
     utl::error FLW 945 "[llength $unconstrained] unconstrained endpoints in $mode mode: [lrange $unconstrained 0 9]"
 }
-if {$mode eq "shift"} {
-    utl::info FLW 942 "shift mode: every SDC query matched, endpoints not judged"
-} else {
-    utl::info FLW 942 "$mode mode: every SDC query matched, no endpoint left unconstrained"
-}
+utl::info FLW 942 "$mode mode: every SDC query matched, no endpoint left unconstrained"
