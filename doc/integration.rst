@@ -538,15 +538,16 @@ Resets
    * - ``core_rst_n``
      - low, asynchronous at the pin
      - two flops in each clock domain
-     - Lanes, queues, context store, FIFOs on both sides, status counters
+     - Ingress logic, lanes, queues, context store, FIFOs on both sides,
+       status counters
    * - ``pkt_rst_n``
      - low, asynchronous at the pin
      - two flops in each clock domain
-     - Ingress logic and the FIFOs on both sides
+     - Ingress logic (not its drop counter), FIFOs on both sides
 
-Both clocks must run while a reset is asserted, and a pulse must last at
-least four ``pkt_clk`` cycles. The SDC bounds the path from each reset pin
-to its synchronizers at 888.8 ps with clock latency ignored and checks no
+Both clocks must run while a reset is asserted, and a reset pulse must last
+at least four cycles of each clock. The SDC bounds the path from each reset
+pin to its synchronizers at 888.8 ps with clock latency ignored and checks no
 hold, so the top can drive the resets from either clock domain. After
 ``core_rst_n`` is released the block sweeps its tables and contexts for 256
 ``core_clk`` cycles. Beats may be written into the FIFOs during the sweep,

@@ -32,7 +32,7 @@ Clocks and resets
 Each reset pin feeds one two-flop synchronizer in each clock domain, and
 every register is reset synchronously from its domain's copies. Both clocks
 must run while a reset is asserted, and a reset pulse must last at least four
-``pkt_clk`` cycles.
+cycles of each clock.
 
 .. list-table::
    :header-rows: 1
@@ -40,37 +40,41 @@ must run while a reset is asserted, and a reset pulse must last at least four
    * - Event
      - Effect
    * - ``core_rst_n`` asserted
-     - Every lane, queue and the context store are cleared, every packet in
-       the lanes and queues is lost, and every lane FIFO is flushed on both
-       sides. The status counters are cleared. ``out_valid`` is low from the
-       ``core_clk`` edge at which the synchronized reset asserts, and
-       ``in_ready`` is low from the ``pkt_clk`` edge at which its
-       ``pkt_clk`` copy asserts.
+     - The ingress logic, every lane, queue and the context store are
+       cleared, every packet in the lanes and queues is lost, and every lane
+       FIFO is flushed on both sides. The status counters are cleared.
+       ``out_valid`` is low from the ``core_clk`` edge at which the
+       synchronized reset asserts, and ``in_ready`` is low from the
+       ``pkt_clk`` edge at which its ``pkt_clk`` copy asserts.
    * - ``core_rst_n`` released
      - The context store runs the initialization sweep (256 ``core_clk``
-       cycles), which writes the root row into every row of every table and
-       the root states with good parity into every context. No lane reads a
+       cycles), which writes the root row (64 zero bits: every pointer to
+       the root and an empty vector) into every row of every table and the
+       root states with good parity into every context. No lane reads a
        beat from its FIFO until the sweep ends. Beats may be written into the
        FIFOs during the sweep.
    * - ``pkt_rst_n`` asserted
-     - The ingress logic is cleared and every lane FIFO is flushed on both
-       sides. ``in_ready`` is low from the ``pkt_clk`` edge at which the
-       synchronized reset asserts. Lanes, queues, tables, windows, contexts
-       and counters keep their contents.
+     - The ingress logic, but for its drop counter, is cleared and every
+       lane FIFO is flushed on both sides. ``in_ready`` is low from the
+       ``pkt_clk`` edge at which the synchronized reset asserts. Lanes,
+       queues, tables, windows, contexts and counters keep their contents.
    * - ``pkt_rst_n`` asserted, lanes
-     - A data packet that a lane was scanning has lost its remaining beats.
+     - A data packet that is open in a lane has lost its remaining beats.
        The lane closes it when the ``core_clk`` copy of the packet reset
        asserts: it scans the bytes already in its beat register, sends the
        packet's end record marked as cut (see End of packet), saves no
        context, forwards no states and counts one protocol error. A
        configuration packet that was open is closed in the same way and
        counted, without a record; commands that the lane had already taken
-       from its FIFO are applied, the rest are flushed. A lane with no open
-       packet is not affected, even if the ingress had an open packet for
-       it whose first beat was still in the FIFO. A packet is open in the
-       lane from the cycle in which the lane takes its first beat from the
-       FIFO, which the ports do not show, so a packet that starts near the
-       reset may end in a cut record or send nothing.
+       from its FIFO are applied, the rest are flushed. A packet is open in
+       the lane from the cycle in which the lane takes its first beat from
+       the FIFO until it takes its last beat. A data packet whose last beat
+       the lane has already taken ends normally, with its end record and
+       save. A lane with no open packet is not affected, even if the
+       ingress had an open packet for it whose first beat was still in the
+       FIFO. The ports do not show when a lane takes a beat, so a packet
+       that starts or ends near the reset may end normally, end in a cut
+       record or send nothing.
 
 The first transfer after a reset can take place at the first edge at which
 ``in_ready`` (or ``out_valid``) is high again. ``scan_en`` must be low in
@@ -147,6 +151,8 @@ never blocked by a fault.
      - The whole packet is dropped; counted once.
    * - First beat for lane 3 otherwise
      - Written into every lane FIFO; lane 3 becomes open.
+   * - Non-first beat for lane 3, no lane-3 packet open or being dropped
+     - Dropped and counted.
 
 A dropped lane-3 packet still needs every ``in_ready`` bit high to move, like
 any lane-3 beat.
@@ -273,9 +279,9 @@ sends no record at all. These rules assume legal ``in_keep`` values.
 * A packet that the lane closes as truncated ends in an end record with the
   cut flag set, its context, and the offset of the last byte that was
   scanned from it. Hits on that byte give their records with ``last``
-  clear, and the end record follows them. A lane truncates a packet when
-  the packet reset reaches it (see Clocks and resets), or when a first beat
-  reaches it while the packet is still open (a protocol error).
+  clear, and the end record follows them. A lane truncates a packet that
+  is open in it when the packet reset reaches it (see Clocks and resets),
+  or when a first beat reaches it (a protocol error).
 * A configuration packet sends no end record.
 * Packets lost to ``core_rst_n`` send no end record. Records can still
   leave in the cycles before ``out_valid`` falls, and they belong to packets
@@ -318,11 +324,9 @@ Start states:
 * A data packet whose context equals that of the data packet just before it
   in the lane's stream (no configuration packet between them, and the
   earlier packet not truncated) starts from the final states of that packet.
-  This costs no cycle.
 * Otherwise the lane loads the context's states from the context store. A
   load that finds bad parity in either half starts every machine from the
-  root (state 0) and adds one to the lane's context error counter. A load
-  costs at most one cycle between packets.
+  root (state 0) and adds one to the lane's context error counter.
 * At the end of every data packet that is not truncated the lane saves the
   states after its last byte to the packet's context.
 
@@ -336,13 +340,17 @@ records that may still be in flight (end records included), so no record is
 ever lost to a full queue.
 
 Throughput. With ``out_ready`` high and the FIFO never empty, a lane scans one
-byte per cycle. A packet whose states are forwarded starts with no idle cycle
-when the packet before it holds at least three scanned bytes. After a packet
-of one or two bytes it waits up to two cycles, until that packet's final
-states are captured for its save.
-A packet that loads its context starts after one idle cycle, provided the
-previous packet's last beat holds at least four bytes and the context store
-grants the load at once; otherwise the lane waits for the load.
+byte per cycle. A packet whose states are forwarded waits until the final
+states of the packet before it are captured for its save. After a packet of
+n scanned bytes it starts after at most 3 - n idle cycles, and none from
+three bytes on. While other lanes' saves hold the context store, the lane's
+own save can wait up to ``LANES - 1`` cycles, and the forwarded packet then
+up to ``LANES - 1`` cycles more, so it never waits after a packet of
+``LANES + 2`` bytes or more. A packet that loads its context starts after one
+idle cycle, provided the previous packet's last beat holds at least four bytes
+(five where that packet is one beat whose states were forwarded without an
+idle cycle) and the context store grants the load at once; otherwise the lane
+waits for the load.
 
 Configuration
 -------------
@@ -431,9 +439,10 @@ Context word (34 bits): [8m+7:8m] state of machine m, [32] even parity of
 [15:0], [33] even parity of [31:16] (so each 17-bit group holds an even
 number of ones).
 
-Window registers are not reset. The host writes every window before the
-literal's table bits are set; after the sweep every partial match vector is
-0, so an unwritten window cannot cause a hit. An unconstrained literal gets
+Window registers are not reset, so they keep their values through both
+resets and are unknown after power-up. The host writes every window before
+the literal's table bits are set; after the sweep every partial match vector
+is 0, so an unwritten window cannot cause a hit. An unconstrained literal gets
 the window [0, 16383], so a literal that spans two packets of one flow hits
 at its end offset in the later packet. A literal with a Snort-style offset
 and depth gets [offset + length - 1, offset + depth - 1].
