@@ -501,6 +501,15 @@ a review or a failing test, and are listed here with it.
        last byte was scanned, and two packets of one context gave records
        that were not separated. The change was reviewed before the RTL
        (rows R4.1 to R4.6 of the review table).
+   * - The ingress drop counter's Gray count (``pkt_clk``) and the
+       registers that take its steps (``core_clk``) are cleared by the
+       core reset alone, each by its own domain's copy. A packet reset
+       leaves them running.
+     - A failing test: a beat dropped in the ``pkt_clk`` cycle before
+       ``pkt_rst_n`` falls, or after the fall while ``in_ready`` was still
+       high, was not counted. The packet reset cleared the two sides of
+       the crossing at different times and threw away the step in flight,
+       while the interface keeps every counter through a packet reset.
 
 .. list-table::
    :header-rows: 1

@@ -59,6 +59,7 @@ export SCAN_CHAINS_PKT = 3
 export SCAN_CHAIN_LIMIT = 800
 
 export PLACE_DENSITY = 0.60
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/scan_enable_tree.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/global_connect.tcl
 
 # ROUTING

@@ -31,7 +31,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.hash $(FLOW_STAMPS)/config_floorpla
 	flow/scripts/scan_tie.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl
 FLOW_GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash flow/config.mk flow/scripts/scan_chains.tcl \
 	flow/scripts/pins.tcl flow/scripts/scan_pins.tcl flow/scripts/global_connect.tcl
-FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/global_place.hash flow/scripts/global_connect.tcl
+FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/global_place.hash flow/scripts/scan_enable_tree.tcl flow/scripts/global_connect.tcl
 FLOW_SETTINGS = $(FLOW_DONT_USE) $(shell yosys -V) $(shell openroad -version)
 
 define flow_hash
