@@ -72,6 +72,7 @@ module match_slice_tb;
   logic [LANES-1:0] in_ready_seen;
   logic pkt_rst_seen;
   logic core_rst_seen_pkt;
+  realtime pkt_edge_at;                  // time of the last rising pkt_clk edge
 
   initial begin : core_clock
     real high_ns;
@@ -93,6 +94,7 @@ module match_slice_tb;
 
   initial begin : pkt_clock
     pkt_clk = 1'b0;
+    pkt_edge_at = 0;
     #(PKT_PHASE_NS);
     forever begin
       #(PKT_PERIOD_NS / 2.0 - 0.001);
@@ -100,6 +102,7 @@ module match_slice_tb;
       pkt_rst_seen = pkt_rst_n;
       core_rst_seen_pkt = core_rst_n;
       #0.001 pkt_clk = 1'b1;
+      pkt_edge_at = $realtime;
       #(PKT_PERIOD_NS / 2.0) pkt_clk = 1'b0;
     end
   end
@@ -701,7 +704,8 @@ module match_slice_tb;
   endfunction
 
   // INGRESS
-  // Inputs change 100 ps after an edge, never at it.
+  // Inputs change 100 ps after an edge, never at it. A reset pin may change
+  // later in the cycle, up to 100 ps before the next edge.
   task automatic pkt_step();
     @(posedge pkt_clk);
     #(DRIVE_NS);
@@ -718,8 +722,7 @@ module match_slice_tb;
     in_config = $urandom;
   endtask
 
-  task automatic offer(logic [127:0] word);
-    int lane = word[123:122];
+  task automatic drive_beat(logic [127:0] word);
     in_valid = 1'b1;
     in_lane = word[123:122];
     in_sop = word[121];
@@ -728,27 +731,75 @@ module match_slice_tb;
     in_context = word[79:72];
     in_keep = word[71:64];
     in_data = word[63:0];
+  endtask
+
+  // the beat moves at the edge just passed
+  function automatic bit beat_moved(logic [127:0] word);
+    return word[123:122] == 2'd3 ? &in_ready_seen : in_ready_seen[word[123:122]];
+  endfunction
+
+  task automatic offer(logic [127:0] word);
+    drive_beat(word);
     waiting = 1'b1;
     do
       pkt_step();
-    while (!(lane == 3 ? &in_ready_seen : in_ready_seen[lane]));
+    while (!beat_moved(word));
     waiting = 1'b0;
     progress_cycle = cycle;
     note_beat(word);
     idle_inputs();
   endtask
 
-  task automatic pulse_reset(bit core, int cycles);
+  // A reset word gives the pulse in pkt_clk cycles in bits [31:0], the time
+  // from the last pkt_clk edge to the fall of the pin in ps in bits [47:32]
+  // (0 for DRIVE_NS), and in bits [51:48] the number of beat words after it
+  // that are offered from the fall on, one at each pkt_clk edge. Each of them
+  // must move: the pin passes a two-flop synchronizer, and in_ready falls
+  // only at the edge at which the synchronizer's output asserts. The pin
+  // rises as long after an edge as it fell.
+  task automatic pulse_reset(bit core, int index);
+    logic [127:0] word = stim[index];
+    int cycles = word[31:0];
+    real fall_ns = word[47:32] == 0 ? DRIVE_NS : word[47:32] / 1000.0;
+    int moving = word[51:48];
+    real wait_ns;
+    logic [127:0] beat;
+
     if (cycles < 4) fail($sformatf("reset of %0d pkt_clk cycles is shorter than 4", cycles));
+    if (fall_ns < DRIVE_NS || fall_ns > PKT_PERIOD_NS - DRIVE_NS)
+      fail($sformatf("stimulus word %0d: reset pin falls %0.3f ns after the edge, outside %0.3f to %0.3f ns",
+                     index + 1, fall_ns, DRIVE_NS, PKT_PERIOD_NS - DRIVE_NS));
+    if (moving > cycles) fail($sformatf("stimulus word %0d: %0d beats offered in a reset of %0d cycles",
+                                        index + 1, moving, cycles));
     idle_inputs();
     resets_done++;
     tracking = 1'b0;
     ends_counted = 1'b0;
     hold_ready = '1;
     hold_armed = 1'b0;
+    wait_ns = pkt_edge_at + fall_ns - $realtime;
+    if (wait_ns < -0.0005)
+      fail($sformatf("stimulus word %0d: reset pin due %0.3f ns after the edge, which has passed", index + 1, fall_ns));
+    if (wait_ns > 0) #(wait_ns);
     if (core) core_rst_n = 1'b0;
     else pkt_rst_n = 1'b0;
-    repeat (cycles) pkt_step();
+    for (int k = 1; k <= moving; k++) begin
+      stim_index = index + k;
+      beat = stim[stim_index];
+      if (beat[127:124] != 4'd1) fail($sformatf("stimulus word %0d follows a reset word as a beat but has op %0d",
+                                                stim_index + 1, beat[127:124]));
+      drive_beat(beat);
+      pkt_step();
+      if (!beat_moved(beat)) begin
+        fail($sformatf("beat of stimulus word %0d did not move at pkt_clk edge %0d after the reset pin fell (in_ready %b); in_ready must stay high until the synchronized reset asserts",
+                       stim_index + 1, k, in_ready_seen));
+        return;
+      end
+      note_beat(beat);
+      idle_inputs();
+    end
+    repeat (cycles - moving) pkt_step();
+    if (fall_ns > DRIVE_NS) #(fall_ns - DRIVE_NS);
     if (core) core_rst_n = 1'b1;
     else pkt_rst_n = 1'b1;
     hold_armed = 1'b1;
@@ -947,8 +998,10 @@ module match_slice_tb;
           stim_index = index;
           drain(word);
         end
-        4'd4: pulse_reset(1'b1, word[31:0]);
-        4'd5: pulse_reset(1'b0, word[31:0]);
+        4'd4, 4'd5: begin
+          pulse_reset(word[127:124] == 4'd4, index);
+          index += word[51:48];
+        end
         4'd6: begin
           if (word[31:0] > 3) fail($sformatf("stimulus word %0d sets egress mode %0d", index + 1, word[31:0]));
           egress_mode = word[31:0];
