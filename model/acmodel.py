@@ -421,6 +421,21 @@ class Slice:
         for lane in self.lanes:
             self._deliver(lane, first, last, True, ALL_LANES, keep, data)
 
+    def pkt_reset_beat(self, lane, first, last, config, context, keep, data):
+        """A beat that moves after pkt_rst_n has fallen, before in_ready falls.
+
+        The ingress logic still judges it by its rules, and one that breaks
+        them is dropped and counted like any other beat: the packet reset
+        keeps the counters. A beat that would be written lands in a FIFO that
+        the reset flushes at a time the ports do not show, so only beats that
+        are dropped may move there.
+        """
+        if lane == ALL_LANES or self.dropping_all:
+            raise OrderHazard("lane-3 beat while the packet reset asserts")
+        if not self.open_all and (first or self.open[lane]):
+            raise OrderHazard(f"lane {lane} beat that would be written moves while the packet reset asserts")
+        self._drop()
+
     def _drop(self):
         self.drops = min(self.drops + 1, COUNTER_MAX)
         self.drops_unsettled = True

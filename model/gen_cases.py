@@ -132,11 +132,14 @@ class Case:
 
     # beats
 
+    @staticmethod
+    def beat_word(beat):
+        word = (OP_BEAT << 124) | (beat.lane << 122) | (int(beat.first) << 121) | (int(beat.last) << 120)
+        return word | (int(beat.config) << 119) | (beat.context << 72) | (beat.keep << 64) | beat.data
+
     def send(self, beats):
         for beat in beats:
-            word = (OP_BEAT << 124) | (beat.lane << 122) | (int(beat.first) << 121) | (int(beat.last) << 120)
-            word |= (int(beat.config) << 119) | (beat.context << 72) | (beat.keep << 64) | beat.data
-            self.words.append(word)
+            self.words.append(self.beat_word(beat))
             self.model.beat(beat.lane, beat.first, beat.last, beat.config, beat.context, beat.keep, beat.data)
 
     def data_beats(self, lane, payload, context):
@@ -192,9 +195,25 @@ class Case:
         self.op(OP_CORE_RESET, cycles)
         self.model.core_reset(cut)
 
-    def pkt_reset(self, cycles=RESET_CYCLES, settled=(), open_lanes=(), marked=()):
-        self.op(OP_PKT_RESET, cycles)
+    def pkt_reset(self, cycles=RESET_CYCLES, settled=(), open_lanes=(), marked=(), fall_ps=0, moving=()):
+        """Packet reset of cycles pkt_clk cycles.
+
+        The pin falls fall_ps after the last pkt_clk edge (0: the testbench's
+        usual 100 ps). The beats in moving are offered from the fall on, one
+        at each edge, and must move: the pin passes a two-flop synchronizer
+        and in_ready falls at the edge at which its output asserts, so beats
+        still move at the first two edges after the fall.
+        """
+        assert len(moving) <= 2 and cycles >= len(moving)
+        assert fall_ps == 0 or 100 <= fall_ps <= 1150
+        self.op(OP_PKT_RESET, cycles | (fall_ps << 32) | (len(moving) << 48))
+        for beat in moving:
+            self.words.append(self.beat_word(beat))
+            self.model.pkt_reset_beat(beat.lane, beat.first, beat.last, beat.config, beat.context, beat.keep,
+                                      beat.data)
         self.model.pkt_reset(settled, open_lanes, marked)
+        # no beat is offered in the rest of the reset, an idle gap for the drop count
+        self.model.idle(cycles - len(moving))
 
     def egress(self, mode):
         self.op(OP_EGRESS, mode)
@@ -1086,6 +1105,49 @@ def run_pkt_reset():
     assert (records[16]["literal"], records[16]["offset"], records[16]["context"]) == (ac.END_CUT, 7, 151)
     assert [hit["kind"] for hit in records[17:]] == [1, 1]
     case.drain()
+
+    case.note("Drops across a packet reset, with every lane quiet. A stray beat (not first, for a lane with no "
+              "open packet: lane 0, in_sop 0, in_eop 1) moves and is dropped at a pkt_clk edge, pkt_rst_n falls 100, 350 or 600 ps after that edge "
+              "and is held for six cycles, and after an idle gap lane 0 reads its status: the drop is "
+              "counted. Each fall delay is run five times, after 0 to 4 idle pkt_clk cycles, so that the "
+              "drop meets five phases of core_clk (361.2 ps apart modulo 888.8 ps).")
+    case.note("Then twice, with the pin falling 100 and then 600 ps after an edge, 12 stray beats on lanes "
+              "0, 1 and 2, one at each edge: ten before the fall, the tenth at the edge just before it, "
+              "and two at the two edges after it, while in_ready is still high. The reset lasts 40 cycles "
+              "and every lane reads its status at once when in_ready is high again: all 12 drops are "
+              "counted.")
+
+    def stray(lane, last=True):
+        return Beat(lane, False, last, False, rng.randrange(256), 0xFF, rng.getrandbits(64))
+
+    def drop_reads(lanes):
+        values = []
+        for lane in lanes:
+            case.config(lane, [ac.status_read()])
+            kind, number, record, mask = case.model.entries[-1]
+            assert number == lane and mask == ac.FULL_MASK
+            assert ac.decode(record)["address"] == ac.STATUS_INGRESS_DROPS
+            values.append(ac.decode(record)["data"])
+        return values
+
+    drops = case.model.drops
+    for fall_ps in (100, 350, 600):
+        for phase in range(5):
+            if phase:
+                case.idle(phase)
+            case.send([stray(0)])
+            case.pkt_reset(6, settled={0, 1, 2}, fall_ps=fall_ps)
+            case.idle(ac.DROP_SETTLE_CYCLES)
+            drops += 1
+            assert drop_reads([0]) == [drops]
+            case.drain()
+    for fall_ps in (100, 600):
+        stream = [stray(index % ac.LANES, last=rng.random() < 0.5) for index in range(12)]
+        case.send(stream[:10])
+        case.pkt_reset(40, settled={0, 1, 2}, fall_ps=fall_ps, moving=stream[10:])
+        drops += 12
+        assert drop_reads(range(ac.LANES)) == [drops] * ac.LANES
+        case.drain()
     return case
 
 

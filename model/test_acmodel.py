@@ -604,6 +604,34 @@ def last_records(model, lane):
     return [fields for fields in matches(model, lane) if fields["last"]]
 
 
+def test_drops_across_a_packet_reset_are_counted(model):
+    # A stray beat just before the reset and two that move after the pin
+    # falls are all counted, and the reset keeps the count.
+    settle(model)
+    model.beat(0, False, True, False, 0, 0xFF, 0)
+    model.pkt_reset_beat(1, False, False, False, 0, 0xFF, 0)
+    model.pkt_reset_beat(2, False, True, False, 0, 0xFF, 0)
+    model.pkt_reset(settled={0, 1, 2})
+    assert model.drops == 3
+    configure(model, 0, [ac.status_read()])
+    assert readbacks(model, 0)[-1]["data"] == 3 and model.entries[-1][3] == ac.DATA_UNKNOWN_MASK
+    model.drain()
+    model.idle(ac.DROP_SETTLE_CYCLES)
+    configure(model, 0, [ac.status_read()])
+    assert readbacks(model, 0)[-1]["data"] == 3 and model.entries[-1][3] == ac.FULL_MASK
+
+
+def test_packet_reset_refuses_a_moving_beat_that_would_be_written(model):
+    with pytest.raises(ac.OrderHazard):
+        model.pkt_reset_beat(0, True, False, False, 5, 0xFF, 0)
+    model.beat(1, True, False, False, 5, 0xFF, 0)
+    with pytest.raises(ac.OrderHazard):
+        model.pkt_reset_beat(1, False, True, False, 5, 0xFF, 0)
+    with pytest.raises(ac.OrderHazard):
+        model.pkt_reset_beat(3, True, True, True, 0, 0xFF, 0)
+    assert model.drops == 0
+
+
 def test_end_record_on_a_last_byte_without_a_hit(model):
     send(model, 0, b"spanning..", 30)
     send(model, 0, b"\x00", 31)

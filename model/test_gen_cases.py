@@ -488,7 +488,7 @@ def test_pkt_reset_cut_records(generated):
     # record of a packet sent after the reset.
     words = hex_lines(generated / "pkt_reset" / "stimulus.hex")
     entries = hex_lines(generated / "pkt_reset" / "expected.hex")[:-1]
-    assert sum(1 for word in words if word >> 124 == gen_cases.OP_PKT_RESET) == 3
+    assert sum(1 for word in words if word >> 124 == gen_cases.OP_PKT_RESET) == 20
     cuts = {lane: [(fields["context"], fields["offset"]) for fields in match_entries(entries, lane)
                    if not fields["count"] and fields["literal"] == ac.END_CUT] for lane in range(ac.LANES)}
     assert [context for context, _ in cuts[0]] == [132, 140, 151] and cuts[0][1:] == [(140, 15), (151, 7)]
@@ -496,6 +496,30 @@ def test_pkt_reset_cut_records(generated):
     lane0 = [entry & 0xFFFFFFFF for entry in entries if (entry >> 64) & 3 == 0]
     cut = lane0.index(ac.end_record(151, 7, cut=True))
     assert [record >> 31 for record in lane0[cut - 16:cut + 3]] == [0] * 16 + [0, 1, 1]
+
+
+def test_pkt_reset_counts_drops_across_the_fall(generated):
+    # After the first three resets, every packet reset follows a stray beat
+    # (not first, on a lane with no open packet) that moves at the edge just
+    # before the pin falls 100 to 600 ps later. The last two also take two
+    # stray beats after the fall, behind nine more. Each status read after
+    # them counts every drop: one more for each single drop, 12 for each
+    # stream, in every lane that reads.
+    words = hex_lines(generated / "pkt_reset" / "stimulus.hex")
+    entries = hex_lines(generated / "pkt_reset" / "expected.hex")[:-1]
+    resets = [index for index, word in enumerate(words) if word >> 124 == gen_cases.OP_PKT_RESET][3:]
+    assert [(words[index] >> 32) & 0xFFFF for index in resets] == [100] * 5 + [350] * 5 + [600] * 5 + [100, 600]
+    moving = [(words[index] >> 48) & 0xF for index in resets]
+    assert moving == [0] * 15 + [2, 2]
+    assert all(words[index] & 0xFFFFFFFF == (6 if count == 0 else 40) for index, count in zip(resets, moving))
+    for index, count in zip(resets, moving):
+        strays = words[index - (10 if count else 1):index] + words[index + 1:index + 1 + count]
+        assert all(word >> 124 == gen_cases.OP_BEAT and not (word >> 121) & 1 for word in strays)
+    assert words[resets[-1] + 3] >> 124 == gen_cases.OP_BEAT
+    drops = readback_values(entries, 0, ac.SOURCE_STATUS, ac.STATUS_INGRESS_DROPS)
+    assert [later - earlier for earlier, later in zip(drops[-18:], drops[-17:])] == [1] * 15 + [12, 12]
+    for lane in (1, 2):
+        assert readback_values(entries, lane, ac.SOURCE_STATUS, ac.STATUS_INGRESS_DROPS)[-2:] == drops[-2:]
 
 
 def test_core_reset_cut_packet_sends_no_end_record(generated):
