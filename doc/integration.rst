@@ -512,18 +512,15 @@ port budgets below do not hold.
 
 The kit's clock gate (``ICGx1_ASAP7_75t_R``) has three arcs from ``CLK``
 to ``GCLK``: one without a condition for both edges, and two falling arcs
-with ``when`` conditions, the second ``ENA+(!ENA*SE)``. In shift mode
-``scan_en`` is held at 1 by case analysis and reaches every gate's ``SE``,
-so that condition is constant true, and OpenSTA then disables the
-unconditional arc. Only a falling edge passes the gate, and in 1.0's
-sessions 5,760 ``core_clk`` and 1,992 ``pkt_clk`` registers had no
-arrival in shift mode (for example ``g_lane[0].u_fifo/g_entry[0].u_gate``,
-whose registers had a rising arrival of -INF). Sign-off times them. The
-views' sessions therefore read copies of the sequential libraries with
-the conditions taken off the clock gates' arcs (views_mend_liberty.py),
-and every register of both clocks has an arrival in both modes. The RTL
-and the sign-off SDC are unchanged. Note that ``scan_en`` itself is held
-by case analysis in both modes, so no view times it.
+with ``when`` conditions, the second ``ENA+(!ENA*SE)``. Where that
+condition is held true by constants, OpenSTA disables the unconditional
+arc and only a falling edge passes the gate. Release 1.0's shift SDC held
+``scan_en`` at 1, and its views left 5,760 ``core_clk`` and 1,992
+``pkt_clk`` registers without an arrival. The views' sessions read copies
+of the sequential libraries with the conditions taken off the clock gates'
+arcs (views_mend_liberty.py), so every register of both clocks has an
+arrival in both modes whatever the constants. Sign-off times them with the
+kit's libraries.
 
 Resets
 ------
@@ -624,8 +621,13 @@ Scan
 
 Every flop is a rising-edge scan flop (``SDFH``) on one of 16 chains.
 ``scan_en`` is shared by all chains and must be low in functional
-operation. In shift mode both clocks run at 10 ns and ``scan_en`` is held
-high.
+operation. In shift mode both clocks run at 10 ns, and ``scan_en`` is
+timed against both with the scan budget (5 ns max, 0 min) to every scan
+flop's ``SE`` and every clock gate's test enable, for setup and hold at
+SS and FF. The shift models carry its setup and hold arcs. It reaches its
+11,163 pins through the port's input buffer and a tree of three levels
+(scan_enable_tree.tcl), each leaf buffer driving at most 32 pins that lie
+together.
 
 .. list-table:: Chains of clean-1, the same as full-4's (our scan chain check on the final database)
    :header-rows: 1
