@@ -264,7 +264,8 @@ dict for {iterm root} $roots {
 # 3 to 14 ps at global route, while the paths from the same registers to out_valid and out_record have hundreds of
 # ps to spare. The egress registers of each lane (those that capture out_ready or drive out_valid and out_record) are
 # therefore aimed CTS_EGRESS_LATE after the mean, well inside the port skew limit: their pins on each leaf get delay
-# buffers of their own, one for each step of delay that they lack.
+# buffers of their own, a stage at a time. A leaf stage adds about 37 ps, more than a root's step, so each stage is
+# measured and taken out again when it leaves the registers further from their aim than they were.
 set core_pins {}
 dict for {iterm root} $roots {
     lassign $root clock pins
@@ -273,6 +274,22 @@ dict for {iterm root} $roots {
     }
 }
 set core_mean [mean_arrival $core_pins]
+
+proc remove_delay {name} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
 set egress_index 0
 for {set lane 0} {[llength [get_ports -quiet "out_ready\[$lane\]"]]} {incr lane} {
@@ -292,16 +309,19 @@ for {set lane 0} {[llength [get_ports -quiet "out_ready\[$lane\]"]]} {incr lane}
     # names and net order, so that two builds routed differently.
     set named [lsort -unique -dictionary -index 0 [lmap pin $pins {list [get_full_name $pin] $pin}]]
     set pins [lmap entry $named {lindex $entry 1}]
-    set early [expr {$core_mean + $::env(CTS_EGRESS_LATE) - [mean_arrival $pins]}]
-    set stages [expr {max(0, round($early / $::env(CTS_DELAY_STEP)))}]
+    set aim [expr {$core_mean + $::env(CTS_EGRESS_LATE)}]
+    set offset [expr {[mean_arrival $pins] - $aim}]
+    set short [expr {-$offset}]
 
     # egress clock pins by leaf net
     set leaves {}
     foreach pin $pins {
         dict lappend leaves [get_nets -of_objects $pin] $pin
     }
-    for {set stage 0} {$stage < $stages} {incr stage} {
+    set stages 0
+    while {$offset < 0} {
         set next {}
+        set inserted {}
         dict for {leaf loads} $leaves {
             incr egress_index
             set sum_x 0
@@ -317,13 +337,28 @@ for {set lane 0} {[llength [get_ports -quiet "out_ready\[$lane\]"]]} {incr lane}
                 -location [list $x $y] -buffer_name clock_egress_delay$egress_index -net_name clock_egress_net$egress_index
             set net [get_nets -of_objects [lindex $loads 0]]
             [sta::sta_to_db_net $net] setSigType CLOCK
+            foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend inserted [[$iterm getInst] getName]
+                }
+            }
             dict set next $net $loads
         }
+        estimate_parasitics -placement
+        set measured [expr {[mean_arrival $pins] - $aim}]
+        if {abs($measured) >= abs($offset)} {
+            foreach name $inserted {
+                remove_delay $name
+            }
+            estimate_parasitics -placement
+            break
+        }
+        set offset $measured
         set leaves $next
+        incr stages
     }
-    estimate_parasitics -placement
     utl::info FLW 960 [format "egress lane %d: %d registers %.1f ps short of their aim, %d delay stages on %d leaves, now %+.1f ps from the core_clk mean" \
-        $lane [llength $pins] $early $stages [dict size $leaves] [expr {[mean_arrival $pins] - $core_mean}]]
+        $lane [llength $pins] $short $stages [dict size $leaves] [expr {[mean_arrival $pins] - $core_mean}]]
 }
 
 # CONSTRAINTS AFTER THE TREE

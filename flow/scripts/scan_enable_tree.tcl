@@ -115,5 +115,5 @@ foreach item $items {
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     $iterm connect $root
 }
-utl::info FLW 960 "scan_en: [llength $old_buffers] placement buffers removed, [llength $sinks] pins under\
+utl::info FLW 905 "scan_en: [llength $old_buffers] placement buffers removed, [llength $sinks] pins under\
     $buffers buffers in $level levels"
