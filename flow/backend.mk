@@ -54,7 +54,8 @@ PNR_CTS_INPUTS = $(PNR_STAMPS)/import.hash flow/scripts/cts_trunk.tcl flow/scrip
 	$(wildcard flow/constraints/*.sdc) /opt/signoff/sdc.tcl
 PNR_GRT_INPUTS = $(PNR_STAMPS)/cts.hash flow/scripts/route_layers.tcl flow/scripts/grt_repair.tcl
 PNR_ROUTE_INPUTS = $(PNR_STAMPS)/grt.hash
-PNR_ROUTE_REPAIR_INPUTS = $(PNR_STAMPS)/route.hash flow/scripts/route_extract.tcl flow/scripts/route_repair.tcl \
+PNR_ROUTE_REPAIR_INPUTS = $(PNR_STAMPS)/route.hash flow/scripts/route_names.tcl flow/scripts/route_extract.tcl \
+	flow/scripts/route_repair.tcl \
 	flow/scripts/route_layers.tcl \
 	$(wildcard flow/constraints/*.sdc) /opt/signoff/sdc.tcl
 PNR_FINAL_INPUTS = $(PNR_STAMPS)/route_repair.hash
@@ -115,9 +116,11 @@ $(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.hash
 	$(PNR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# The repair reads the filled database of the route stage and writes 5_route.odb again, so it can run again.
+# The repair reads the filled database of the route stage and writes 5_route.odb again, so it can run again. Nets
+# named like an instance are renamed first (route_names.tcl).
 $(PNR_STAMPS)/route_repair.done: $(PNR_STAMPS)/route_repair.hash
 	rm -f $@
+	$(PNR_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_names.tcl) RUN_LOG_NAME_STEM=5_4_route_names
 	$(PNR_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_extract.tcl) RUN_LOG_NAME_STEM=5_4_route_extract
 	$(PNR_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair \
 		$(PNR_ROUTE_REPAIR)

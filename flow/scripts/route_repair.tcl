@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/5_3_named.odb
 set block [ord::get_db_block]
 
 proc timing_summary {label} {
