@@ -30,6 +30,12 @@ reason = "scan flops are swapped in and stitched into chains after placement"
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["in_valid", "in_data", "in_keep", "in_sop", "in_eop", "in_lane", "in_context", "in_config", "out_ready"]
+reason = "ingress and egress inputs in shift mode, which gives them no budget: scan_en is high there, so every register that they reach takes its scan input; the search holds scan_en at 0"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_fifo.write_gray_q", "g_lane[*].u_fifo.write_count_q", "g_lane[*].u_fifo.read_gray_q", "g_lane[*].u_fifo.read_count_q", "u_demux.drop_gray_q", "drop_gray"]
 reason = "Gray-coded FIFO pointers and ingress drop count; synthesis shares each pointer's top bit with its binary count"
