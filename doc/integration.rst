@@ -2,23 +2,22 @@ Literal match slice: integration notes
 ======================================
 
 ``match_slice`` is a flat hard block on ASAP7, 316.224 x 82.08 um, with
-57,523 placed standard cells and 13 fakeram macros inside. It has two
+57,714 placed standard cells and 13 fakeram macros inside. It has two
 asynchronous clocks, two asynchronous resets, 16 scan chains and one
 supply pair. These notes give what the top needs to place, connect and
 time it. It comes in two revisions with the same ports and pins (see
 Revisions and views, and The ECO revision); both are signed off.
 
-The base's figures come from run clean-1, its run of record (``make
-signoff`` on a clean clone of commit 1e7328f, RTL 810858b), whose whole
-sign-off run gave SIGNOFF PASS; runs release-1 to release-3 gave the same
-figures on the same database. The ECO revision's come from run release-3
+The base's figures come from run record-4 (runs/record_4.rst), ``make
+signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build
+folder. Its final database was built at commit 3c18124 (RTL e587c60), and
+the base's ``--release`` sign-off of that database at commit 3d894a4 gave
+SIGNOFF PASS. The base's views were written from the same database and
+read back in record-4. The ECO revision's figures come from run release-3
 (``make signoff`` on commit 68fd01c), on the database that ``make eco``
-built in run release-2. The base's views were written from clean-1's
-final database by ``make views-base`` in run release-1 and read back
-again, with the port hold report, by ``make views`` in release-2; the ECO
-revision's were written and read in release-2. Release-3 found every view
-up to date. A figure that names full-4 comes from an earlier signed-off
-pass of the base.
+built in run release-2, and its views were written and read in release-2
+(up to date in release-3). A figure that names full-3, full-4 or clean-1
+comes from an earlier signed-off pass of the base.
 
 Revisions and views
 -------------------
@@ -262,8 +261,8 @@ session byte for byte. Without a SPEF the tables do not move. The target
 fails if the mended model differs from the fresh one or if the trap no
 longer shows.
 
-The tables now lie 0.2 to 2.9 ps below the flat latest arrival without
-derates. The model holds each output net as a pin capacitance, so it keeps
+With the fix, dev-2's tables lie 0.2 to 2.9 ps below the flat latest
+arrival without derates. The model holds each output net as a pin capacitance, so it keeps
 the wire's load but not its resistance. The worst arc, ``scan_out[8]``,
 has 8.7 fF of wire on its output net, and flat timing gives that wire
 11.5 ps of delay at func SS. These arcs miss the 1 ps tolerance: 19
@@ -285,10 +284,10 @@ The top reads the model as the block's library for the corner and the hold
 model as its min library (``read_liberty -min``, or ``-liberty_min`` of
 ``define_scene``).
 
-Against the flat earliest arrival without derates, the hold models are
-0.2 to 2.9 ps early, which is pessimistic for hold. They move the tables by
-up to 308.9 ps at SS and 158.2 ps at FF. Note that they share the model's
-load dependence, which follows the latest path's driver.
+On dev-2's views the hold models were 0.2 to 2.9 ps early against the flat
+earliest arrival without derates, which is pessimistic for hold, and they
+moved the tables by up to 308.9 ps at SS and 158.2 ps at FF. Note that they
+share the model's load dependence, which follows the latest path's driver.
 
 Margins for the top
 ^^^^^^^^^^^^^^^^^^^
@@ -339,7 +338,8 @@ within 2.9 ps of flat timing without derates at every arc (latest output
 -2.85 ps at SS, earliest -1.41 ps; setup and hold arcs 0.00 ps), and with
 derates its worst differences are +44.3 / +23.8 ps (input setup, SS /
 FF), +40.5 / +21.8 ps (input hold), -52.6 / -27.4 ps (latest output) and
-+41.1 / +21.6 ps (earliest output), as in record-2.
++41.1 / +21.6 ps (earliest output), as in record-2. Neither the
+correlation nor the trial top has been run again on record-4's views.
 
 Outline and pins
 ----------------
@@ -352,7 +352,7 @@ each pin next to its logic, so the bits of a bus are not in index order
 along the edge. The scan pins follow their cells (see Scan). Exact centres
 are in pins.txt.
 
-.. list-table:: Pins of clean-1 (the same as full-3's and full-4's), position along the edge from the south-west corner
+.. list-table:: Pins of record-4, position along the edge from the south-west corner
    :header-rows: 1
 
    * - Ports
@@ -362,36 +362,36 @@ are in pins.txt.
    * - ``core_clk``, ``pkt_clk``, ``scan_en``, ``core_rst_n``
      - west
      - M4
-     - y = 78.828, 79.404, 79.308, 75.180
+     - y = 79.116, 79.212, 78.924, 79.404
    * - ``pkt_rst_n``
      - west
      - M4
-     - y = 72.204
+     - y = 79.500
    * - ``scan_in[15:0]``
      - west
      - M4
-     - y = 4.812 to 79.212
+     - y = 4.716 to 77.964
    * - ``scan_out[15:0]``
      - west
      - M4
-     - y = 12.204 to 77.580
+     - y = 10.476 to 79.308
    * - ``in_*`` (ingress, with ``in_ready``)
      - north
      - M5
-     - x = 107.916 to 184.620
+     - x = 107.820 to 192.684
    * - Lane 0: ``out_record[63:0]``, ``out_valid[1:0]``, ``out_ready[0]``
      - south
      - M5
-     - x = 22.572 to 33.708 (``out_record[63]`` at 71.148), 72.012 and
-       28.908, 93.996
+     - x = 22.956 to 33.420 (``out_record[63]`` at 71.628), 72.204 and
+       28.524, 94.188
    * - Lane 1: ``out_record[127:64]``, ``out_valid[3:2]``, ``out_ready[1]``
      - south
      - M5
-     - x = 196.812 to 206.316, 202.092 and 202.764, 200.844
+     - x = 197.676 to 206.412, 201.804 and 202.476, 202.668
    * - Lane 2: ``out_record[191:128]``, ``out_valid[5:4]``, ``out_ready[2]``
      - south
      - M5
-     - x = 286.668 to 294.540, 255.852 and 288.300, 253.260
+     - x = 286.284 to 294.444, 256.812 and 286.188, 253.836
 
 The payload buffer should sit north of the block and the rule evaluator
 south of it, with each lane's egress below that lane.
@@ -413,17 +413,17 @@ of the top's grid down to those pins adds to the block's own:
    :header-rows: 1
 
    * - Rail
-     - Block's own drop (clean-1)
+     - Block's own drop (record-4)
      - Left for the top
    * - ``VDD``
-     - 0.72% (5.0 mV)
-     - 2.28%
+     - 0.70% (4.9 mV)
+     - 2.30%
    * - ``VSS``
-     - 1.10% (7.7 mV)
-     - 1.90%
+     - 1.56% (10.9 mV)
+     - 1.44%
 
-The block drew 91.6 mW on the bench workload at 888.8 ps, 78.3 mW of it
-the macros' stated power (sign-off, clean-1).
+The block drew 91.7 mW on the bench workload at 888.8 ps, 78.3 mW of it
+the macros' stated power (sign-off, record-4).
 
 Clocks
 ------
@@ -449,10 +449,12 @@ the block, so the top needs no relation between them. Both are rising-edge
 clocks with their own trees, built as a trunk and arms from the west pin.
 Each fakeram macro has a clock leaf buffer of its own beside its clock pin.
 The egress registers of each lane (those that capture ``out_ready`` or
-drive ``out_valid`` and ``out_record``) get a delay stage aimed at 15 ps
-after the ``core_clk`` mean, because the ``out_ready`` paths are the
-block's shortest. The ``core_clk`` port registers therefore arrive after
-the mean.
+drive ``out_valid`` and ``out_record``) are aimed at 15 ps after the
+``core_clk`` mean, because the ``out_ready`` paths are the block's
+shortest. The clock tree step gives a lane a delay stage only where the
+stage brings its registers nearer that aim (in record-4 lanes 0 and 2 have
+one, lane 1 none). At SS the ``core_clk`` port registers therefore arrive
+after the mean.
 
 Insertion delay is counted from the clock edge at the port (driven by a
 BUFx4 as in the sign-off SDC) to each register's clock pin. A register's
@@ -461,7 +463,7 @@ are those that capture an input or launch an output of the mode's timed
 ports. Their offset is measured from the mean of all the clock's
 registers, because the port budgets count from that mean.
 
-.. list-table:: Func mode, clean-1 (clocks_func_SS.txt, clocks_func_FF.txt)
+.. list-table:: Func mode, record-4 (clocks_func_SS.txt, clocks_func_FF.txt)
    :header-rows: 1
 
    * - Clock, corner
@@ -473,39 +475,39 @@ registers, because the port budgets count from that mean.
      - Furthest from mean (ps)
    * - ``core_clk``, SS
      - 8,797
-     - 608.8
-     - 539.9 to 692.3
+     - 608.0
+     - 534.2 to 732.6
      - 321
-     - 606.8 to 649.4
-     - 40.6
+     - 611.1 to 635.9
+     - 27.9
    * - ``core_clk``, FF
      - 8,797
      - 335.1
-     - 298.9 to 384.4
+     - 297.3 to 406.6
      - 321
-     - 336.6 to 353.8
-     - 18.7
+     - 332.2 to 351.9
+     - 16.7
    * - ``pkt_clk``, SS
      - 2,163
-     - 512.3
-     - 462.5 to 561.7
+     - 513.9
+     - 464.8 to 566.2
      - 148
-     - 494.1 to 528.5
-     - 18.1
+     - 500.4 to 527.9
+     - 14.0
    * - ``pkt_clk``, FF
      - 2,163
-     - 281.3
-     - 250.4 to 310.8
+     - 283.7
+     - 255.6 to 313.7
      - 148
-     - 267.2 to 291.3
-     - 14.0
+     - 273.6 to 292.1
+     - 10.1
 
 The sign-off limit on the port registers' offset is 5% of the period,
 44.4 ps for ``core_clk`` and 62.5 ps for ``pkt_clk``. Sign-off read
-40.6 ps for ``core_clk`` and 18.1 ps for ``pkt_clk`` at SS (clean-1), on the
-same registers as the table. ``core_clk`` has the least room of the
-block's sign-off figures; it grew from 36.1 ps in full-3 to 40.4 ps in
-full-4, and the cause was not traced. The top's tree must
+27.9 ps for ``core_clk`` and 14.0 ps for ``pkt_clk`` at SS (record-4), on the
+same registers as the table. Earlier layouts came nearer the ``core_clk``
+limit (36.1 ps in full-3, 40.4 ps in full-4, 40.6 ps in clean-1), and the
+cause of that growth was not traced. The top's tree must
 deliver each clock to the block's pin earlier than to its own registers
 that talk to the block, by the block's mean latency in the table, or the
 port budgets below do not hold.
@@ -606,12 +608,12 @@ ignored and have no hold check there.
 Hold at the ports is thin at FF. The views' read check times the netlist
 with each corner's SPEF in each mode's SDC and names the worst hold path
 from a data input and the worst into an output (read_check.log, base
-views of run release-2; at FF see the notes on the SDC view). In func
-the worst input path is +11.5 ps at FF
-(+18.7 ps at SS) from ``out_ready[2]`` into the lane 2 queue; in shift it
-is +2.8 ps at FF (+32.6 ps at SS) from ``scan_in[13]`` into the first flop
-of its chain. The outputs hold by 65.1 ps and more at FF in func
-(``out_record[18]``) and by 52.4 ps in shift (``scan_out[4]``).
+views of run record-4; at FF see the notes on the SDC view). In func
+the worst input path is +8.2 ps at FF (+15.8 ps at SS) from
+``out_ready[1]`` into the lane 1 queue. In shift it is +10.3 ps at FF from
+``scan_in[0]`` (+39.8 ps at SS from ``scan_in[15]``) into the first flop
+of its chain. The outputs hold by 59.8 ps and more at FF in func
+(``out_record[77]``) and by 65.8 ps in shift (``scan_out[7]``).
 The models' hold arcs assume no driver, so the top's own timing
 with its real drivers decides these paths, and a driver with a faster edge
 than a BUFx4 needs hold margin at the top.
@@ -629,7 +631,7 @@ SS and FF. The shift models carry its setup and hold arcs. It reaches its
 (scan_enable_tree.tcl), each leaf buffer driving at most 32 pins that lie
 together.
 
-.. list-table:: Chains of clean-1, the same as full-4's (our scan chain check on the final database)
+.. list-table:: Chains of record-4 (our scan chain check on the final database)
    :header-rows: 1
 
    * - Chains
@@ -639,7 +641,7 @@ together.
    * - 0 to 12
      - ``scan_in[12:0]``, ``scan_out[12:0]``
      - ``core_clk``
-     - 672 to 682 (8,784 in all)
+     - 671 to 687 (8,784 in all)
    * - 13 to 15
      - ``scan_in[15:13]``, ``scan_out[15:13]``
      - ``pkt_clk``
@@ -939,10 +941,10 @@ Open items
 * The trial top places and routes the abstract and merges the GDS, but
   it does not time the slices in the top, and no DRC or LVS deck has run
   on its GDS.
-* The figures of these notes are 1.0's, but for the model correlation
-  (record-3's and dev-2's, where the Model correlation section says so),
-  the paragraphs on record-3 under "The ECO revision" and the trial top
-  where it names record-2 or record-3.
+* The base's figures are record-4's, and the ECO revision's are still
+  release-3's, from an ECO of clean-1's base. The model correlation and the
+  trial top were last run on record-3's views (dev-2's for the tables of
+  Model correlation).
 * The ECO's route holds the untouched nets as special nets and mirrors
   their M2 and M3 metal as obstructions; obstructions are rectangles, so
   the router can raise false markers against them, which the check of
@@ -950,4 +952,4 @@ Open items
   Merging each held net's shapes before mirroring them is not done.
 * The models hold no derate, and the top must add the margins of Model
   correlation. Their clock-to-output tables leave out the output wires'
-  resistance (up to 2.9 ps early at SS).
+  resistance (up to 2.9 ps early at SS in dev-2 and record-3).
