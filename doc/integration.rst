@@ -6,7 +6,9 @@ Literal match slice: integration notes
 asynchronous clocks, two asynchronous resets, 16 scan chains and one
 supply pair. These notes give what the top needs to place, connect and
 time it. It comes in two revisions with the same ports and pins (see
-Revisions and views, and The ECO revision); both are signed off.
+Revisions and views, and The ECO revision). The base is signed off in run
+record-4, and the ECO revision was last signed off in run release-3, as an
+ECO of an earlier base (see The ECO revision).
 
 The base's figures come from run record-4 (runs/record_4.rst), ``make
 signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build
@@ -262,8 +264,8 @@ fails if the mended model differs from the fresh one or if the trap no
 longer shows.
 
 With the fix, dev-2's tables lie 0.2 to 2.9 ps below the flat latest
-arrival without derates. The model holds each output net as a pin capacitance, so it keeps
-the wire's load but not its resistance. The worst arc, ``scan_out[8]``,
+arrival without derates. The model holds each output net as a pin
+capacitance, so it keeps the wire's load but not its resistance. The worst arc, ``scan_out[8]``,
 has 8.7 fF of wire on its output net, and flat timing gives that wire
 11.5 ps of delay at func SS. These arcs miss the 1 ps tolerance: 19
 latest and 13 earliest arrivals at func SS, 16 at func FF, 25 at shift SS
@@ -723,17 +725,27 @@ database). It differs in cells and timing only:
   given another threshold voltage in place (to LVT or SLVT) for
   transition and setup; no cell moved. eco/changes.csv lists each with
   its master, place and reason. It has 57,653 standard cells and
-  8,796.0 um2 against the base's 57,523 and 8,783.2 um2.
+  8,796.0 um2 against its base's 57,523 and 8,783.2 um2 (release-2,
+  clean-1).
 * It is timed with 10 ps hold uncertainty on both clocks in both modes
   and a 100 ps transition limit on every net (eco/targets.sdc, read after
   each mode's SDC by its sign-off and its views). Its SDC views carry
   both.
 
+The ECO revision of these notes is release-2's, made from clean-1's base,
+so its pins and clock tree are clean-1's and not those of record-4's base
+(see Outline and pins, and Clocks). Record-4 made the ECO again from its
+own base, and that revision failed its ``--release`` sign-off in the
+slack, electrical and record checks. Setup at func SS was -6.0 ps (30
+endpoints, from ``out_ready[1]`` into the lane 1 queue), and the
+transition at ``clock_macro_buffer8/A`` was 107.6 ps at SS against the
+100 ps limit of eco/targets.sdc.
+
 .. list-table:: Sign-off figures of the ECO revision, run release-3 (release-2's ECO database)
    :header-rows: 1
 
    * - Figure
-     - Base
+     - Base (clean-1)
      - ECO revision
    * - Setup, func at SS
      - +11.8 ps
@@ -941,10 +953,10 @@ Open items
 * The trial top places and routes the abstract and merges the GDS, but
   it does not time the slices in the top, and no DRC or LVS deck has run
   on its GDS.
-* The base's figures are record-4's, and the ECO revision's are still
-  release-3's, from an ECO of clean-1's base. The model correlation and the
-  trial top were last run on record-3's views (dev-2's for the tables of
-  Model correlation).
+* No ECO revision of record-4's base is signed off (see The ECO
+  revision), so the ECO figures of these notes are still release-3's. The
+  model correlation and the trial top were last run on record-3's views
+  (dev-2's for the tables of Model correlation).
 * The ECO's route holds the untouched nets as special nets and mirrors
   their M2 and M3 metal as obstructions; obstructions are rectangles, so
   the router can raise false markers against them, which the check of
