@@ -296,8 +296,9 @@ Margins for the top
 
 Neither model holds the sign-off derates (5% on cells and nets, 10% on the
 fakeram macros), and every arc misses against the derated flat timing. The
-top must add these margins at each corner, which are the derated column
-of the table above (ea63871) rounded up to 0.1 ps, or time the block flat:
+top must add these margins at each corner, or time the block flat. They
+are the worst derated differences of record-4's base views over both
+modes (below), rounded up to 0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -307,24 +308,25 @@ of the table above (ea63871) rounded up to 0.1 ps, or time the block flat:
      - Margin at FF (ps)
      - Applies to
    * - Input setup
-     - 44.3
-     - 23.8
+     - 51.7
+     - 29.1
      - the block's setup arcs
    * - Input hold
-     - 40.7
-     - 21.8
+     - 46.5
+     - 25.4
      - the block's hold arcs
    * - Clock-to-output, latest
-     - 54.0
-     - 28.0
+     - 56.5
+     - 29.6
      - the model's clock-to-output, for the top's setup
    * - Clock-to-output, earliest
-     - 44.4
-     - 23.7
+     - 45.2
+     - 24.5
      - the hold model's clock-to-output, for the top's hold
 
-The latest arrival's margin grew with the fix, from 38.0 to 54.0 ps at SS,
-because the tables' old offset had hidden part of the missing derate. The
+On dev-2's views the latest arrival's margin grew with the offset fix,
+from 38.0 to 54.0 ps at SS, because the tables' old offset had hidden part
+of the missing derate. The
 hold false paths to the scan outputs in func mode (16 arcs), and to the
 ingress and egress outputs in shift mode (201 arcs), have no counterpart
 in the models, which keep a clock-to-output arc for each.
@@ -333,15 +335,47 @@ in the models, which keep a clock-to-output arc for each.
 model by 1.2 and must find it as a miss against the flat timing without
 derates.
 
-Record-3 (runs/record_3.rst), release 1.1's run of record, correlated
-both revisions' views after its ``make signoff``. The base's figures
-repeat record-2's and dev-2's to 0.01 ps; the ECO revision's models are
-within 2.9 ps of flat timing without derates at every arc (latest output
--2.85 ps at SS, earliest -1.41 ps; setup and hold arcs 0.00 ps), and with
-derates its worst differences are +44.3 / +23.8 ps (input setup, SS /
-FF), +40.5 / +21.8 ps (input hold), -52.6 / -27.4 ps (latest output) and
-+41.1 / +21.6 ps (earliest output), as in record-2. Neither the
-correlation nor the trial top has been run again on record-4's views.
+Record-4 (runs/record_4.rst) correlated the base's views (``make -j 2
+views-correlate-base``). Worst difference per arc kind, in ps (underated
+flat / derated flat):
+
+.. list-table:: Base views of record-4, model less flat
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Clock-to-output, latest
+     - Clock-to-output, earliest
+   * - func SS
+     - 0.00 / +45.61
+     - 0.00 / +38.75
+     - -3.79 / -56.46
+     - -1.48 / +42.56
+   * - func FF
+     - 0.00 / +23.85
+     - 0.00 / +21.74
+     - -5.61 / -29.54
+     - -1.25 / +22.17
+   * - shift SS
+     - 0.00 / +51.63
+     - 0.00 / +46.48
+     - -3.79 / -56.46
+     - -3.79 / +45.20
+   * - shift FF
+     - 0.00 / +29.05
+     - 0.00 / +25.38
+     - -5.61 / -29.54
+     - -5.61 / +24.42
+
+The shift models now hold ``scan_en``'s setup and hold against both
+clocks (111 setup and 18 hold arcs, against 109 and 16 before), and its
+path through the buffer tree gives the largest derated differences of
+the inputs. Underated, 23 arcs at func SS, 19 at func FF, 22 at shift SS
+and 20 at shift FF miss the 1 ps tolerance, every one an output arc,
+for the wire resistance that the models leave out. The ECO revision's
+views of record-4 were not correlated, and the trial top was not run on
+record-4's views.
 
 Outline and pins
 ----------------

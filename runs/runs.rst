@@ -362,3 +362,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - base 57,523; ECO 57,646 (123 added, 10 moved by the route)
      - base 8,783.2; ECO 8,795.7
      - record_3.rst
+   * - record-4 (drop counter and ``scan_en`` timing)
+     - ``make signoff SIGNOFF_FLAGS=--release`` in /work/rec4, four starts from e587c60 to 3c18124, each keeping unchanged stages; base ``--release`` SIGNOFF PASS in a run of its own at 3d894a4; ECO revision SIGNOFF FAIL (setup -6.0 ps at SS on ``out_ready[1]``, one clock-tree pin at 107.6 ps)
+     - e587c60
+     - base +9.5, ECO -6.0 at SS (func)
+     - base 0; ECO -66.3 (30 endpoints)
+     - base +5.7 at FF; ECO +4.9 at FF
+     - 0
+     - base 0; ECO 0 (sign-off routing and drc pass)
+     - base 57,714; ECO 57,833
+     - base 8,819.0; ECO 8,831.7
+     - record_4.rst
