@@ -39,8 +39,8 @@ VIEWS_STEPS := gds layout $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS
 
 # MENDED LIBRARIES
 # Every session reads the kit's sequential libraries from copies whose clock gates pass a rising edge when their
-# enable or test enable is held at 1, as in shift mode (see views_mend_liberty.py). Sign-off times those registers
-# too, and without the copies the shift views would leave them out.
+# enable or test enable is held at 1 by constants (see views_mend_liberty.py). Sign-off times those registers too,
+# and without the copies a view of such a mode would leave them out.
 VIEWS_LIBERTY := $(VIEWS_WORK)/liberty
 VIEWS_SEQ_LIBS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_220123.lib))
 
