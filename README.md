@@ -306,10 +306,8 @@ without timing-driven mode together with its constraint, layout and
 floorplan checks (and the floorplan check on its planted bad settings), and
 `signoff run --early` on the placed database. `.ci/run` installs what it
 uses and calls it. On a clean clone with an empty HOME it passed in
-483 s at cf0f6df, at nice 19 beside record-4's detailed route on 14
-threads. Later commits change the sign-off configurations, flow stages
-from the route repair on, documents and run records, none of which CI
-runs.
+490 s at a8a2b38 (and in 483 s at cf0f6df, at nice 19 beside record-4's
+detailed route). Later commits change documents and comments only.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base to
 GDS, its whole `signoff run` and our checks of it (`make checks
