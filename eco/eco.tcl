@@ -21,20 +21,20 @@ proc timing_summary {label} {
         [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
 }
 
-# CONSTRAINTS
-# The flow's constraints and the ECO's targets on top. They go out as the variant's SDC, which the final report reads.
+# PARASITICS AND CONSTRAINTS
+# Sign-off's extraction of the start database. Every net that the repairs touch is estimated again from its
+# placement, and the others keep the extracted values. The SPEF is read ahead of the SDC, because a port delay
+# refers to the register nearest the clock's mean arrival when the SDC is read. Read the other way round, that
+# register came from unextracted arrivals, and run record-4's ECO read out_ready[1] 12.4 ps better than sign-off.
+# The flow's constraints and the ECO's targets on top go out as the variant's SDC, which the final report reads.
+read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_CONSTRAINTS)/flow.sdc
 read_sdc $::env(ECO_TARGETS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# PARASITICS
-# Sign-off's extraction of the start database. Every net that the repairs touch is estimated again from its
-# placement, and the others keep the extracted values.
-read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 est::set_parasitics_src placement
 timing_summary "Start database at the ECO's targets"
 

@@ -23,13 +23,6 @@ proc timing_summary {label} {
         [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
 }
 
-# CONSTRAINTS
-# As in the first round: the flow's constraints with the ECO's targets on top.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_CONSTRAINTS)/flow.sdc
-read_sdc $::env(ECO_TARGETS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
 # FILL
 filler_placement $::env(ECO_FILL_CELLS)
 check_placement
@@ -39,10 +32,17 @@ global_connect
 # The database is written before the extraction: extract_parasitics encodes every wire again and drops the
 # router's patch shapes (DEF RECT; 100,259 of them in clean-1's final database), whose metal the GDS then lacks.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/6_1_eco.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+
+# CONSTRAINTS
+# As in the first round: the flow's constraints with the ECO's targets on top, read after the extraction.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_CONSTRAINTS)/flow.sdc
+read_sdc $::env(ECO_TARGETS_SDC)
 timing_summary "After the ECO, extracted"

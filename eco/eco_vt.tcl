@@ -17,15 +17,15 @@ proc timing_summary {label} {
         [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
 }
 
-# CONSTRAINTS AND PARASITICS
-# As in the first round: the flow's constraints with the ECO's targets on top, and the first round's extraction.
+# PARASITICS AND CONSTRAINTS
+# As in the first round: the first round's extraction, then the flow's constraints with the ECO's targets on top.
+read_spef -corner slow $::env(ECO_VT_SPEF)
+read_spef -corner fast $::env(ECO_VT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_CONSTRAINTS)/flow.sdc
 read_sdc $::env(ECO_TARGETS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef -corner slow $::env(ECO_VT_SPEF)
-read_spef -corner fast $::env(ECO_VT_SPEF)
 timing_summary "Routed ECO database, extracted"
 
 set before {}

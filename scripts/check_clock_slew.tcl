@@ -54,7 +54,8 @@ puts "parasitics $::env(CHECK_SPEF)"
 report_checks -path_delay max -group_path_count 1 > /dev/null
 
 # CLOCK PINS
-# Every input pin on a clock net that ends the tree: register and clock gate clock pins and the macros' clock pins.
+# Every input pin on a clock net: the register, clock gate and macro clock pins, and the inputs of the tree's own
+# buffers and inverters.
 set pins 0
 set over {}
 set worst 0.0
@@ -64,8 +65,7 @@ foreach net [[ord::get_db_block] getNets] {
         continue
     }
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal] || ![regexp {^(SDFH|DFF|ICG)} [$master getName]] && ![$master isBlock]} {
+        if {[$iterm isOutputSignal]} {
             continue
         }
         set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

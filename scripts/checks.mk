@@ -101,6 +101,9 @@ checks-bad: $(CHECKS_DB)
 	$(CHECKS_PYTHON) $(CHECKS_CASES)/weak_macro_clock_drivers.py $(CHECKS_DB) $(CHECKS_BAD)/weak_clock.odb
 	$(call checks_expect_fail,CHECK_DB=$(CHECKS_BAD)/weak_clock.odb CHECK_SPEF=$(CHECKS_SPEF) CHECK_CORNER=FF \
 		CHECK_LIMIT=$(CHECKS_CLOCK_SLEW) $(CHECKS_OPENROAD) scripts/check_clock_slew.tcl,clock_slew,^FAIL  clock transition at FF)
+	$(CHECKS_PYTHON) $(CHECKS_CASES)/weak_clock_buffer_drivers.py $(CHECKS_DB) $(CHECKS_BAD)/weak_clock_buffers.odb
+	$(call checks_expect_fail,CHECK_DB=$(CHECKS_BAD)/weak_clock_buffers.odb CHECK_SPEF=$(CHECKS_SPEF) CHECK_CORNER=FF \
+		CHECK_LIMIT=$(CHECKS_CLOCK_SLEW) $(CHECKS_OPENROAD) scripts/check_clock_slew.tcl,clock_slew_buffers,^FAIL  clock transition at FF)
 	@echo "every check failed on its bad input"
 
 # ECO
