@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_named.odb
+file delete $::env(RESULTS_DIR)/5_4_repair_placed.odb $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
 
 proc timing_summary {label} {
@@ -164,15 +165,22 @@ if {[sta::worst_slack_cmd max] < 0} {
 timing_summary "After repair, touched nets estimated"
 
 # LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move.
+# Unchanged cells are locked, so that only new and resized cells move. These keep two sites free on either side:
+# abutting a queue register, record-5's first clock repeater took the access point of its SE pin (DRT-1231).
 set locked {}
+set placed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
         && [[$inst getMaster] getName] eq [lindex [dict get $before_insts $name] 2]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed [string map {\\ {}} $name]
     }
+}
+if {[llength $placed]} {
+    set_placement_padding -instances [get_cells $placed] -left 2 -right 2
 }
 detailed_placement
 foreach inst $locked {
@@ -216,40 +224,8 @@ proc destroy_wires {names} {
 destroy_wires [dict keys $touched]
 global_route -end_incremental
 
-# DETAILED ROUTE, THEN FILL
-# A pin that loses its access point to a new neighbour stops the router with DRT-1231, on a net that was not
-# touched (seen on full-3, 2 h 40 min into the first run of this stage): that net's wires go too and the router
-# runs again, at most three times.
-set_thread_count $::env(ROUTE_REPAIR_THREADS)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -droute_end_iter 64 -verbose 1]
-set route_log $::env(REPORTS_DIR)/5_4_repair_route.log
-for {set attempt 1} {[catch {tee -file $route_log [list detailed_route {*}$route_args]} error]} {incr attempt} {
-    set names {}
-    set log [open $route_log]
-    foreach line [split [read $log] \n] {
-        if {![string match *DRT-1231* $line]} {
-            continue
-        }
-        foreach word [regexp -all -inline {[^\s(),]+} $line] {
-            if {[set net [$block findNet $word]] ne "NULL"} {
-                lappend names $word
-            } elseif {[set iterm [$block findITerm $word]] ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend names [[$iterm getNet] getName]
-            }
-        }
-    }
-    close $log
-    set names [lsort -unique $names]
-    if {![llength $names] || $attempt >= 3} {
-        error $error
-    }
-    utl::warn FLW 983 "Detailed route stopped on [llength $names] nets without pin access: [join $names {, }];\
-        their wires go too"
-    destroy_wires $names
-}
-check_antennas
-filler_placement $::env(ROUTE_REPAIR_FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# DETAILED ROUTE
+# The detailed route runs in sessions of its own (route_repair_detail.tcl): the router keeps its view of the design
+# from one detailed_route to the next in a session, and the second call after a DRT-1231 stop in record-5 read
+# 1,916 violations after its first pass, where the first call had read none by 20% of it.
+orfs_write_db $::env(RESULTS_DIR)/5_4_repair_placed.odb
