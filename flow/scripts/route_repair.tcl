@@ -165,8 +165,8 @@ if {[sta::worst_slack_cmd max] < 0} {
 timing_summary "After repair, touched nets estimated"
 
 # LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move. These keep two sites free on either side:
-# abutting a queue register, record-5's first clock repeater took the access point of its SE pin (DRT-1231).
+# Unchanged cells are locked, so that only new and resized cells move. These keep two sites free on either side, so
+# that they leave their neighbours' pin access as it was (a new neighbour took a pin's access point on full-3).
 set locked {}
 set placed {}
 foreach inst [$block getInsts] {

@@ -3,9 +3,9 @@ read_db $::env(RESULTS_DIR)/5_4_repair_placed.odb
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
-# A pin that loses its access point to a new neighbour stops the router with DRT-1231, on a net that was not
-# touched (seen on full-3 and record-5). That net's wires go too, the database is written again, and the stage
-# starts another session, at most three in all (flow/backend.mk).
+# A pin without an access point stops the router with DRT-1231, on a net that was not touched: on full-3 beside a
+# new cell, in record-5 on a register 126 um from the only new cell. That net's wires go too, the database is
+# written again, and the stage starts another session, at most three in all (flow/backend.mk).
 set_thread_count $::env(ROUTE_REPAIR_THREADS)
 set route_log $::env(REPORTS_DIR)/5_4_repair_route.log
 set retry $::env(RESULTS_DIR)/5_4_repair_retry
