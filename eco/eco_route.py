@@ -1,4 +1,5 @@
-# The ECO's detailed route, which leaves the wires of every net that the ECO did not touch as they were.
+# The ECO's detailed route, which leaves the wires of every net that the ECO did not touch as they were. The base's
+# route repair routes its own changes with it in the same way.
 #
 # OpenROAD's detailed router has no incremental mode: on a routed database it runs its passes over the whole design
 # and may rip and route any net. So the route runs in a scratch session read from the repair stage's DEF, in which
@@ -27,9 +28,10 @@
 # says what it moved and released, and fails when the last route ends with violations or unrouted nets.
 #
 # Run as: openroad -python -no_splash -exit eco/eco_route.py --results DIR --reports DIR --threads N
-# It reads DIR/6_1_eco_placed.{odb,def,guide}, DIR/6_1_eco_touched.txt and DIR/6_1_eco_session.tcl, which
-# eco/eco.tcl writes, and writes DIR/6_1_eco_route.odb, DIR/6_1_eco_route_nets.tsv (each routed net and why) and
-# DIR/6_1_eco_route_moves.tsv (each ECO cell that it moved).
+# It reads DIR/PREFIX_placed.{odb,def,guide}, DIR/PREFIX_touched.txt and DIR/PREFIX_session.tcl, which eco/eco.tcl
+# (PREFIX 6_1_eco) or the base's route repair (flow/scripts/route_repair.tcl, PREFIX 5_4_repair) writes, and writes
+# DIR/PREFIX_route.odb, DIR/PREFIX_route_nets.tsv (each routed net and why) and DIR/PREFIX_route_moves.tsv (each
+# added, moved or resized cell that it moved).
 import argparse
 import bisect
 import json
@@ -44,6 +46,7 @@ import openroad
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--results", required=True)
+parser.add_argument("--prefix", default="6_1_eco", help="the stem of the files that the repair stage wrote")
 parser.add_argument("--start", required=True, help="the database that the ECO started from")
 parser.add_argument("--reports", required=True)
 parser.add_argument("--threads", type=int, required=True)
@@ -55,7 +58,7 @@ parser.add_argument("--middle-end-iteration", type=int, default=8,
 parser.add_argument("--attempt", type=int, help="run this attempt alone (the stage runs each in a session of its own)")
 parser.add_argument("--plan", help="the moves and releases that the earlier attempts decided (JSON)")
 parser.add_argument("--check-only", action="store_true",
-                    help="run the check of an earlier route's database (RESULTS/6_1_eco_route.odb) alone, to see it find "
+                    help="run the check of an earlier route's database (RESULTS/PREFIX_route.odb) alone, to see it find "
                          "the markers of a bad one")
 parser.add_argument("--spoil-copy", action="store_true",
                     help="move one point of the first copied wire, to see the copy's comparison fail")
@@ -84,7 +87,7 @@ def info(message):
 #
 # VERIFYING
 # An attempt that the router ends clean, or whose last violations lie only against mirrored held metal (see MIRRORED
-# HELD METAL), writes 6_1_eco_route.odb and exits with VERIFY. The router's own check (drt::check_drc) then reads that
+# HELD METAL), writes PREFIX_route.odb and exits with VERIFY. The router's own check (drt::check_drc) then reads that
 # database, in which every net is a regular net with its own merged shapes, in a session of its own, strip by strip
 # (on the whole die at once it held 33.5 GB in run dev-5; a window of 20 x 10 um took 2.4 GB), and the route is done
 # when it finds no marker between a routed net and another net.
@@ -103,15 +106,15 @@ def unescaped(name):
 def verify(attempt, routed_names):
     """The router's own check on the written database: its markers between a routed net and another net, kept in
     a report of the router's format, or an empty list."""
-    script = reports / "6_1_eco_route_verify.tcl"
-    full = reports / f"6_1_eco_route_verify_all.rpt.{attempt}"
-    kept = reports / f"6_1_eco_route_verify.rpt.{attempt}"
+    script = reports / f"{args.prefix}_route_verify.tcl"
+    full = reports / f"{args.prefix}_route_verify_all.rpt.{attempt}"
+    kept = reports / f"{args.prefix}_route_verify.rpt.{attempt}"
     full.unlink(missing_ok=True)
-    strips = reports / f"6_1_eco_route_verify_strip.rpt.{attempt}"
+    strips = reports / f"{args.prefix}_route_verify_strip.rpt.{attempt}"
     script.write_text("# Written by eco/eco_route.py: the router's own check of the ECO's routed database, in strips\n"
                       f"# of {STRIP} um that overlap by 1 um.\n"
                       f"set_thread_count {args.threads}\n"
-                      f"read_db {results / '6_1_eco_route.odb'}\n"
+                      f"read_db {results / (args.prefix + '_route.odb')}\n"
                       "set block [ord::get_db_block]\n"
                       "set die [$block getDieArea]\n"
                       f"set step [expr {{{STRIP} * [$block getDbUnitsPerMicron]}}]\n"
@@ -128,12 +131,12 @@ def verify(attempt, routed_names):
                       "}\n"
                       "close $out\n"
                       "puts \"CHECK FINISHED\"\n")
-    with open(reports / f"6_1_eco_route_verify.log.{attempt}", "w") as log:
+    with open(reports / f"{args.prefix}_route_verify.log.{attempt}", "w") as log:
         status = subprocess.run(["openroad", "-no_splash", "-exit", str(script)], stdout=log,
                                 stderr=subprocess.STDOUT).returncode
-    finished = "CHECK FINISHED" in (reports / f"6_1_eco_route_verify.log.{attempt}").read_text()
+    finished = "CHECK FINISHED" in (reports / f"{args.prefix}_route_verify.log.{attempt}").read_text()
     if status != 0 or not full.is_file() or not finished:
-        fail(f"the check of {results / '6_1_eco_route.odb'} did not finish (exit status {status}, report "
+        fail(f"the check of {results / (args.prefix + '_route.odb')} did not finish (exit status {status}, report "
              f"{'written' if full.is_file() else 'missing'})")
     markers, count = [], 0
     # A marker near the edge of a strip may be found in both strips beside it: each is counted once.
@@ -149,8 +152,8 @@ def verify(attempt, routed_names):
 
 
 def routed_by_route():
-    return {unescaped(line.split("\t")[0]) for line in (results / "6_1_eco_route_nets.tsv").read_text().splitlines()
-            if not line.startswith("#")}
+    table = (results / f"{args.prefix}_route_nets.tsv").read_text()
+    return {unescaped(line.split("\t")[0]) for line in table.splitlines() if not line.startswith("#")}
 
 
 if args.check_only:
@@ -160,7 +163,7 @@ if args.check_only:
         fail(f"the check found markers between a routed net and another net ({found})")
     sys.exit(0)
 if args.attempt is None:
-    plan_path = reports / "6_1_eco_route_plan.json"
+    plan_path = reports / f"{args.prefix}_route_plan.json"
     reports.mkdir(parents=True, exist_ok=True)
     plan_path.unlink(missing_ok=True)
     for attempt in range(1, args.attempts + 1):
@@ -172,7 +175,7 @@ if args.attempt is None:
             if found is None:
                 info(f"attempt {attempt} routed the design clean")
                 sys.exit(0)
-            (results / "6_1_eco_route.odb").unlink()
+            (results / f"{args.prefix}_route.odb").unlink()
             if attempt == args.attempts:
                 fail(f"the check of the last attempt's database found markers ({found})")
             plan = json.loads(plan_path.read_text())
@@ -186,11 +189,11 @@ attempt = args.attempt
 plan_path = Path(args.plan)
 plan = json.loads(plan_path.read_text()) if plan_path.is_file() else {"moves": {}, "release": {}}
 
-for name in ("6_1_eco_placed.odb", "6_1_eco_placed.def", "6_1_eco_placed.guide", "6_1_eco_touched.txt",
-             "6_1_eco_session.tcl"):
+for name in (f"{args.prefix}_{suffix}" for suffix in ("placed.odb", "placed.def", "placed.guide", "touched.txt",
+                                                     "session.tcl")):
     if not (results / name).is_file():
         fail(f"no {results / name}: run the repair stage first")
-touched = set((results / "6_1_eco_touched.txt").read_text().split())
+touched = set((results / f"{args.prefix}_touched.txt").read_text().split())
 
 design_tech = openroad.Tech()
 design = openroad.Design(design_tech)
@@ -355,7 +358,7 @@ def load(path):
 # twin in place, but the repair stage's database lacks them (3,387 nets in run dev-2, every one on a swapped cell). A
 # net that the ECO did not touch gets its wires from the start database, in the repair stage's database and in the
 # scratch session alike, since its pins and their shapes are as they were.
-target_db, target = load(results / "6_1_eco_placed.odb")
+target_db, target = load(results / f"{args.prefix}_placed.odb")
 start_db, start = load(args.start)
 
 
@@ -382,15 +385,15 @@ info(f"{restored} untouched nets got their wires back from {args.start}")
 
 # SCRATCH SESSION
 # Libraries and the DEF are read through the Python interface: read_lef as a Tcl command crashed this session.
-session = (results / "6_1_eco_session.tcl").read_text()
+session = (results / f"{args.prefix}_session.tcl").read_text()
 error = tcl(session)
 if error:
-    fail(f"{results / '6_1_eco_session.tcl'}: {error}")
+    fail(f"{results / (args.prefix + '_session.tcl')}: {error}")
 for lef in design.evalTclString("join $lefs \\n").split("\n"):
     if not Path(lef).is_file():
         fail(f"no library {lef}")
     design_tech.readLef(lef)
-design.readDef(str(results / "6_1_eco_placed.def"))
+design.readDef(str(results / f"{args.prefix}_placed.def"))
 block = design.getBlock()
 missing = sorted(name for name in touched if block.findNet(name) is None)
 if missing:
@@ -532,7 +535,7 @@ for box in pins:
 info(f"{len(pins)} signal pins of added, moved or resized cells or moved to another net; {len(displaced)} held nets "
      f"within reach of them")
 
-for command in (f"read_guides {results / '6_1_eco_placed.guide'}",
+for command in (f"read_guides {results / (args.prefix + '_placed.guide')}",
                 "set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
                 " -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)",
                 f"set_thread_count {args.threads}"):
@@ -709,8 +712,8 @@ def guides_from_wire(net, wire):
 
 # ROUTE
 # The router's options are those of the flow's route step for this platform.
-drc_report = reports / "6_1_eco_route_drc.rpt"
-route_log = reports / "6_1_eco_route.log"
+drc_report = reports / f"{args.prefix}_route_drc.rpt"
+route_log = reports / f"{args.prefix}_route.log"
 routed = {name: "touched" for name in touched}
 
 
@@ -990,7 +993,7 @@ unrouted = [name for name in routed if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 if unrouted:
     fail(f"{len(unrouted)} nets left without wires, first {unrouted[0]}")
-error = tcl(f"check_antennas -report_file {reports / '6_1_eco_route_antennas.log'}")
+error = tcl(f"check_antennas -report_file {reports / (args.prefix + '_route_antennas.log')}")
 if error:
     fail(f"check_antennas: {error}")
 info("scratch route done")
@@ -1012,11 +1015,11 @@ for name in sorted(routed):
         fail(f"copying {name}'s wires: {reason}")
     changed += 1
 
-with open(results / "6_1_eco_route_nets.tsv", "w") as table:
+with open(results / f"{args.prefix}_route_nets.tsv", "w") as table:
     table.write("# Written by eco/eco_route.py: each net that the ECO's route routed, and why.\n")
     for name in sorted(routed):
         table.write(f"{name}\t{routed[name]}\n")
-with open(results / "6_1_eco_route_moves.tsv", "w") as table:
+with open(results / f"{args.prefix}_route_moves.tsv", "w") as table:
     table.write("# Written by eco/eco_route.py: each ECO cell that the route moved off held wires (um), and why.\n")
     table.write("instance\tmaster\tfrom_x\tfrom_y\tto_x\tto_y\torient\treason\n")
     for name, entry in sorted(plan["moves"].items()):
@@ -1024,7 +1027,7 @@ with open(results / "6_1_eco_route_moves.tsv", "w") as table:
         table.write(f"{name}\t{entry['master']}\t{x0 / 1000:.3f}\t{y0 / 1000:.3f}\t{x / 1000:.3f}\t{y / 1000:.3f}\t"
                     f"{orient}\t{'; '.join(entry['reasons'])}\n")
 released = sum(reason != "touched" for reason in routed.values())
-odb.write_db(target_db, str(results / "6_1_eco_route.odb"))
-info(f"wrote {results / '6_1_eco_route.odb'}: {changed} nets with new wires ({len(touched)} touched, "
+odb.write_db(target_db, str(results / f"{args.prefix}_route.odb"))
+info(f"wrote {results / (args.prefix + '_route.odb')}: {changed} nets with new wires ({len(touched)} touched, "
      f"{released} released), {len(held)} nets held, {restored} of them restored; {len(plan['moves'])} ECO cells moved")
 sys.exit(VERIFY)

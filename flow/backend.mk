@@ -56,7 +56,7 @@ PNR_CTS_INPUTS = $(PNR_STAMPS)/import.hash flow/scripts/cts_trunk.tcl flow/scrip
 PNR_GRT_INPUTS = $(PNR_STAMPS)/cts.hash flow/scripts/route_layers.tcl flow/scripts/grt_repair.tcl
 PNR_ROUTE_INPUTS = $(PNR_STAMPS)/grt.hash
 PNR_ROUTE_REPAIR_INPUTS = $(PNR_STAMPS)/route.hash flow/scripts/route_names.tcl flow/scripts/route_extract.tcl \
-	flow/scripts/route_repair.tcl flow/scripts/route_repair_detail.tcl \
+	flow/scripts/route_repair.tcl flow/scripts/route_repair_fill.tcl eco/eco_route.py \
 	flow/scripts/route_layers.tcl \
 	$(wildcard flow/constraints/*.sdc) /opt/signoff/sdc.tcl
 PNR_FINAL_INPUTS = $(PNR_STAMPS)/route_repair.hash
@@ -118,8 +118,8 @@ $(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.hash
 	cp $< $@
 
 # The repair reads the filled database of the route stage and writes 5_route.odb again, so it can run again. Nets
-# named like an instance are renamed first (route_names.tcl). Where it repairs, its detailed route runs in sessions
-# of its own, a new one after each DRT-1231 stop (route_repair_detail.tcl).
+# named like an instance are renamed first (route_names.tcl). Where it repairs, eco/eco_route.py routes the touched
+# nets alone, as for the ECO, and route_repair_fill.tcl fills.
 $(PNR_STAMPS)/route_repair.done: $(PNR_STAMPS)/route_repair.hash
 	rm -f $@
 	$(PNR_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_names.tcl) RUN_LOG_NAME_STEM=5_4_route_names
@@ -127,11 +127,11 @@ $(PNR_STAMPS)/route_repair.done: $(PNR_STAMPS)/route_repair.hash
 	$(PNR_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair \
 		$(PNR_ROUTE_REPAIR)
 	if test -f $(PNR_RESULTS)/5_4_repair_placed.odb; then \
-		for attempt in 1 2 3; do \
-			$(PNR_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_repair_detail.tcl) \
-				RUN_LOG_NAME_STEM=5_4_route_repair_detail_$$attempt $(PNR_ROUTE_REPAIR) && break; \
-			test -f $(PNR_RESULTS)/5_4_repair_retry -a $$attempt -lt 3 || exit 1; \
-		done; \
+		set -o pipefail; openroad -python -no_splash -exit eco/eco_route.py --prefix 5_4_repair \
+			--results $(PNR_RESULTS) --start $(PNR_RESULTS)/5_3_named.odb --reports $(PNR_REPORTS) \
+			--threads $(PNR_ROUTE_THREADS) --end-iteration 24 2>&1 | tee $(PNR_LOGS)/5_4_repair_route.log && \
+		$(PNR_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_repair_fill.tcl) RUN_LOG_NAME_STEM=5_4_route_repair_fill \
+			$(PNR_ROUTE_REPAIR); \
 	fi
 	cp $< $@
 

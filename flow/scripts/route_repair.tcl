@@ -225,7 +225,20 @@ destroy_wires [dict keys $touched]
 global_route -end_incremental
 
 # DETAILED ROUTE
-# The detailed route runs in sessions of its own (route_repair_detail.tcl): the router keeps its view of the design
-# from one detailed_route to the next in a session, and the second call after a DRT-1231 stop in record-5 read
-# 1,916 violations after its first pass, where the first call had read none by 20% of it.
+# The detailed route is eco/eco_route.py, as for the ECO: it routes the touched nets in a scratch session where every
+# other net's wires stand as fixed special wires. On this routed database the router alone runs its passes over the
+# whole design: in record-5 it stopped with DRT-1231 on pins of untouched registers far from the changes, in a new
+# session each time, and read 1,916 violations after its first pass.
+set names [open $::env(RESULTS_DIR)/5_4_repair_touched.txt w]
+puts -nonewline $names [join [lmap name [lsort [dict keys $touched]] {string cat $name \n}] {}]
+close $names
+set session [open $::env(RESULTS_DIR)/5_4_repair_session.tcl w]
+puts $session "# Written by flow/scripts/route_repair.tcl: the libraries and routing settings of the repair session."
+puts $session [list set lefs [lsort -unique [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]]]
+foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
+    puts $session [list set ::env($variable) $::env($variable)]
+}
+close $session
 orfs_write_db $::env(RESULTS_DIR)/5_4_repair_placed.odb
+write_def $::env(RESULTS_DIR)/5_4_repair_placed.def
+write_guides $::env(RESULTS_DIR)/5_4_repair_placed.guide
