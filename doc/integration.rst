@@ -2,24 +2,21 @@ Literal match slice: integration notes
 ======================================
 
 ``match_slice`` is a flat hard block on ASAP7, 316.224 x 82.08 um, with
-57,714 placed standard cells and 13 fakeram macros inside. It has two
+57,715 placed standard cells and 13 fakeram macros inside. It has two
 asynchronous clocks, two asynchronous resets, 16 scan chains and one
 supply pair. These notes give what the top needs to place, connect and
 time it. It comes in two revisions with the same ports and pins (see
-Revisions and views, and The ECO revision). The base is signed off in run
-record-4, and the ECO revision was last signed off in run release-3, as an
-ECO of an earlier base (see The ECO revision).
+Revisions and views, and The ECO revision). Both revisions are signed off
+in run record-5.
 
-The base's figures come from run record-4 (runs/record_4.rst), ``make
-signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build
-folder. Its final database was built at commit 3c18124 (RTL e587c60), and
-the base's ``--release`` sign-off of that database at commit 3d894a4 gave
-SIGNOFF PASS. The base's views were written from the same database and
-read back in record-4. The ECO revision's figures come from run release-3
-(``make signoff`` on commit 68fd01c), on the database that ``make eco``
-built in run release-2, and its views were written and read in release-2
-(up to date in release-3). A figure that names full-3, full-4 or clean-1
-comes from an earlier signed-off pass of the base.
+The figures come from run record-5 (runs/record_5.rst), ``make signoff
+SIGNOFF_FLAGS=--release`` at commit e7c09ae (RTL e587c60), which took
+record-4's routed database (runs/record_4.rst) through the route repair
+stage, the final stages, both sign-off runs (SIGNOFF PASS for each) and
+the views of both revisions. A figure that names record-4 comes from the
+same placement, clock tree and route before the route repair's clock
+repeater; one that names full-3, full-4 or clean-1 comes from an earlier
+signed-off pass of the base.
 
 Revisions and views
 -------------------
@@ -297,8 +294,8 @@ Margins for the top
 Neither model holds the sign-off derates (5% on cells and nets, 10% on the
 fakeram macros), and every arc misses against the derated flat timing. The
 top must add these margins at each corner, or time the block flat. They
-are the worst derated differences of record-4's base views over both
-modes (below), rounded up to 0.1 ps:
+are the worst derated differences of record-5's views of both revisions
+over both modes (below), rounded up to 0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +317,7 @@ modes (below), rounded up to 0.1 ps:
      - 29.6
      - the model's clock-to-output, for the top's setup
    * - Clock-to-output, earliest
-     - 45.2
+     - 45.3
      - 24.5
      - the hold model's clock-to-output, for the top's hold
 
@@ -335,11 +332,12 @@ in the models, which keep a clock-to-output arc for each.
 model by 1.2 and must find it as a miss against the flat timing without
 derates.
 
-Record-4 (runs/record_4.rst) correlated the base's views (``make -j 2
-views-correlate-base``). Worst difference per arc kind, in ps (underated
-flat / derated flat):
+Record-5 (runs/record_5.rst) correlated the base's views (``make -j 2
+views-correlate-base``), with the same worst differences as record-4's
+views to 0.01 ps. Worst difference per arc kind, in ps (underated flat /
+derated flat):
 
-.. list-table:: Base views of record-4, model less flat
+.. list-table:: Base views of record-5, model less flat
    :header-rows: 1
 
    * - Mode, corner
@@ -373,9 +371,16 @@ clocks (111 setup and 18 hold arcs, against 109 and 16 before), and its
 path through the buffer tree gives the largest derated differences of
 the inputs. Underated, 23 arcs at func SS, 19 at func FF, 22 at shift SS
 and 20 at shift FF miss the 1 ps tolerance, every one an output arc,
-for the wire resistance that the models leave out. The ECO revision's
-views of record-4 were not correlated, and the trial top was not run on
-record-4's views.
+for the wire resistance that the models leave out.
+
+The ECO revision's views of record-5 (``make -j 2 views-correlate-eco``)
+differ from flat timing by at most 0.01 ps on input arcs without derates.
+Derated, their worst differences are +50.1 / +28.7 ps (input setup, shift
+SS / FF), +46.0 / +25.2 ps (input hold), -56.2 / -29.4 ps (latest output)
+and +45.3 / +24.4 ps (earliest output), within 0.1 ps of the margins
+above. Underated, the same 23, 19, 22 and 20 output arcs miss the 1 ps
+tolerance, the worst by -4.8 ps at SS and -6.1 ps at FF (base: -3.8 and
+-5.6 ps).
 
 Outline and pins
 ----------------
@@ -388,7 +393,7 @@ each pin next to its logic, so the bits of a bus are not in index order
 along the edge. The scan pins follow their cells (see Scan). Exact centres
 are in pins.txt.
 
-.. list-table:: Pins of record-4, position along the edge from the south-west corner
+.. list-table:: Pins of record-5 (as record-4), position along the edge from the south-west corner
    :header-rows: 1
 
    * - Ports
@@ -449,7 +454,7 @@ of the top's grid down to those pins adds to the block's own:
    :header-rows: 1
 
    * - Rail
-     - Block's own drop (record-4)
+     - Block's own drop (record-5)
      - Left for the top
    * - ``VDD``
      - 0.70% (4.9 mV)
@@ -459,7 +464,7 @@ of the top's grid down to those pins adds to the block's own:
      - 1.44%
 
 The block drew 91.7 mW on the bench workload at 888.8 ps, 78.3 mW of it
-the macros' stated power (sign-off, record-4).
+the macros' stated power (sign-off, record-5).
 
 Clocks
 ------
@@ -484,11 +489,17 @@ The only paths between the clocks are the synchronized crossings inside
 the block, so the top needs no relation between them. Both are rising-edge
 clocks with their own trees, built as a trunk and arms from the west pin.
 Each fakeram macro has a clock leaf buffer of its own beside its clock pin.
+The route repair stage holds every clock net input pin to 90 ps at SS on
+its extraction and puts a repeater in front of the pins over it. In
+record-5 that was one: ``clock_repeater1`` drives the clock buffer of lane
+1's fourth table macro, 110 um from its driver, whose input had read
+107.7 ps; it now reads 43.1 ps, and that macro is the block's latest clock
+sink (748.9 ps at SS).
 The egress registers of each lane (those that capture ``out_ready`` or
 drive ``out_valid`` and ``out_record``) are aimed at 15 ps after the
 ``core_clk`` mean, because the ``out_ready`` paths are the block's
 shortest. The clock tree step gives a lane a delay stage only where the
-stage brings its registers nearer that aim (in record-4 lanes 0 and 2 have
+stage brings its registers nearer that aim (in record-4 and record-5 lanes 0 and 2 have
 one, lane 1 none). At SS the ``core_clk`` port registers therefore arrive
 after the mean.
 
@@ -499,7 +510,7 @@ are those that capture an input or launch an output of the mode's timed
 ports. Their offset is measured from the mean of all the clock's
 registers, because the port budgets count from that mean.
 
-.. list-table:: Func mode, record-4 (clocks_func_SS.txt, clocks_func_FF.txt)
+.. list-table:: Func mode, record-5 (clocks_func_SS.txt, clocks_func_FF.txt)
    :header-rows: 1
 
    * - Clock, corner
@@ -511,18 +522,18 @@ registers, because the port budgets count from that mean.
      - Furthest from mean (ps)
    * - ``core_clk``, SS
      - 8,797
-     - 608.0
-     - 534.2 to 732.6
+     - 607.9
+     - 534.2 to 748.9
      - 321
-     - 611.1 to 635.9
-     - 27.9
+     - 611.5 to 635.9
+     - 28.0
    * - ``core_clk``, FF
      - 8,797
      - 335.1
-     - 297.3 to 406.6
+     - 297.3 to 409.9
      - 321
-     - 332.2 to 351.9
-     - 16.7
+     - 332.4 to 351.9
+     - 16.8
    * - ``pkt_clk``, SS
      - 2,163
      - 513.9
@@ -540,7 +551,7 @@ registers, because the port budgets count from that mean.
 
 The sign-off limit on the port registers' offset is 5% of the period,
 44.4 ps for ``core_clk`` and 62.5 ps for ``pkt_clk``. Sign-off read
-27.9 ps for ``core_clk`` and 14.0 ps for ``pkt_clk`` at SS (record-4), on the
+28.0 ps for ``core_clk`` and 14.0 ps for ``pkt_clk`` at SS (record-5), on the
 same registers as the table. Earlier layouts came nearer the ``core_clk``
 limit (36.1 ps in full-3, 40.4 ps in full-4, 40.6 ps in clean-1), and the
 cause of that growth was not traced. The top's tree must
@@ -644,11 +655,11 @@ ignored and have no hold check there.
 Hold at the ports is thin at FF. The views' read check times the netlist
 with each corner's SPEF in each mode's SDC and names the worst hold path
 from a data input and the worst into an output (read_check.log, base
-views of run record-4; at FF see the notes on the SDC view). In func
-the worst input path is +8.2 ps at FF (+15.8 ps at SS) from
+views of run record-5; at FF see the notes on the SDC view). In func
+the worst input path is +8.0 ps at FF (+13.6 ps at SS) from
 ``out_ready[1]`` into the lane 1 queue. In shift it is +10.3 ps at FF from
 ``scan_in[0]`` (+39.8 ps at SS from ``scan_in[15]``) into the first flop
-of its chain. The outputs hold by 59.8 ps and more at FF in func
+of its chain. The outputs hold by 60.0 ps and more at FF in func
 (``out_record[77]``) and by 65.8 ps in shift (``scan_out[7]``).
 The models' hold arcs assume no driver, so the top's own timing
 with its real drivers decides these paths, and a driver with a faster edge
@@ -667,7 +678,7 @@ SS and FF. The shift models carry its setup and hold arcs. It reaches its
 (scan_enable_tree.tcl), each leaf buffer driving at most 32 pins that lie
 together.
 
-.. list-table:: Chains of record-4 (our scan chain check on the final database)
+.. list-table:: Chains of record-5 (our scan chain check on the final database)
    :header-rows: 1
 
    * - Chains
@@ -738,15 +749,15 @@ those that ``TOP_VIEWS`` names.
   (``top-check-gds-bad`` streams it without the block's GDS, which must
   fail). ``make top-picture`` draws the merged GDS.
 
-On the ECO revision's views of record-3 (runs/record_3.rst), release
-1.1's run of record, the route ended with 0 violations (139 after the
-first pass, then 110, 108, 0) in 802 s on 8 threads, with no pin or macro
-pin without an access point (#stdCellPinNoAp 0, #macroNoAp 0) and no
-antenna violation, every supply pin shape of both instances joined to the
-top's grid (26 to 29 via arrays a shape), and the merged GDS read back as
-two slices with 13 fakeram each. Record-2 gave the same on its ECO views
-(1,280 s beside other runs). The trial top times nothing: no session has yet timed the two
-slices with their models in it.
+On the ECO revision's views of record-5 (runs/record_5.rst) the route
+ended with 0 violations (117 after the first pass, then 105, 109, 0) in
+980 s on 8 threads, with no pin or macro pin without an access point
+(#stdCellPinNoAp 0, #macroNoAp 0), no antenna violation and no signal net
+without wires. Every supply pin shape of both instances was joined to the
+top's grid (25 to 29 via arrays a shape, 60 shapes), and the merged GDS
+read back as two slices with 13 fakeram each. Record-3 and record-2 gave
+the same on their ECO views. The trial top times nothing: no session has
+yet timed the two slices with their models in it.
 
 The ECO revision
 ----------------
@@ -755,69 +766,61 @@ The ECO revision
 tree and logic (sign-off's frozen group, against the base's final
 database). It differs in cells and timing only:
 
-* 130 cells added: 48 hold buffers and 82 transition buffers; 1,551 cells
-  given another threshold voltage in place (to LVT or SLVT) for
-  transition and setup; no cell moved. eco/changes.csv lists each with
-  its master, place and reason. It has 57,653 standard cells and
-  8,796.0 um2 against its base's 57,523 and 8,783.2 um2 (release-2,
-  clean-1).
+* 126 cells added: 57 hold buffers and 69 transition buffers; 1,679
+  cells resized, 1,650 of them given another threshold voltage in place
+  for transition (1,422 to LVT, 228 to SLVT), 28 to LVT for setup, and one
+  transition buffer resized, moved by legalization and then swapped to
+  SLVT. eco/changes.csv lists each with its master, place and reason. It
+  has 57,841 standard cells and 8,832.5 um2 against its base's 57,715 and
+  8,819.3 um2 (record-5).
 * It is timed with 10 ps hold uncertainty on both clocks in both modes
   and a 100 ps transition limit on every net (eco/targets.sdc, read after
   each mode's SDC by its sign-off and its views). Its SDC views carry
   both.
 
-The ECO revision of these notes is release-2's, made from clean-1's base,
-so its pins and clock tree are clean-1's and not those of record-4's base
-(see Outline and pins, and Clocks). Record-4 made the ECO again from its
-own base, and that revision failed its ``--release`` sign-off in the
-slack, electrical and record checks. Setup at func SS was -6.0 ps (30
-endpoints, from ``out_ready[1]`` into the lane 1 queue), and the
-transition at ``clock_macro_buffer8/A`` was 107.6 ps at SS against the
-100 ps limit of eco/targets.sdc.
-
-.. list-table:: Sign-off figures of the ECO revision, run release-3 (release-2's ECO database)
+.. list-table:: Sign-off figures of the ECO revision, run record-5
    :header-rows: 1
 
    * - Figure
-     - Base (clean-1)
+     - Base
      - ECO revision
    * - Setup, func at SS
-     - +11.8 ps
-     - +18.5 ps
+     - +8.1 ps
+     - +14.9 ps
+   * - Setup, shift at SS
+     - +305.5 ps
+     - +304.6 ps
    * - Hold, func and shift at FF
-     - +2.3 ps at 5 ps uncertainty
-     - +3.8 ps at 10 ps uncertainty
+     - +2.6 ps at 5 ps uncertainty
+     - +5.0 ps at 10 ps uncertainty
    * - Hold at SS (func, shift)
-     - +18.7, +21.0 ps
-     - +11.0, +11.0 ps
+     - +13.6, +24.8 ps
+     - +8.3, +17.2 ps
    * - Worst data transition (SS)
-     - 141.6 ps (limit 150)
-     - 96.3 ps (limit 100)
+     - 133.7 ps (limit 150)
+     - 93.2 ps (limit 100)
    * - Clock transition at TT
-     - 48.9 ps
-     - 50.5 ps
+     - 44.3 ps
+     - 44.5 ps
    * - Port skew at SS, ``core_clk`` and ``pkt_clk``
-     - 40.6 ps, 18.1 ps
-     - 38.1 ps, 18.7 ps
+     - 28.0 ps, 14.0 ps
+     - 28.4 ps, 14.4 ps
    * - IR drop, ``VSS`` and ``VDD``
-     - 1.10%, 0.72%
-     - 1.09%, 0.72%
+     - 1.56%, 0.70%
+     - 1.57%, 0.70%
    * - Power on the bench workload
-     - 91.6 mW
-     - 91.6 mW
+     - 91.7 mW
+     - 91.8 mW
 
-In release 1.1's run of record (record-3, runs/record_3.rst) the ECO
-added 123 cells and moved ten of them off held wires in its route; of the
-57,511 nets that it did not touch, four changed their wires, each a
-displaced net that the route released, and no clock net. Its sign-off
-(``--release`` SIGNOFF PASS, 30 passed) read setup +17.0 ps at SS, hold
-+3.9 ps at FF (func) and +9.9 ps at SS, worst data transition 97.2 ps,
-``core_clk`` port skew 39.0 ps and IR drop 1.09%. (Record-2 built the
-same repair and failed on corner spacing: 62 router and 23 deck markers
-between the route's new wires and held wires; see Rebuilding.)
+Its route (eco/eco_route.py) took two attempts in record-5: the first
+ended at pass 4 with violations, which moved 11 of the ECO's cells off
+held wires and released three held nets, and the second ended with 0
+violations. Of the 57,690 nets that the ECO did not touch, none of the
+34,136 away from its cells changed its wires, nor any clock net; 3 of the
+23,554 displaced nets did (our check-eco-wires).
 
 Its clocks, read on its views (clocks_func_SS.txt, clocks_func_FF.txt,
-record-3):
+record-5):
 
 .. list-table:: Func mode, ECO revision
    :header-rows: 1
@@ -830,40 +833,38 @@ record-3):
      - Furthest from mean (ps)
    * - ``core_clk``, SS
      - 8,797
-     - 607.3
-     - 539.1 to 689.8
-     - 605.8 to 646.3
-     - 39.0
+     - 608.4
+     - 534.6 to 749.8
+     - 611.7 to 636.8
+     - 28.4
    * - ``core_clk``, FF
      - 8,797
-     - 333.8
-     - 298.2 to 383.1
-     - 335.9 to 354.5
-     - 20.7
+     - 335.3
+     - 297.3 to 410.6
+     - 332.5 to 352.3
+     - 17.0
    * - ``pkt_clk``, SS
      - 2,163
-     - 512.0
-     - 462.0 to 561.8
-     - 493.6 to 528.6
-     - 18.3
+     - 514.7
+     - 465.3 to 566.7
+     - 500.5 to 529.1
+     - 14.4
    * - ``pkt_clk``, FF
      - 2,163
-     - 281.2
-     - 250.2 to 311.4
-     - 267.1 to 291.2
-     - 14.1
+     - 284.1
+     - 255.9 to 314.7
+     - 273.7 to 292.7
+     - 10.5
 
 The tree is the base's.
 
-Hold at its ports, from its views' read check (read_check.log, record-3),
+Hold at its ports, from its views' read check (read_check.log, record-5),
 at 10 ps hold uncertainty, each equal to sign-off's within 0.01 ps: in
-func the worst input path is +11.9 ps at SS and +3.9 ps at FF, from
-``out_ready[2]`` into the lane 2 queue, and the outputs hold by 138.1 ps
-at SS and 61.7 ps at FF; in shift the worst input path is +48.2 ps at SS
-and +4.2 ps at FF (``scan_in[10]``), and the outputs hold by 106.6 ps and
-48.5 ps. (1.0's single SDC view, written at SS, read -0.8 ps at FF from
-``out_ready[2]``; each corner now has its own view, see the notes under
-Revisions and views.)
+func the worst input path is +8.3 ps at SS and +5.4 ps at FF, from
+``out_ready[0]`` into the lane 0 queue, and the outputs hold by 121.7 ps
+at SS and 54.4 ps at FF; in shift the worst input path is +24.6 ps at SS
+(``scan_in[15]``) and +5.3 ps at FF (``scan_in[0]``), and the outputs hold
+by 108.5 ps and 50.9 ps.
 
 Rebuilding
 ----------
@@ -979,7 +980,9 @@ and their bad inputs. Every part runs even when an earlier one fails, and
 any failure fails the target. From an empty build folder the base's part
 took 4 h 15 min (run clean-1); with the base's stages built, the rest
 took 1 h 27 min in release-2 and 59 min in release-3 (views up to date), and
-``make eco`` 2 h 24 min before it in release-2.
+``make eco`` 2 h 24 min before it in release-2. In record-5, from the
+route repair stage on, the whole target took 1 h 34 min, the base's views
+having been written beside it.
 
 Open items
 ----------
@@ -987,10 +990,9 @@ Open items
 * The trial top places and routes the abstract and merges the GDS, but
   it does not time the slices in the top, and no DRC or LVS deck has run
   on its GDS.
-* No ECO revision of record-4's base is signed off (see The ECO
-  revision), so the ECO figures of these notes are still release-3's. The
-  model correlation and the trial top were last run on record-3's views
-  (dev-2's for the tables of Model correlation).
+* The run of record-5 kept record-4's stages through the detailed route,
+  so no run since record-3 has built both revisions from an empty build
+  folder in one go.
 * The ECO's route holds the untouched nets as special nets and mirrors
   their M2 and M3 metal as obstructions; obstructions are rectangles, so
   the router can raise false markers against them, which the check of
@@ -998,4 +1000,4 @@ Open items
   Merging each held net's shapes before mirroring them is not done.
 * The models hold no derate, and the top must add the margins of Model
   correlation. Their clock-to-output tables leave out the output wires'
-  resistance (up to 2.9 ps early at SS in dev-2 and record-3).
+  resistance (up to 4.8 ps at SS and 6.1 ps at FF in record-5's views).

@@ -373,3 +373,14 @@ cells with taps, without fill. DRC is the detailed router's count.
      - base 57,714; ECO 57,833
      - base 8,819.0; ECO 8,831.7
      - record_4.rst
+   * - record-5 (route repair on the extraction, clock repeater, ECO of the new base)
+     - ``make signoff SIGNOFF_FLAGS=--release`` in /work/rec4 on a copy of record-4's build folder, from the route repair stage on; three starts (eff8180, 5e4d3a8, e7c09ae); base and ECO revision ``--release`` SIGNOFF PASS
+     - e587c60
+     - base +8.1, ECO +14.9 at SS (func)
+     - 0, 0
+     - base +2.6 at FF; ECO +5.0 at FF (10 ps uncertainty)
+     - 0
+     - base 0; ECO 0 (sign-off routing and drc pass)
+     - base 57,715; ECO 57,841
+     - base 8,819.3; ECO 8,832.5
+     - record_5.rst

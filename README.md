@@ -11,13 +11,13 @@ states of 256 flows, so literals that span packets still match.
 Configuration arrives in-band on ingress. The block is built on ASAP7 with
 OpenROAD-flow-scripts and signed off flat as level `match_slice`.
 
-![layout of the final database, run record-4](runs/images/record_4_final.png)
+![layout of the final database, run record-5](runs/images/record_5_final.png)
 
-The ECO revision, run release-2: the cells that the ECO changed,
+The ECO revision, run record-5: the cells that the ECO changed,
 threshold-voltage swaps red, transition buffers yellow, hold buffers green
 (eco/changes.csv).
 
-![the ECO revision's changed cells, run release-2](runs/images/release_2_eco.png)
+![the ECO revision's changed cells, run record-5](runs/images/record_5_eco.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 [doc/interface.rst](doc/interface.rst) and the review table
@@ -26,52 +26,67 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 
 ## Status
 
-**The base revision as of this commit is laid out and signed off by run
-record-4; its ECO revision is not** (runs/record_4.rst). Record-4 takes in
-two changes below the documents: the ingress drop counter no longer
-loses drops at a packet reset (RTL), and shift mode times `scan_en`
-against its 5 ns scan budget (constraints). It is `make signoff
-SIGNOFF_FLAGS=--release` in a clone that started with an empty build
-folder; it was started four times, each start keeping the finished stages
-whose inputs had not changed (see the record), and it exited 2 because
-of the two failed sign-off runs below. Release 1.1 (`v1.1`) remains the
-last release with both revisions signed off.
+**Both revisions as of this commit are laid out and signed off by run
+record-5** (runs/record_5.rst). Record-5 takes record-4's base from its
+routed database on, with three fixes of the flow found while tracing
+record-4's failed ECO revision (see Changes below). It is `make signoff
+SIGNOFF_FLAGS=--release` in record-4's clone on a copy of record-4's
+build folder, so synthesis through the detailed route are record-4's,
+kept by content hash; it was started three times (see the record).
+Release 1.1 (`v1.1`) is the last tagged release.
 
 - **Base `match_slice`: `signoff run --release` SIGNOFF PASS**
-  (`match_slice: 29 passed`), run again on its own after the `make
-  signoff` run had failed crossings alone (the shift-mode crossings
-  entry was added then; see the record). Setup +9.5 ps at SS, hold
-  +5.7 ps at FF (both modes), shift setup +305.5 ps at SS; data
-  transition 133.7 ps at SS, clock transition 44.3 ps at TT; `core_clk`
-  port skew 27.9 ps at SS (at most 44.4); IR drop 1.56% (VSS) and 0.70%
-  (VDD); 57,714 cells, 8,819.0 um2; wire 414,082 um; 91.7 mW on the
-  workload.
-- **ECO revision `match_slice_eco` of this base: SIGNOFF FAIL**
-  (`27 passed; failed: slack, electrical, record`). `make eco` added
-  its hold and transition repairs and routed 222 touched nets and three
-  released ones clean in two attempts, but sign-off reads setup -6.0 ps
-  at SS on 30 endpoints, all from `out_ready[1]` into the lane 1 queue
-  (the ECO's own extraction had read +6.9 ps), and 107.6 ps of transition
-  at SS on `clock_macro_buffer8/A`, a pin of the frozen clock tree,
-  against the ECO's 100 ps. Hold is met at 10 ps uncertainty (+4.9 ps at
-  FF). No ECO revision of this base is signed off; the last signed-off
-  ECO revision is release 1.1's, of the earlier base (`v1.1`).
+  (`match_slice: 29 passed`). Setup +8.1 ps at SS, hold +2.6 ps at FF
+  (both modes), shift setup +305.5 ps at SS; data transition 133.7 ps at
+  SS, clock transition 44.3 ps at TT; `core_clk` port skew 28.0 ps at SS
+  (at most 44.4); IR drop 1.56% (VSS) and 0.70% (VDD); 57,715 cells,
+  8,819.3 um2; wire 414,089 um; 91.7 mW on the workload.
+- **ECO revision `match_slice_eco`: `signoff run --release` SIGNOFF
+  PASS** (`match_slice_eco: 30 passed`). Hold +5.0 ps at FF at 10 ps
+  uncertainty, setup +14.9 ps at SS, data transition 93.2 ps at SS;
+  frozen ports, pins, pin order, outline, clock tree and logic (6 of 6);
+  126 cells added, 1,679 resized, 1 moved, 237 nets routed again.
 - Our own checks of the base pass, and each fails on its bad input
-  (`make checks checks-bad`, record-4). Our checks of the
-  ECO revision pass too (hold buffers 2.30%, no instance moved, macros
-  unchanged, clock transition 59.7 ps at SS, SLVT 0.86%, 0 of 34,364
-  untouched nets and 3 of 23,330 displaced nets changed their wires), each
-  failing on its bad input (`make checks-eco checks-eco-bad`).
-- Hand-off views: the base's views are written and read back in
-  record-4, every SDC view within 0.01 ps of sign-off (16 read checks pass), and
-  correlated against flat timing (doc/integration.rst, Model correlation).
-  The ECO revision's views were written and read back as well (16 read
-  checks pass), though that revision is not signed off, and `make
-  views-bad` failed on each bad input.
+  (`make checks checks-bad`, record-5). The clock transition check now
+  holds every input pin on a clock net (81.9 ps at SS, 72.8 ps at FF over
+  13,605 pins). Our checks of the ECO revision pass too (hold buffers
+  2.30%, no instance moved, macros unchanged, clock transition 81.9 ps at
+  SS, SLVT 0.86%, 0 of 34,136 untouched nets and 3 of 23,554 displaced
+  nets changed their wires), each failing on its bad input (`make
+  checks-eco checks-eco-bad`).
+- Hand-off views of both revisions are written and read back in
+  record-5, every SDC view within 0.01 ps of sign-off (16 read checks
+  pass for each), and `make views-bad` failed on each bad input. The
+  base's views correlate against flat timing as record-4's did, to 0.01 ps,
+  and the ECO revision's within 0.1 ps of the same margins for the top
+  (doc/integration.rst, Model correlation).
+- The trial top (`make top`) on the ECO revision's views of record-5
+  routed with 0 violations and read back as two slices with 13 fakeram
+  each (doc/integration.rst, Trial top).
 - signoff/pending is empty: no target was given up.
 
 Changes since release 1.1 (`v1.1`):
 
+- **Route repair and ECO sessions read the SPEF ahead of the SDC.** A
+  port delay refers to the register nearest the clock's mean arrival when
+  the SDC is read; read first, that register came from unextracted
+  arrivals, and record-4's ECO read setup +6.9 ps where sign-off read
+  -6.0 ps. The route repair's own extraction now has the vias'
+  resistance (flow/scripts/route_extract.tcl), which it lacked: it read
+  setup +21.0 ps where sign-off read +9.5 ps.
+- **Clock transition on every clock net pin.** Sign-off's transition
+  check passed `clock_macro_buffer8/A` at 107.7 ps at SS on record-4's
+  base, a clock buffer input 110 um from its driver, against the 100 ps
+  that clock nets must meet (see Open). The route repair stage now holds
+  every clock net input pin to 90 ps on its extraction and puts a
+  repeater in front of the pins over it (one, in record-5), and our
+  `check-clock-slew` holds every input pin on a clock net, not only the
+  tree's end pins.
+- **The route repair's detailed route** is eco/eco_route.py, as for the
+  ECO: it routes the touched nets with every other net held. The stage's
+  own `detailed_route` on the routed database stopped with DRT-1231 on
+  pins of untouched registers far from the change and read 1,916
+  violations after its first pass (record-5's first two starts).
 - **Drop counter.** The Gray count of drops (`pkt_clk`) and the
   registers that take its steps (`core_clk`) are cleared by the core
   reset alone, each by its own domain's copy, so a drop that moves just
@@ -103,7 +118,10 @@ Changes since release 1.1 (`v1.1`):
   and the root row.
 
 No earlier ECO or metal-change script was dropped: every script of the
-ECO runs in `make eco` as before.
+ECO runs in `make eco` as before. flow/scripts/route_repair_detail.tcl,
+which ran the repair's detailed route in sessions of its own in
+record-5's second start (5e4d3a8), was replaced within that run and never
+completed a route.
 
 ### Release 1.1
 
@@ -199,21 +217,30 @@ Closed:
 - RTL of every unit at full size (three lanes, 13 macros) and the
   self-checking testbench: 10 runs pass at 26.972 Gb/s, coverage 99.7% of
   lines and 99.2% of branches, mutants 29 of 30 and 19 of 20 caught
-  (record-4's base sign-off).
+  (record-5's base sign-off).
 - Constraints for the `func` and `shift` modes, `scan_en` timed in
   shift, and the flow from RTL to GDS in `make`.
 - The base's and the ECO revision's sign-off, our checks with their bad
   inputs, and the hand-off views, as listed under Status.
 
 Open:
-- Record-4 was started four times in one clone, each start keeping the
-  stages whose inputs had not changed, and its base sign-off that passed
-  is a `signoff run --release` of its own after the crossings entry was
-  added (runs/record_4.rst). No start ran from an empty build folder
-  through both revisions in one go.
+- Record-5 did not run from an empty build folder: it kept record-4's
+  stages through the detailed route, and record-4 itself was started four
+  times in one clone (runs/record_4.rst). No run since record-3 has gone
+  from an empty build folder through both revisions in one go.
+- tool: sign-off's transition check did not apply the SDC's 100 ps
+  clock-path limit (`set_max_transition 100 -clock_path`) to
+  `clock_macro_buffer8/A` on record-4's base, which read 107.7 ps at SS,
+  and held it to the 150 ps data limit instead. Our `check-clock-slew`,
+  which holds every input pin on a clock net to 100 ps at SS and FF,
+  stands in; record-5 meets it (81.9 ps). Nothing fails now, so no
+  pending row stands for it.
 - flow/scripts/scan_enable_tree.tcl names each tree net like its buffer,
   and the route repair stage renames them (route_names.tcl). The names
   should be set apart where the tree is built, at the next full rebuild.
+- The route repair's own `detailed_route` stopped with DRT-1231 on two
+  untouched register pins (record-5); the cause was not traced, and the
+  stage now routes with eco/eco_route.py instead.
 - The shift-mode crossings of the ingress and egress inputs are listed
   with scheme `other`, which sign-off takes on the reason and does not
   verify.
@@ -223,13 +250,16 @@ Open:
   untouched net to keep its wires.
 - The ECO route draws held nets' metal as rectangles rather than merged
   shapes, so an attempt can end on a false marker, which the check of the
-  routed database then judges; merging is not done. That check leaves out
-  markers of one net alone (12 on four new nets in record-2 and record-3,
-  which sign-off did not report).
-- The trial top places, routes and merges the abstract, but times
-  nothing: no top has timed the slices with their models, or run DRC and
-  LVS on its GDS. It was not rerun on record-4's views.
-- The route repair stage's DRT-1231 handling has not run.
+  routed database then judges; merging is not done. That check counts
+  only markers between a routed net and another: in record-5 it read 858
+  other markers in the base's repair and 861 in the ECO, on held nets of
+  record-4's route (most name one net), where sign-off's routing check
+  read no violation and its DRC deck, on 58 of the die's 288 windows,
+  none.
+- The trial top places, routes and merges the abstract (record-5's ECO
+  views: 0 violations, every supply pin shape joined), but times nothing:
+  no top has timed the slices with their models, or run DRC and LVS on
+  its GDS.
 - Two mutants survive, each on an order or a cycle that the specification
   leaves free: the context store's grant order among the loads of
   different lanes (changes only which lane waits a cycle) and the
@@ -243,50 +273,47 @@ Open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, three lanes | at least 26.5 Gb/s | 26.972 Gb/s | sign-off bench, record-4 |
-| Latency, lane-buffer exit to egress | fixed, at most 8 cycles | 5 cycles on every record, end records included (basic, span, workload) | our latency check, record-4 |
-| Setup at SS, 888.8 ps, 30 ps uncertainty | WNS 0 | func +9.5 ps, shift +305.5 ps; TNS 0; TT +110.1 ps, FF +164.0 ps (func) | base sign-off, record-4 |
-| Hold, 5 ps uncertainty | 0 | +5.7 ps at FF (func and shift), +10.0 ps at TT and +15.8 ps at SS (func), +15.0 ps at TT and +24.7 ps at SS (shift) | base sign-off, record-4 |
-| `scan_en` budget, shift mode | 0 to 5 ns against both shift clocks | timed for setup and hold at SS, TT and FF to every scan-enable pin, within the shift figures above | base sign-off, record-4 |
-| Utilization at the start | 52% (cells and taps over core less macros) | 51.89% at the floorplan, 57.70% final | our check, record-4 |
-| Outline | about 4:1, fixed at RTL freeze | die 316.224 x 82.08 um, core 311.904 x 77.76 um (4.01:1) | sign-off goals, record-4 |
-| SLVT cells | at most 25% | 0% | our check, record-4 |
-| Hold buffers | at most 7% of cell area | 2.26% | our check, record-4 |
-| Scan | 16 chains of at most 800 flops | 16 chains, every bit shifts through in order on the final netlist | our check, record-4 |
-| Cells as placed | about 50,000 (estimate) | 57,714 standard cells (sign-off count), 8,819.0 um2 | base sign-off, record-4 |
-| Global route overflow | none | 0 on every layer | record-4 |
-| Transition | 150 ps data, 100 ps clock nets | data 133.7 ps worst at SS; clock 44.3 ps at TT (sign-off bar 60); 59.7 ps at SS and 42.5 ps at FF (our 100 ps check) | base sign-off and our `check-clock-slew`, record-4 |
-| DRC, LVS | clean | 0 router violations, DRC deck 0, LVS clean | base sign-off, record-4 |
-| IR drop | at most 3% per rail | VSS 1.56%, VDD 0.70% | base sign-off, record-4 |
-| Power on the workload | (reported) | 91.7 mW | base sign-off, record-4 |
-| Port skew | within the sign-off window | core_clk 27.9 ps (at most 44.4), pkt_clk 14.0 ps (at most 62.5) at SS | base sign-off, record-4 |
+| Sustained throughput, three lanes | at least 26.5 Gb/s | 26.972 Gb/s | sign-off bench, record-5 |
+| Latency, lane-buffer exit to egress | fixed, at most 8 cycles | 5 cycles on every record, end records included (basic, span, workload) | our latency check, record-5 |
+| Setup at SS, 888.8 ps, 30 ps uncertainty | WNS 0 | func +8.1 ps, shift +305.5 ps; TNS 0; TT +110.2 ps, FF +164.0 ps (func) | base sign-off, record-5 |
+| Hold, 5 ps uncertainty | 0 | +2.6 ps at FF (func and shift), +9.6 ps at TT and +13.6 ps at SS (func), +14.7 ps at TT and +24.8 ps at SS (shift) | base sign-off, record-5 |
+| `scan_en` budget, shift mode | 0 to 5 ns against both shift clocks | timed for setup and hold at SS, TT and FF to every scan-enable pin, within the shift figures above | base sign-off, record-5 |
+| Utilization at the start | 52% (cells and taps over core less macros) | 51.89% at the floorplan, 57.70% final | our check, record-5 |
+| Outline | about 4:1, fixed at RTL freeze | die 316.224 x 82.08 um, core 311.904 x 77.76 um (4.01:1) | sign-off goals, record-5 |
+| SLVT cells | at most 25% | 0% | our check, record-5 |
+| Hold buffers | at most 7% of cell area | 2.26% | our check, record-5 |
+| Scan | 16 chains of at most 800 flops | 16 chains, every bit shifts through in order on the final netlist | our check, record-5 |
+| Cells as placed | about 50,000 (estimate) | 57,715 standard cells (sign-off count), 8,819.3 um2 | base sign-off, record-5 |
+| Global route overflow | none | 0 on every layer | record-4's global route, kept in record-5 |
+| Transition | 150 ps data, 100 ps clock nets | data 133.7 ps worst at SS; clock 44.3 ps at TT (sign-off bar 60); 81.9 ps at SS and 72.8 ps at FF on every clock net input pin (our 100 ps check) | base sign-off and our `check-clock-slew`, record-5 |
+| DRC, LVS | clean | 0 router violations, DRC deck 0, LVS clean | base sign-off, record-5 |
+| IR drop | at most 3% per rail | VSS 1.56%, VDD 0.70% | base sign-off, record-5 |
+| Power on the workload | (reported) | 91.7 mW | base sign-off, record-5 |
+| Port skew | within the sign-off window | core_clk 28.0 ps (at most 44.4), pkt_clk 14.0 ps (at most 62.5) at SS | base sign-off, record-5 |
 
-The base's figures above come from record-4's `signoff run --release`
-of the base (runs/record_4.rst).
+The base's figures above come from record-5's `make signoff` run of the
+base (runs/record_5.rst).
 
 The ECO revision `match_slice_eco` has the base's targets but for hold
-uncertainty, transition, hold-buffer area, and what it may change. The
-table gives the last ECO revision that signed off, release-3's, an ECO of
-the base of clean-1, not of record-4's base. Record-4's ECO revision
-misses setup (-6.0 ps at SS) and transition (107.6 ps on one clock-tree
-pin) and is not signed off (Status above, runs/record_4.rst).
-eco/changes.csv still lists record-3's ECO.
+uncertainty, transition, hold-buffer area, and what it may change. Its
+figures come from record-5's `make signoff` run of the ECO revision of
+the base above.
 
-| ECO target | Specification | Measured | Run, commit |
+| ECO target | Specification | Measured | Run |
 |---|---|---|---|
-| Hold, 10 ps uncertainty, at SS and FF in both modes | 0 | func: +3.8 ps at FF, +8.2 ps at TT, +11.0 ps at SS; shift: +3.8 ps at FF, +10.7 ps at TT, +11.0 ps at SS (base at 5 ps: +2.3 ps at FF) | ECO sign-off, release-3 (68fd01c) |
-| Setup, no loss | met at SS in every mode, TNS 0, no endpoint that met in the base fails | func +18.5 ps at SS (base +11.8), shift +319.9 ps (base +282.7); TNS 0; every endpoint meets, at every corner | ECO sign-off, release-3 |
-| Data transition | at most 100 ps | 96.3 ps worst at SS, 86.1 ps at TT, 85.5 ps at FF (base: 141.6 ps at SS) | ECO sign-off (electrical), release-3 |
-| Clock transition | at most 100 ps | 50.5 ps at TT (sign-off bar 60); 58.3 ps at SS and 48.7 ps at FF (our check, on every clock pin) | ECO sign-off, our `check-eco-clock-slew`, release-3 |
-| Hold buffers | at most 10% of cell area | 2.40% of 8,796.0 um2, the base's hold buffers with the ECO's 48 (base: 2.37%) | our `check-eco-hold`, release-3 |
-| Moved instances | at most 3% of the placed instances | 0 of 60,848 (0.00%) | our `check-eco-moved` and eco/changes.csv, release-3 |
-| Macros, pins, outline, clock tree | frozen | macros unmoved (our `check-eco-macros`); ports, pins, pin order, outline, clock tree and logic unchanged (sign-off's frozen group, 6 of 6) | release-3 |
-| Cells | (added and resized) | 130 added (48 hold, 82 transition), 1,551 resized (threshold voltage only), 0 moved; 57,653 standard cells, 8,796.0 um2 | eco/changes.csv, release-2; sign-off count, release-3 |
-| SLVT cells | at most 25% | 0.71% (412 of 57,653 logic cells) | our `check-eco-slvt`, release-3 |
-| DRC, LVS | clean | 0 router violations, DRC deck 0, LVS clean | ECO sign-off, release-3 |
-| IR drop | at most 3% per rail | VSS 1.09%, VDD 0.72% | ECO sign-off, release-3 |
-| Power on the workload | (reported) | 91.6 mW | ECO sign-off, release-3 |
-| Port skew | within the sign-off window | core_clk 38.1 ps (at most 44.4), pkt_clk 18.7 ps (at most 62.5) at SS | ECO sign-off, release-3 |
+| Hold, 10 ps uncertainty, at SS and FF in both modes | 0 | func: +5.0 ps at FF, +7.0 ps at TT, +8.3 ps at SS; shift: +5.0 ps at FF, +11.6 ps at TT, +17.2 ps at SS (base at 5 ps: +2.6 ps at FF) | ECO sign-off, record-5 |
+| Setup, no loss | met at SS in every mode, TNS 0, no endpoint that met in the base fails | func +14.9 ps at SS (base +8.1), shift +304.6 ps (base +305.5); TNS 0; every endpoint meets, at every corner | ECO sign-off, record-5 |
+| Data transition | at most 100 ps | 93.2 ps worst at SS, 83.4 ps at TT, 85.4 ps at FF (base: 133.7 ps at SS) | ECO sign-off (electrical), record-5 |
+| Clock transition | at most 100 ps | 44.5 ps at TT (sign-off bar 60); 81.9 ps at SS and 72.8 ps at FF on every clock net input pin (our check) | ECO sign-off, our `check-eco-clock-slew`, record-5 |
+| Hold buffers | at most 10% of cell area | 2.30%, the base's hold buffers with the ECO's 57 (base: 2.26%) | our `check-eco-hold`, record-5 |
+| Moved instances | at most 3% of the placed instances | 0.00% of 61,040 (one resized transition buffer moved by legalization) | our `check-eco-moved` and eco/changes.csv, record-5 |
+| Macros, pins, outline, clock tree | frozen | macros unmoved (our `check-eco-macros`); ports, pins, pin order, outline, clock tree and logic unchanged (sign-off's frozen group, 6 of 6) | record-5 |
+| Cells | (added and resized) | 126 added (57 hold, 69 transition), 1,679 resized (1,678 in place to another threshold voltage, one transition buffer to a larger size); 57,841 standard cells, 8,832.5 um2 | eco/changes.csv and sign-off count, record-5 |
+| SLVT cells | at most 25% | 0.86% | our `check-eco-slvt`, record-5 |
+| DRC, LVS | clean | 0 router violations, DRC deck 0, LVS clean | ECO sign-off, record-5 |
+| IR drop | at most 3% per rail | VSS 1.57%, VDD 0.70% | ECO sign-off, record-5 |
+| Power on the workload | (reported) | 91.8 mW | ECO sign-off, record-5 |
+| Port skew | within the sign-off window | core_clk 28.4 ps (at most 44.4), pkt_clk 14.4 ps (at most 62.5) at SS | ECO sign-off, record-5 |
 
 ## Tools
 
@@ -306,8 +333,9 @@ without timing-driven mode together with its constraint, layout and
 floorplan checks (and the floorplan check on its planted bad settings), and
 `signoff run --early` on the placed database. `.ci/run` installs what it
 uses and calls it. On a clean clone with an empty HOME it passed in
-490 s at a8a2b38 (and in 483 s at cf0f6df, at nice 19 beside record-4's
-detailed route). Later commits change documents and comments only.
+740 s at e7c09ae (at nice 19, beside record-5's ECO sign-off) and in
+490 s at a8a2b38. Later commits change documents, run records and the
+ECO's change list only.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base to
 GDS, its whole `signoff run` and our checks of it (`make checks
@@ -317,7 +345,9 @@ the hand-off views of both, and our checks of the ECO (`make checks-eco
 checks-eco-bad`). It runs outside CI. In record-4 the clock tree took 7
 minutes, global routing 12, the detailed route 64 on 14 threads, the
 route repair check, final stage and GDS 6, the base's `signoff run` 12 on
-8 threads and our checks of it 13 (runs/record_4.rst).
+8 threads and our checks of it 13 (runs/record_4.rst). In record-5, from
+the route repair stage on (its route of the touched nets took 3 minutes),
+the whole target took 1 h 34 min (runs/record_5.rst).
 
 Other targets: `make synth`, `make floorplan`, `make global-place`,
 `make place`, `make cts`, `make grt`, `make route`, `make final`,
