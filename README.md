@@ -27,7 +27,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level interface
 ## Status
 
 **Both revisions as of this commit are laid out and signed off by run
-record-5** (runs/record_5.rst). Record-5 takes record-4's base from its
+record-5** (runs/record_5.rst), `make signoff` at e7c09ae; later commits
+change documents, run records and the generated lists only. Record-5 takes record-4's base from its
 routed database on, with three fixes of the flow found while tracing
 record-4's failed ECO revision (see Changes below). It is `make signoff
 SIGNOFF_FLAGS=--release` in record-4's clone on a copy of record-4's
@@ -50,7 +51,7 @@ Release 1.1 (`v1.1`) is the last tagged release.
   (`make checks checks-bad`, record-5). The clock transition check now
   holds every input pin on a clock net (81.9 ps at SS, 72.8 ps at FF over
   13,605 pins). Our checks of the ECO revision pass too (hold buffers
-  2.30%, no instance moved, macros unchanged, clock transition 81.9 ps at
+  2.30%, one instance moved, 0.00% of 61,040, macros unchanged, clock transition 81.9 ps at
   SS, SLVT 0.86%, 0 of 34,136 untouched nets and 3 of 23,554 displaced
   nets changed their wires), each failing on its bad input (`make
   checks-eco checks-eco-bad`).
@@ -306,7 +307,7 @@ the base above.
 | Data transition | at most 100 ps | 93.2 ps worst at SS, 83.4 ps at TT, 85.4 ps at FF (base: 133.7 ps at SS) | ECO sign-off (electrical), record-5 |
 | Clock transition | at most 100 ps | 44.5 ps at TT (sign-off bar 60); 81.9 ps at SS and 72.8 ps at FF on every clock net input pin (our check) | ECO sign-off, our `check-eco-clock-slew`, record-5 |
 | Hold buffers | at most 10% of cell area | 2.30%, the base's hold buffers with the ECO's 57 (base: 2.26%) | our `check-eco-hold`, record-5 |
-| Moved instances | at most 3% of the placed instances | 0.00% of 61,040 (one resized transition buffer moved by legalization) | our `check-eco-moved` and eco/changes.csv, record-5 |
+| Moved instances | at most 3% of the placed instances | 1 of 61,040 (0.00%), a transition buffer that was resized and moved by legalization | our `check-eco-moved` and eco/changes.csv, record-5 |
 | Macros, pins, outline, clock tree | frozen | macros unmoved (our `check-eco-macros`); ports, pins, pin order, outline, clock tree and logic unchanged (sign-off's frozen group, 6 of 6) | record-5 |
 | Cells | (added and resized) | 126 added (57 hold, 69 transition), 1,679 resized (1,678 in place to another threshold voltage, one transition buffer to a larger size); 57,841 standard cells, 8,832.5 um2 | eco/changes.csv and sign-off count, record-5 |
 | SLVT cells | at most 25% | 0.86% | our `check-eco-slvt`, record-5 |
