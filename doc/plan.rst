@@ -406,9 +406,12 @@ Data transition is repaired after global routing with a 20% margin, to
 because the routes move as repair and hold buffers are added and the
 extracted wires read up to 6% more than the global routes (run full-2). The
 margin also leaves less for the ECO to do at its 100 ps. The 100 ps on clock
-nets at SS and FF is held by our own check (``make checks``), since the
-sign-off command judges clock pins at TT against its own 60 ps bar and the
-macros' clock pins against the data limit.
+nets at SS and FF is held by our own check (``make checks``) on every input
+pin of a clock net, the tree's own buffers included, since the sign-off
+command judges clock pins at TT against its own 60 ps bar and held a macro
+clock buffer's input to the data limit (107.7 ps at SS in run record-4).
+The route repair stage holds every such pin to 90 ps on its extraction and
+puts a repeater in front of the pins over it.
 
 Repair margins
 --------------
@@ -424,9 +427,10 @@ against the 7% limit (experiment margins-1), and run full-4 signed off
 with setup +13.3 ps and hold +2.1 ps. The clean-checkout run of record,
 clean-1 (commit 1e7328f), signed off with setup +11.8 ps and hold +2.3 ps
 and 2.37% of cell area in hold buffers. After routing, the route repair stage
-extracts the design and repairs only where setup or hold is missed there;
-a design that meets both keeps its routes, since a second detailed route
-costs about as much as the first.
+extracts the design and repairs only where setup or hold is missed there,
+or a clock net pin reads over 90 ps; a design that meets all three keeps
+its routes. Where it repairs, it routes only the nets that it touched,
+with every other net held (eco/eco_route.py, as for the ECO).
 
 Scan
 ----
