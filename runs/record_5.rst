@@ -17,7 +17,7 @@ group its delay against the register nearest the clock's mean arrival
 (``at_mean_arrival``), chosen when the SDC is read. eco.tcl, eco_vt.tcl,
 eco_fill.tcl and route_repair.tcl read the SDC ahead of the SPEF, so the
 register came from arrivals without wire parasitics. On record-4's ECO
-database a session that reads the signoff SPEFs after the SDC read setup
+database a session that reads sign-off's SPEFs after the SDC read setup
 +6.9 ps, one that reads them first -5.5 ps, and sign-off -6.0 ps (the
 rest is the choice of one register for two corners). Every such session
 now reads the SPEF first (eff8180).
@@ -74,8 +74,10 @@ in one attempt::
    [INFO ECO-ROUTE] wrote .../5_4_repair_route.odb: 2 nets with new wires (2 touched, 0 released), 57796 nets held, 0 of them restored; 0 ECO cells moved (95 s)
    [INFO ECO-ROUTE] attempt 1: the router's check of the routed database found 858 markers, 0 of them between a routed net and another net (...)
 
-The 858 markers lie between held nets of record-4's route. Sign-off's
-routing and drc checks passed on the result (below).
+The markers lie on held nets of record-4's route: of the 878 in the
+check's full report, 799 name one net or none and 79 name two held nets.
+Sign-off's routing check (0 rule violations) and its DRC deck, which ran
+on 58 of the die's 288 windows, passed on the result (below).
 
 Starts
 ------
