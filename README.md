@@ -334,9 +334,8 @@ without timing-driven mode together with its constraint, layout and
 floorplan checks (and the floorplan check on its planted bad settings), and
 `signoff run --early` on the placed database. `.ci/run` installs what it
 uses and calls it. On a clean clone with an empty HOME it passed in
-740 s at e7c09ae (at nice 19, beside record-5's ECO sign-off) and in
-490 s at a8a2b38. Later commits change documents, run records and the
-ECO's change list only.
+480 s at d7d6a2f, and in 740 s at e7c09ae (at nice 19, beside record-5's
+ECO sign-off). Later commits change documents and run records only.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base to
 GDS, its whole `signoff run` and our checks of it (`make checks
